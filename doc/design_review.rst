@@ -1,0 +1,123 @@
+Humenne-FSC design review
+=========================
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan.
+Each finding below was shown with a failing case. A second reading of the plan against the
+requirements added the cases in the second table. The last column names the bench run, sign-off
+check or layout run that covers each finding, as the bench and runs record it.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A depth-7 group followed by three-pixel depth-1 spans: a buffer taken at finish fills with younger groups and the old group never retires.
+     - high
+     - Output positions reserved in issue order; issue stops when the window is full; the output FIFO is the reorder store with a commit pointer over written pixels.
+     - bench run ``deep_first``
+   * - 2
+     - One image window for two image levels on a 4,800-pixel line: groups wait for image B while the window is full of image A.
+     - high
+     - One 512-pixel ring for each image level; the host alternates chunks of at most 256 pixels over the same x range; pixels freed behind the commit position.
+     - bench run ``images_wide`` (half and full resolution, line over 1,024 pixels)
+   * - 3
+     - Two RGBA half-resolution images use the whole link, and a figure taken over lane time hides it.
+     - high
+     - Packed RGB images; link budget in the specification; throughput measured at the output FIFO over elapsed core time.
+     - bench run ``workload``, figure ``bench_mpx_per_s``
+   * - 4
+     - Cache valid bits are random after reset; band 2 hits band 1's colours.
+     - high
+     - Clear sweep after every core reset and at every band start; lookups miss until it ends.
+     - bench run ``cache`` (two bands reusing stack indices); four-state simulation after reset
+   * - 5
+     - The late change loses to a fill in flight and leaves a stale colour valid.
+     - high
+     - Six cache bits kept free; fills whose records were read before the write are dropped; spare region beside the cache.
+     - late-change ECO bench run (after freeze)
+   * - 6
+     - Spans of 4, 7 and 10 pixels at depth 7 run below 50 Mpx/s.
+     - medium
+     - Group-fullness condition stated in the specification; the workload meets it.
+     - bench runs ``short_spans`` and ``workload``
+   * - 7
+     - A core soft reset clears its own handshake, so the acknowledge is cut short.
+     - high
+     - Shadows and handshakes reset by ``rst_n`` only; soft reset enters the domain's synchronizer asynchronously; 16 ``ring_clk`` cycles of wait stated.
+     - bench runs ``reset_core``, ``reset_host``, ``reset_eng``
+   * - 8
+     - A core reset resets the host FIFO on one side only; words are lost or repeated and payload is decoded as commands.
+     - high
+     - FIFO reset is the OR of both sides' resets; ``host_ready`` held low; receiver held until resume; ``STATUS.resync``.
+     - bench runs ``reset_all``, ``reset_core``, ``reset_host``, ``reset_eng``
+   * - 9
+     - A chain through a reset synchronizer resets the core in mid-shift.
+     - high
+     - ``test_mode`` bypasses every reset synchronizer and soft reset; crossing entries for shift mode.
+     - scan shift simulation; sign-off crossings check in shift mode
+   * - 10
+     - Three unshared lanes reach 34,000 cells alone.
+     - high
+     - Multipliers and tables shared; ``LANES`` set at first synthesis; throughput scales with ``LANES / 3``.
+     - first synthesis cell count by unit (runs/)
+   * - 11
+     - Host and engine pins facing a macro row have no routing access.
+     - high
+     - Host and engine pins in a channel of about 150 um in the middle of each row.
+     - core placement and global route; floorplan check in CI
+   * - 12
+     - Output pads over their capacitance limit at 10 pF.
+     - high
+     - Output pads' outside pins listed with the board load as reason, held to their table range.
+     - chip sign-off electrical check
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - The published output pointer jumps by many positions when an old group completes a contiguous region, so two Gray bits change in one cycle and the engine side can read a wrong pointer.
+     - high
+     - The contiguous-written position stays inside the core clock; the published pointer follows it one position per cycle and is registered as Gray code before the crossing.
+     - bench assertion on the published pointer (one step per cycle)
+   * - 14
+     - A soft reset of one domain asynchronously clears FIFO flip-flops that the other domain's running logic samples.
+     - high
+     - Open: the plan's OR reset is built; a synchronous stop of the surviving side ahead of the asynchronous reset is not yet designed.
+     - none yet; listed as open
+   * - 15
+     - A record write invalidates only the entry of the written address, but stacks that start earlier and reach the record stay valid.
+     - high
+     - The late change restarts the whole clear sweep on each record write, and drops fills read before the write.
+     - late-change ECO bench run (after freeze)
+   * - 16
+     - After a reset an odd number of beats is dropped, so the packer joins half-words, and an image word can look like a band start.
+     - high
+     - After a reset the receiver drops every beat and clears the packer until the host writes resume through the ring; the parser decodes every command after that, with no search for a band start.
+     - bench runs ``reset_all``, ``reset_host``
+   * - 17
+     - Edges that cross inside a band give a span of negative length.
+     - high
+     - Each span starts at the largest x reached so far on the line, and an edge at or left of it emits nothing; specified, with the host advised to split bands where regions exchange order.
+     - bench run with crossing edges (``smoke``)
+   * - 18
+     - A line that meets the 88% average still empties the output FIFO when its short spans cluster.
+     - medium
+     - A running condition over every run of groups, a line starts only when the FIFO is full or holds the line's end, and an underrun status bit.
+     - bench run ``short_spans``

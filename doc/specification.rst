@@ -1,0 +1,675 @@
+Humenne-FSC specification
+=========================
+
+Humenne-FSC composites fillmap bands into contone RGB for a printer's screening engine. The
+controller streams each band's edge-coded tiles over a 16-bit source-synchronous link. The die
+decodes the edges of every line into spans, looks up each span's stack of fill levels, composites
+the stack with Porter-Duff operators and blend modes on 8-bit premultiplied RGBA, lays the result on
+the page colour and sends it to the engine one pixel per engine clock.
+
+The die is ``fsc_chip`` in IHP SG13G2. It holds the pad ring and one hardened partition,
+``fsc_core`` (instance ``u_core``), which contains all of the logic and all nine SRAMs. Port, clock
+and mode names are the same at both levels.
+
+The port and register tables, and the outcome wherever two requests meet on one resource, are in
+the interface description (:doc:`interface`).
+
+Normal operation
+----------------
+
+You drive a band in this order:
+
+1. After every reset, write the ring frame with ``LINE_WIDTH``, ``PAGE_COLOR`` and ``CTRL.resume``
+   set to 1. The receiver accepts no beat before that.
+2. Load the edge table with ``EDGE_WRITE`` and the level records with ``RECORD_WRITE``.
+3. Send ``BAND_START``. It names the number of lines and edges and which image rings are used.
+4. Stream the image rows with ``IMAGE`` commands while the lanes run.
+5. Send ``BAND_END``. The die reads no further command until every pixel of the band has been
+   composited and queued for the engine, so the table loads for the next band can follow at once.
+
+Every line of the band is covered by spans from x = 0 to ``LINE_WIDTH - 1`` and reaches the engine
+in raster order, with ``eng_sol`` on its first pixel. ``eng_valid`` may fall between lines, never
+inside one while the throughput conditions below hold.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source port
+     - Period
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 7.518 ns (133 MHz)
+     - host FIFO read side to output FIFO write side
+   * - ``host_clk``
+     - ``host_clk``, forwarded by the host
+     - 10.0 ns
+     - link capture, host FIFO write side
+   * - ``eng_clk``
+     - ``eng_clk``
+     - 20.0 ns
+     - output FIFO read side, engine outputs
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 40.0 ns
+     - configuration ring
+   * - ``scan_clk``
+     - ``clk``
+     - 40.0 ns, shift mode only
+     - every flip-flop
+
+The four functional clocks are asynchronous to each other. In ``func`` mode ``test_mode`` and
+``scan_en`` are 0. In ``shift`` mode both are 1, a test clock mux in front of each of ``host_clk``,
+``eng_clk`` and ``ring_clk`` selects ``clk``, and only ``scan_clk`` exists.
+
+Host link
+---------
+
+A beat is taken on a rising edge of ``host_clk`` with ``host_valid`` high. Two beats form one
+32-bit word, and the first beat carries bits 31 to 16. ``host_ready`` is low while fewer than 16
+words are free in the 256-word host FIFO, and while the receiver is held after a reset. The host
+synchronizes ``host_ready`` and must stop within 16 beats of its falling edge. A beat that finds the
+FIFO full is dropped and sets ``STATUS.overflow``.
+
+The link carries 1.6 Gb/s. Two image levels at half resolution need 25 Mpx/s each at an engine
+rate of 50 Mpx/s. Packed RGB at 24 bits a pixel then takes 1.2 Gb/s, 75% of the link, and the image
+headers add under 1%. As RGBA the same images would need the whole link, so the 50 Mpx/s claim
+with two image levels holds for packed images only.
+
+Commands
+~~~~~~~~
+
+Every command starts with a header word whose opcode is in bits 31 to 28. Unused bits must be 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Command
+     - Header fields
+     - Payload
+   * - 0
+     - ``NOP``
+     - none
+     - none
+   * - 1
+     - ``BAND_START``
+     - [27] ring 1 half resolution, [26] ring 0 half resolution, [25] ring 1 active,
+       [24] ring 0 active, [23:14] edge count (0 to 512), [11:0] line count (0 to 4095)
+     - none
+   * - 2
+     - ``EDGE_WRITE``
+     - [24:16] first address, [9:0] count (1 to 512)
+     - two words an edge
+   * - 3
+     - ``RECORD_WRITE``
+     - [24:16] first address, [9:0] count (1 to 512)
+     - two words a record
+   * - 4
+     - ``IMAGE``
+     - [27] ring, [26] packed, [8:0] pixel count (1 to 256, a multiple of 4 when packed)
+     - the pixels
+   * - 5
+     - ``BAND_END``
+     - none
+     - none
+
+Other opcodes are read as one word and ignored. Table addresses wrap from 511 to 0.
+
+An edge takes two payload words. The first holds x in bits 17 to 0, an 18-bit two's complement
+number with three fraction bits. The second holds the per-line offset dx in bits 31 to 16 (16-bit
+two's complement, three fraction bits) and the stack index in bits 8 to 0.
+
+A level record takes two payload words. The first is the colour ``{R, G, B, A}`` with R in bits 31
+to 24, premultiplied. The second holds the opacity in bits 15 to 8, the operator in bits 7 to 3,
+the fill in bits 2 to 1 (0 flat, 1 image ring 0, 2 image ring 1, 3 flat) and the last flag in bit 0.
+
+Image pixels are either RGBA, one word a pixel with R in bits 31 to 24 and premultiplied, or packed
+opaque RGB, four pixels in three words with the bytes in the order R0 G0 B0 R1, G1 B1 R2 G2,
+B2 R3 G3 B3, the first byte of each word in bits 31 to 24. The parser inserts an alpha of 255 for
+packed pixels.
+
+``BAND_START`` waits until the previous band has completed. It then takes ``LINE_WIDTH`` and
+``PAGE_COLOR`` from the ring's core shadow, empties both image rings and starts the cache clear.
+A band of zero lines completes at once. ``BAND_END`` is held until every pixel of the band has been
+committed to the output FIFO.
+
+Tables
+------
+
+The edge table holds 512 edges in two SRAMs, even edge numbers in ``u_edge_ram0`` and odd ones in
+``u_edge_ram1``. The level table holds 512 records, records 0 to 255 in ``u_level_ram0`` and 256
+to 511 in ``u_level_ram1``.
+
+.. list-table:: Edge word (48 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 47:30
+     - x, signed, three fraction bits
+   * - 29:14
+     - dx, signed, three fraction bits
+   * - 13:9
+     - 0
+   * - 8:0
+     - stack index
+
+.. list-table:: Level record (48 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 47:16
+     - colour ``{R, G, B, A}``, premultiplied
+   * - 15:8
+     - opacity
+   * - 7:3
+     - operator
+   * - 2:1
+     - fill
+   * - 0
+     - last
+
+A stack with index s is the run of records s, s+1 and so on (modulo 512) up to and including the
+first record with its last flag set, at most 16 records. The sixteenth record ends the stack
+whatever its flag. Record s is the bottom level.
+
+Spans
+-----
+
+For every line the edge decoder walks the edges in table order and keeps a position p and a
+current stack. Both start at 0, so stack 0 covers the line left of the first edge. For each edge i
+the decoder takes e = x\ :sub:`i` >> 3 (arithmetic shift), clamped to 0 to W, where W is
+``LINE_WIDTH``. If e > p it emits the span from p to e - 1 with the current stack and sets p = e.
+Then stack i becomes the current stack, and x\ :sub:`i` + dx\ :sub:`i` (18-bit, wrapping) is
+written back for the next line. After the last edge, if W > p, it emits the span from p to W - 1.
+
+Edges may cross inside a band. An edge that falls at or left of p emits nothing, so a span never has
+a negative length and every pixel is covered exactly once. Where regions exchange order, the host
+should split the band at the crossing, because the stacks that the rule picks are the ones left of
+each edge in table order.
+
+Images
+------
+
+``BAND_START`` marks each of the two image rings active or not, and at full or half resolution.
+For every line of the band, the host sends each active ring's image row, ceil(W / 2) pixels at half
+resolution or W at full, in x order. The rows follow each other as one stream a ring. The image
+pixel for page pixel x of line y is stream pixel y * row + (x >> h), where h is 1 at half
+resolution. Half resolution is horizontal only, since the host sends a row for every line.
+
+Each ring holds 512 pixels in the two image SRAMs. Pixel slot k = stream index mod 512 lies in
+64-bit word k >> 1 (bits 31 to 0 for even k), in bank w[0] at address {ring, w[7:1]}. Three
+adjacent lane pixels therefore touch at most two adjacent words, which lie in different banks.
+
+The host sends the two rings' streams alternately, in chunks of at most 256 pixels that cover the
+same page x range. A pixel is freed once the output has committed the last page pixel that uses it.
+No group is issued, to the lanes or from the cache, until every active ring holds the pixels for
+all of the group's positions. With the chunk rule this cannot deadlock, because a ring that refuses
+a chunk already holds the range that the oldest group needs from both rings.
+
+Compositing
+-----------
+
+All values are 8-bit unsigned unless stated. The arithmetic below is exact and the reference model
+follows it bit for bit.
+
+.. list-table:: Helper functions
+   :header-rows: 1
+
+   * - Name
+     - Definition
+   * - mul(a, b)
+     - (t + (t >> 8)) >> 8 with t = a * b + 128, so mul(x, 255) = x
+   * - R[v]
+     - (65280 + (v >> 1)) / v for v = 1 to 255, R[0] = 0 (16-bit table)
+   * - unpremul(c, a)
+     - 0 if a = 0, else min(255, (c * R[a] + 128) >> 8)
+   * - frac(n, d)
+     - 0 if d = 0, else min(255, (n * R[d] + 128) >> 8)
+   * - lum(r, g, b)
+     - (77 r + 151 g + 28 b + 128) >> 8
+   * - screen(x, y)
+     - x + y - mul(x, y)
+   * - D[v]
+     - (16 v\ :sup:`3` - 3060 v\ :sup:`2` + 260100 v) / 65025 for v <= 63, else floor(sqrt(255 v))
+
+The source of a level for each pixel is the record's colour for a flat fill, or the ring's image
+pixel for an image fill. The opacity scales it: as = mul(A, opacity) and cs = mul(C, opacity) for
+each colour channel C. The backdrop (cb, ab) is the premultiplied result of the level below, and
+(0, 0, 0, 0) under the bottom level.
+
+Operators 0 to 12 are the Porter-Duff operators on premultiplied values, with
+co = min(255, mul(cs, Fa) + mul(cb, Fb)) for each channel and ao = min(255, mul(as, Fa) + mul(ab, Fb)).
+Operators 13, 14, 15 and 31 act as source-over.
+
+.. list-table:: Porter-Duff operators
+   :header-rows: 1
+
+   * - Op
+     - Name
+     - Fa
+     - Fb
+   * - 0
+     - clear
+     - 0
+     - 0
+   * - 1
+     - src
+     - 255
+     - 0
+   * - 2
+     - dst
+     - 0
+     - 255
+   * - 3
+     - src_over
+     - 255
+     - 255 - as
+   * - 4
+     - dst_over
+     - 255 - ab
+     - 255
+   * - 5
+     - src_in
+     - ab
+     - 0
+   * - 6
+     - dst_in
+     - 0
+     - as
+   * - 7
+     - src_out
+     - 255 - ab
+     - 0
+   * - 8
+     - dst_out
+     - 0
+     - 255 - as
+   * - 9
+     - src_atop
+     - ab
+     - 255 - as
+   * - 10
+     - dst_atop
+     - 255 - ab
+     - as
+   * - 11
+     - xor
+     - 255 - ab
+     - 255 - as
+   * - 12
+     - plus
+     - 255
+     - 255
+
+Operators 16 to 30 are blend modes composited with source-over. The blend works on
+unpremultiplied colour, Cs = unpremul(cs, as) and Cb = unpremul(cb, ab), and gives B for each
+channel. Then co = min(255, mul(255 - ab, cs) + mul(mul(as, ab), B) + mul(255 - as, cb)) and
+ao = min(255, as + ab - mul(as, ab)).
+
+.. list-table:: Separable blend modes (b = Cb, s = Cs)
+   :header-rows: 1
+
+   * - Op
+     - Name
+     - B
+   * - 16
+     - multiply
+     - mul(b, s)
+   * - 17
+     - screen
+     - screen(b, s)
+   * - 18
+     - overlay
+     - mul(s, 2b) if b <= 127, else screen(s, 2b - 255)
+   * - 19
+     - darken
+     - min(b, s)
+   * - 20
+     - lighten
+     - max(b, s)
+   * - 21
+     - color_dodge
+     - 0 if b = 0, else 255 if s = 255, else frac(b, 255 - s)
+   * - 22
+     - color_burn
+     - 255 if b = 255, else 0 if s = 0, else 255 - frac(255 - b, s)
+   * - 23
+     - hard_light
+     - mul(b, 2s) if s <= 127, else screen(b, 2s - 255)
+   * - 24
+     - soft_light
+     - b - mul(mul(255 - 2s, b), 255 - b) if s <= 127, else b + mul(2s - 255, D[b] - b), clamped to 255
+   * - 25
+     - difference
+     - abs(b - s)
+   * - 26
+     - exclusion
+     - b + s - 2 mul(b, s)
+
+D[v] is never below v, so D[b] - b is unsigned.
+
+The nonseparable modes work on the triple C = (r, g, b). Sat(C) is max(C) - min(C). SetSat(C, s)
+orders the channels by value, and among equal values the lower channel index (r before g before b)
+counts as the larger. If max > min it gives mid' = mul(frac(mid - min, max - min), s), max' = s and
+min' = 0, else all three are 0. SetLum(C, l) adds d = l - lum(C) to each channel, giving signed
+values C' from -255 to 510 with minimum n and maximum x. If n < 0, each channel becomes
+l + sgn(C' - l) mul(abs(C' - l), frac(l, l - n)). Otherwise, if x > 255, each becomes
+l + sgn(C' - l) mul(abs(C' - l), frac(255 - l, x - l)). The result is then clamped to 0 to 255.
+Because lum(C) lies between the smallest and largest channel of C, the divisors l - n and x - l
+never exceed 255.
+
+.. list-table:: Nonseparable blend modes
+   :header-rows: 1
+
+   * - Op
+     - Name
+     - B
+   * - 27
+     - hue
+     - SetLum(SetSat(Cs, Sat(Cb)), lum(Cb))
+   * - 28
+     - saturation
+     - SetLum(SetSat(Cb, Sat(Cs)), lum(Cb))
+   * - 29
+     - color
+     - SetLum(Cs, lum(Cb))
+   * - 30
+     - luminosity
+     - SetLum(Cb, lum(Cs))
+
+After the top level, each channel of the pixel goes to the engine as min(255, c + mul(255 - a, P)),
+where P is that channel of ``PAGE_COLOR``.
+
+Schedule and throughput
+-----------------------
+
+A group is up to three adjacent pixels of one span, starting at the span's first pixel. Each of the
+``LANES`` lanes composites one pixel of the group (three lanes by default). A lane retires one
+level per cycle through a backdrop loop of six stages, so six groups are interleaved in six slots.
+In cycle t slot t mod 6 may issue its group's next level, and a slot takes its next group as soon as
+its group has issued its top level. A span of depth d and length L therefore takes
+d * ceil(L / 3) slot-cycles, and slots stay busy on spans shorter than 18 pixels.
+
+Level records and image pixels are broadcast to all lanes. A level that depends only on the record
+and source pixel (opacity, unpremultiplied source, its luminosity and saturation, reciprocals of
+source terms) is prepared in stages ahead of the loop.
+
+Groups finish out of order when their depths differ. Each group's output positions are reserved in
+issue order, and a group is issued only when its positions fit in the output FIFO, so no finished
+group can wait behind a full buffer. The output FIFO is the reorder store. Finished pixels are
+written at their positions, and the write pointer that the engine side sees moves only over
+contiguous written pixels, one position per core cycle at most.
+
+With three lanes at 133 MHz a full group of depth 7 takes 7 cycles for 3 pixels, which is
+57.0 Mpx/s. The engine's 50 Mpx/s is met at depth 7 when two conditions hold.
+
+* Over each line, at least 88% of the group positions hold a pixel (50 / 57.0).
+* Over every run of consecutive groups in a line, the core time of the run exceeds the engine time
+  of its pixels by no more than the 256 pixels that the output FIFO holds when the line starts,
+  that is n d * 7.518 ns <= (p + 256) * 20 ns for n groups of p pixels at depth d.
+
+The second condition covers a cluster of short spans that the line average hides. Stacks of seven
+levels with at most two image levels at half resolution meet the rate under these conditions.
+A cache hit takes no slot and writes one pixel a cycle, and the output FIFO takes one pixel a cycle,
+which bounds shallow stacks at 133 Mpx/s.
+
+``LANES`` may be 2 if the first synthesis runs over the cell estimate. The throughput then scales by
+``LANES / 3``.
+
+Result cache
+------------
+
+A flat stack (every level's fill is flat) gives the same colour at every pixel. The cache keeps that
+colour after page compositing in ``u_cache_ram``, 256 entries indexed by stack index bits 7 to 0.
+
+.. list-table:: Cache word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 23:0
+     - RGB after page compositing
+   * - 24
+     - valid
+   * - 25
+     - stack index bit 8 (tag)
+   * - 31:26
+     - 0, kept free for the late change
+
+The macro has no reset. The output unit clears all 256 entries after every core reset and at every
+band start, and every lookup misses until that sweep has ended. A span whose lookup hits is sent
+from the cache at one pixel a cycle without a lane slot. A lane group of a flat stack that missed
+fills the entry when it finishes. Until the late change, a record written in mid-band leaves a
+cached colour unchanged.
+
+Output and engine interface
+---------------------------
+
+Each output FIFO word holds one pixel: RGB in bits 23 to 0, the line's first pixel flag in bit 24
+and its last pixel flag in bit 25.
+
+A pixel transfers on a rising edge of ``eng_clk`` with ``eng_valid`` high and ``eng_stall`` low.
+While ``eng_stall`` is high, ``eng_valid``, ``eng_sol`` and ``eng_data`` hold. The engine side
+starts a line only when the FIFO is full or holds the line's last pixel. Once started, ``eng_valid``
+stays high until the line's last pixel has transferred. If the FIFO runs empty inside a line
+(the throughput conditions were not met), ``eng_valid`` falls until the next pixel arrives and
+``STATUS.underrun`` is set.
+
+Configuration ring
+------------------
+
+The ring is a 56-bit shift register on ``ring_clk``. While ``ring_en`` is high, each rising edge
+shifts ``ring_in`` into bit 0 and ``ring_out`` shows bit 55, registered. After 56 shifts you have
+written a new frame and read the old one, most significant bit first. The first edge with
+``ring_en`` low ends the shift and starts an update. The update copies the written fields into
+shadow registers in the core, host and engine domains through a toggle request and acknowledge,
+then loads the status into the frame. You wait 16 ``ring_clk`` cycles after ``ring_en`` falls
+before shifting again. An update completes only while the target domains' clocks run. The frame
+fields are in :doc:`interface`. The core reads ``LINE_WIDTH`` and ``PAGE_COLOR`` only at
+``BAND_START``, so an update during a band takes effect at the next band.
+
+Resets
+------
+
+``rst_n`` resets the whole die. The ring holds three soft resets in ``CTRL``, one each for the core,
+host and engine domains, and each resets that domain alone while its bit is 1. Each domain has one
+reset synchronizer, asserted asynchronously and released on its own clock. A soft reset enters its
+domain's synchronizer asynchronously. The ring's shadow registers and handshakes are reset by
+``rst_n`` only, so a soft reset never clears the register that holds it. Each FIFO's reset is the OR
+of the resets of its two sides, asserted on both sides at once and released on each side by its own
+clock.
+
+Every reset abandons the band in progress, because the host has to send it again. Each reset alone
+does the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps
+     - Output resumes
+   * - ``rst_n``
+     - every flip-flop, both FIFOs, the ring frame and shadows
+     - edge and level SRAM contents (undefined after power-up)
+     - at the first line of the next band
+   * - core soft reset
+     - the core domain, both FIFOs
+     - ring, host and engine domains' registers, SRAM contents
+     - at the first line of the next band
+   * - host soft reset
+     - the host domain and the host FIFO; the core abandons the band
+     - core tables, cache until the next band start, engine domain
+     - at the first line of the next band
+   * - engine soft reset
+     - the engine domain and the output FIFO; the core abandons the band
+     - core tables, host domain
+     - at the first line of the next band
+
+After any reset the receiver holds ``host_ready`` low and drops every beat, the parser discards the
+host FIFO's contents, and ``STATUS.resync`` is set. You then write ``CTRL.resume`` = 1 through the
+ring. Once the parser has emptied the FIFO and seen the resume, it clears ``STATUS.resync`` and
+releases the receiver, which raises ``host_ready`` with an empty packer, so the next beat is the
+first half of a command word. While the engine domain is in reset ``eng_valid`` is low, and while
+the host domain is in reset ``host_ready`` is low.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is a scan flip-flop in one of eight chains of nearly equal length. The chain inputs
+are ``host_data[7:0]`` and the outputs ``eng_data[7:0]``, selected in the core when ``test_mode``
+is 1. Chains are stitched by placement, with a lockup latch where a chain passes from one clock
+tree to another, and no chain ends on a synchronizer's first stage. With ``test_mode`` at 1 every
+domain's reset is ``rst_n`` directly, so shifting never resets a flip-flop. Clock gates are
+``sg13g2_slgcp_1`` cells with their test enable on ``scan_en``.
+
+Floorplan
+---------
+
+Data flows from south to north across the short side of the core. The macros stand in two rows
+along the long edges, flush with the core's edge, with their pins facing the logic band between
+them. The south row is mirrored about the x axis (MX) and the north row is unrotated (R0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - West to east
+   * - south
+     - ``u_edge_ram0``, ``u_edge_ram1``, host pin channel, ``u_host_fifo``, ``u_level_ram0``, ``u_cache_ram``
+   * - north
+     - ``u_image_ram0``, ``u_image_ram1``, engine pin channel, ``u_out_fifo``, ``u_level_ram1``
+
+The macros block Metal1 to Metal4 and Metal5 runs horizontally, so no signal crosses a macro row
+except through a channel or past the row's end. The host pins therefore stand in a channel of about
+150 um in the middle of the south row, and the engine pins in the same kind of channel in the north
+row. Channels between macros are at least 40 um wide and carry soft placement blockages. A region
+of about 150 x 150 um beside ``u_cache_ram`` keeps spare cells and free sites for the late change.
+
+The SRAM read clock-to-output at the slow corner is about 5.4 ns, which leaves about 1.5 ns of the
+period after uncertainty and derate, so every SRAM output goes straight into a register beside the
+macro. Level records and image words are registered at their source and again at each lane's input,
+because the core is about four times as long as it is wide and the lanes stand side by side in the
+band between the rows (see "Clock Rate versus IPC: The End of the Road for Conventional
+Microarchitectures", section 2, on wire delay against gate delay).
+
+Sizing
+~~~~~~
+
+The core area follows from a utilization of 52% over cells and macros. The nine macros take
+711,800 um\ :sup:`2`. The die and the utilization are fixed at RTL freeze from the first
+synthesized area; the figures derived from it are in the sizing table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Plan
+     - From the first synthesis
+   * - standard cells
+     - about 32,000
+     - to be entered
+   * - placed logic area
+     - about 0.75 mm\ :sup:`2`
+     - to be entered
+   * - core
+     - 3,245 x 866 um
+     - to be entered
+   * - die
+     - 3,965 x 1,586 um
+     - to be entered
+
+The pad ring takes 320 um on each side (seal ring offset, bond pad and 180 um pads) and the chip's
+core ring about 40 um more. The 38 north pads alone need 3,680 um of die width, so the core sets the
+die.
+
+Pads
+~~~~
+
+There are 55 signal pads and 16 supply pads. Inputs use ``sg13g2_IOPadIn`` and outputs
+``sg13g2_IOPadOut16mA``, sized by the 12 ns clock-to-out into 10 pF (about 4.3 ns at the slow
+corner). The supply pads are four ``IOVDD``/``IOVSS`` pairs among the engine outputs on the north
+side and one core ``VDD``/``VSS`` pair on each side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Pads
+     - Count
+   * - north
+     - ``eng_clk``, ``eng_stall``, ``eng_valid``, ``eng_sol``, ``eng_data[23:0]``, four I/O supply pairs, one core supply pair
+     - 38
+   * - south
+     - ``host_clk``, ``host_valid``, ``host_data[15:0]``, ``host_ready``, one core supply pair
+     - 21
+   * - west
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, one core supply pair
+     - 6
+   * - east
+     - ``ring_clk``, ``ring_en``, ``ring_in``, ``ring_out``, one core supply pair
+     - 6
+
+Power
+-----
+
+The core's grid has Metal1 rails, Metal5 straps across the SRAMs' Metal4 supply pins and TopMetal1
+straps, with the core's supply pins on TopMetal1. The chip has a TopMetal1 and TopMetal2 ring joined
+to the pads' supply pins, and TopMetal2 straps across the core that join its TopMetal1 pins. Signals
+use Metal1 to Metal5. The 3% static drop is shared as 1.5% for the core's own grid and 1.5% from the
+pads to the core's pins, because the two drops add.
+
+Timing budgets
+--------------
+
+Every clock has 0.225 ns of setup and 0.05 ns of hold uncertainty, with 5% on-chip variation. Setup
+is timed at ``slow_1p08V_125C`` with maximum RC, hold also at ``fast_1p32V_m40C`` with minimum RC.
+Every input is driven by ``sg13g2_buf_4`` and every output drives 10 pF.
+
+.. list-table:: Budgets at the chip pads, func mode
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - Budget
+   * - ``host_data``, ``host_valid``
+     - ``host_clk``
+     - input delay 1.0 ns min, 4.0 ns max
+   * - ``host_ready``
+     - ``host_clk``
+     - valid within 10 ns of the clock (output delay 0 ns)
+   * - ``eng_data``, ``eng_valid``, ``eng_sol``
+     - ``eng_clk``
+     - 12 ns clock-to-out into 10 pF (output delay 8 ns)
+   * - ``eng_stall``
+     - ``eng_clk``
+     - input delay 2 ns min, 9 ns max
+   * - ``ring_in``, ``ring_en``
+     - ``ring_clk``
+     - input delay 2 ns min, 18 ns max
+   * - ``ring_out``
+     - ``ring_clk``
+     - 20 ns clock-to-out (output delay 20 ns)
+
+In shift mode every port has input delays of 2 ns min and 10 ns max and output delays of 0 ns min
+and 10 ns max to ``scan_clk``. ``rst_n``, ``test_mode`` and ``scan_en`` are asynchronous or static
+and keep a bounded delay. The core's own port budgets are the chip budgets less the pad and chip
+wire delays.
+
+Late change
+-----------
+
+A host write to a level record must stop the cache from returning a colour that the write has made
+stale. Because a stack is a run of records, one write can change the colour of every stack that
+starts at or before the written record and reaches it, so the invalidate cannot be by record
+address alone. On each record write the cache clear sweep restarts, and lookups miss until it ends.
+A fill whose records were read before the write is dropped, because a group in flight would
+otherwise fill its entry with the old colour after the sweep. The change is made as an ECO on the
+frozen database beside ``u_cache_ram``, using the cache word's free bits and the spare region.
