@@ -1,0 +1,328 @@
+// Configuration ring
+
+module fsc_ring (
+    input  wire        ring_clk,
+    input  wire        ring_rst_n,
+    input  wire        ring_en,
+    input  wire        ring_in,
+    output wire        ring_out,
+
+    input  wire        clk,
+    input  wire        core_hard_rst_n,
+    input  wire        host_clk,
+    input  wire        host_hard_rst_n,
+    input  wire        eng_clk,
+    input  wire        eng_hard_rst_n,
+
+    output wire        soft_rst_core,
+    output wire        soft_rst_host,
+    output wire        soft_rst_eng,
+    output wire [12:0] cfg_line_width,
+    output wire [23:0] cfg_page_color,
+    output wire        cfg_resume,
+    output wire        cfg_clear_status,
+    output wire        host_clear_status,
+    output wire        eng_clear_status,
+
+    input  wire        status_resync,
+    input  wire        status_band_busy,
+    input  wire [3:0]  status_band_count,
+    input  wire        status_overflow,
+    input  wire        status_underrun
+);
+
+    // Hold off the STATUS load for four ring cycles after the last acknowledge, so a clear or resume sent in
+    // the same update has passed the status synchronizers first.
+    localparam STATUS_WAIT = 2'd3;
+
+    reg  [55:0] frame;
+    reg         ring_out_q;
+    reg         shifted;
+    reg         busy;
+    reg         request;
+    reg  [1:0]  status_wait;
+
+    wire [4:0]  frame_ctrl;
+    wire [12:0] frame_line_width;
+    wire [23:0] frame_page_color;
+    wire        update_start;
+    wire        ack_core_sync;
+    wire        ack_host_sync;
+    wire        ack_eng_sync;
+    wire        all_acked;
+    wire [7:0]  status_word;
+
+    wire        core_request;
+    wire        core_load;
+    reg         core_ack;
+    reg         core_soft_reset;
+    reg  [12:0] core_line_width;
+    reg  [23:0] core_page_color;
+    reg         core_resume;
+    reg         core_clear_status;
+
+    wire        host_request;
+    wire        host_load;
+    reg         host_ack;
+    reg         host_soft_reset;
+    reg         host_clear;
+
+    wire        eng_request;
+    wire        eng_load;
+    reg         eng_ack;
+    reg         eng_soft_reset;
+    reg         eng_clear;
+
+    reg         resync_q;
+    reg         band_busy_q;
+    reg  [3:0]  band_count_gray;
+    reg         overflow_q;
+    reg         underrun_q;
+
+    wire        resync_sync;
+    wire        band_busy_sync;
+    wire [3:0]  band_count_gray_sync;
+    wire [3:0]  band_count_sync;
+    wire        overflow_sync;
+    wire        underrun_sync;
+
+    assign frame_ctrl = frame[4:0];
+    assign frame_line_width = frame[20:8];
+    assign frame_page_color = frame[47:24];
+
+    // Shift and start updates
+    // A shift request that arrives while an update is in flight is dropped, so the fields stay stable for the shadows.
+    assign update_start = !busy && !ring_en && shifted;
+
+    always @(posedge ring_clk or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+            frame <= {8'h01, 48'd0};
+            ring_out_q <= 1'b0;
+            shifted <= 1'b0;
+            busy <= 1'b0;
+            request <= 1'b0;
+            status_wait <= 2'd0;
+        end else begin
+            ring_out_q <= frame[55];
+            if (!busy && ring_en) begin
+                frame <= {frame[54:0], ring_in};
+                shifted <= 1'b1;
+            end
+            if (update_start) begin
+                busy <= 1'b1;
+                shifted <= 1'b0;
+                request <= ~request;
+                status_wait <= 2'd0;
+            end
+            if (busy && all_acked) begin
+                status_wait <= status_wait + 2'd1;
+                if (status_wait == STATUS_WAIT) begin
+                    frame[55:48] <= status_word;
+                    busy <= 1'b0;
+                end
+            end
+        end
+    end
+
+    assign ring_out = ring_out_q;
+
+    // Collect acknowledges
+    fsc_sync u_ack_core_sync (
+        .clk   (ring_clk),
+        .rst_n (ring_rst_n),
+        .d     (core_ack),
+        .q     (ack_core_sync)
+    );
+
+    fsc_sync u_ack_host_sync (
+        .clk   (ring_clk),
+        .rst_n (ring_rst_n),
+        .d     (host_ack),
+        .q     (ack_host_sync)
+    );
+
+    fsc_sync u_ack_eng_sync (
+        .clk   (ring_clk),
+        .rst_n (ring_rst_n),
+        .d     (eng_ack),
+        .q     (ack_eng_sync)
+    );
+
+    assign all_acked = (ack_core_sync == request) && (ack_host_sync == request) && (ack_eng_sync == request);
+
+    // Load core shadow
+
+    fsc_sync u_req_core_sync (
+        .clk   (clk),
+        .rst_n (core_hard_rst_n),
+        .d     (request),
+        .q     (core_request)
+    );
+
+    assign core_load = core_request != core_ack;
+
+    always @(posedge clk or negedge core_hard_rst_n) begin
+        if (!core_hard_rst_n) begin
+            core_ack <= 1'b0;
+            core_soft_reset <= 1'b0;
+            core_line_width <= 13'd0;
+            core_page_color <= 24'd0;
+            core_resume <= 1'b0;
+            core_clear_status <= 1'b0;
+        end else begin
+            core_ack <= core_request;
+            core_resume <= core_load & frame_ctrl[3];
+            core_clear_status <= core_load & frame_ctrl[4];
+            if (core_load) begin
+                core_soft_reset <= frame_ctrl[0];
+                core_line_width <= frame_line_width;
+                core_page_color <= frame_page_color;
+            end
+        end
+    end
+
+    assign soft_rst_core = core_soft_reset;
+    assign cfg_line_width = core_line_width;
+    assign cfg_page_color = core_page_color;
+    assign cfg_resume = core_resume;
+    assign cfg_clear_status = core_clear_status;
+
+    // Load host shadow
+
+    fsc_sync u_req_host_sync (
+        .clk   (host_clk),
+        .rst_n (host_hard_rst_n),
+        .d     (request),
+        .q     (host_request)
+    );
+
+    assign host_load = host_request != host_ack;
+
+    always @(posedge host_clk or negedge host_hard_rst_n) begin
+        if (!host_hard_rst_n) begin
+            host_ack <= 1'b0;
+            host_soft_reset <= 1'b0;
+            host_clear <= 1'b0;
+        end else begin
+            host_ack <= host_request;
+            host_clear <= host_load & frame_ctrl[4];
+            if (host_load) begin
+                host_soft_reset <= frame_ctrl[1];
+            end
+        end
+    end
+
+    assign soft_rst_host = host_soft_reset;
+    assign host_clear_status = host_clear;
+
+    // Load engine shadow
+
+    fsc_sync u_req_eng_sync (
+        .clk   (eng_clk),
+        .rst_n (eng_hard_rst_n),
+        .d     (request),
+        .q     (eng_request)
+    );
+
+    assign eng_load = eng_request != eng_ack;
+
+    always @(posedge eng_clk or negedge eng_hard_rst_n) begin
+        if (!eng_hard_rst_n) begin
+            eng_ack <= 1'b0;
+            eng_soft_reset <= 1'b0;
+            eng_clear <= 1'b0;
+        end else begin
+            eng_ack <= eng_request;
+            eng_clear <= eng_load & frame_ctrl[4];
+            if (eng_load) begin
+                eng_soft_reset <= frame_ctrl[2];
+            end
+        end
+    end
+
+    assign soft_rst_eng = eng_soft_reset;
+    assign eng_clear_status = eng_clear;
+
+    // Register status at its source
+
+    always @(posedge clk or negedge core_hard_rst_n) begin
+        if (!core_hard_rst_n) begin
+            resync_q <= 1'b1;
+            band_busy_q <= 1'b0;
+            band_count_gray <= 4'd0;
+        end else begin
+            resync_q <= status_resync;
+            band_busy_q <= status_band_busy;
+            band_count_gray <= status_band_count ^ {1'b0, status_band_count[3:1]};
+        end
+    end
+
+    always @(posedge host_clk or negedge host_hard_rst_n) begin
+        if (!host_hard_rst_n) begin
+            overflow_q <= 1'b0;
+        end else begin
+            overflow_q <= status_overflow;
+        end
+    end
+
+    always @(posedge eng_clk or negedge eng_hard_rst_n) begin
+        if (!eng_hard_rst_n) begin
+            underrun_q <= 1'b0;
+        end else begin
+            underrun_q <= status_underrun;
+        end
+    end
+
+    // Bring status into the ring clock
+
+    fsc_sync #(
+        .RESET_VALUE (1)
+    ) u_resync_sync (
+        .clk   (ring_clk),
+        .rst_n (ring_rst_n),
+        .d     (resync_q),
+        .q     (resync_sync)
+    );
+
+    fsc_sync u_band_busy_sync (
+        .clk   (ring_clk),
+        .rst_n (ring_rst_n),
+        .d     (band_busy_q),
+        .q     (band_busy_sync)
+    );
+
+    genvar bit_index;
+    generate
+        for (bit_index = 0; bit_index < 4; bit_index = bit_index + 1) begin : gen_band_count
+            fsc_sync u_sync (
+                .clk   (ring_clk),
+                .rst_n (ring_rst_n),
+                .d     (band_count_gray[bit_index]),
+                .q     (band_count_gray_sync[bit_index])
+            );
+        end
+    endgenerate
+
+    fsc_sync u_overflow_sync (
+        .clk   (ring_clk),
+        .rst_n (ring_rst_n),
+        .d     (overflow_q),
+        .q     (overflow_sync)
+    );
+
+    fsc_sync u_underrun_sync (
+        .clk   (ring_clk),
+        .rst_n (ring_rst_n),
+        .d     (underrun_q),
+        .q     (underrun_sync)
+    );
+
+    // Decode band count
+    assign band_count_sync[3] = band_count_gray_sync[3];
+    assign band_count_sync[2] = band_count_sync[3] ^ band_count_gray_sync[2];
+    assign band_count_sync[1] = band_count_sync[2] ^ band_count_gray_sync[1];
+    assign band_count_sync[0] = band_count_sync[1] ^ band_count_gray_sync[0];
+
+    assign status_word = {band_count_sync, band_busy_sync, underrun_sync, overflow_sync, resync_sync};
+
+endmodule
