@@ -390,12 +390,15 @@ where P is that channel of ``PAGE_COLOR``.
 Schedule and throughput
 -----------------------
 
-A group is up to three adjacent pixels of one span, starting at the span's first pixel. Each of the
-``LANES`` lanes composites one pixel of the group (three lanes by default). A lane retires one
-level per cycle through a backdrop loop of six stages, so six groups are interleaved in six slots.
-In cycle t slot t mod 6 may issue its group's next level, and a slot takes its next group as soon as
-its group has issued its top level. A span of depth d and length L therefore takes
-d * ceil(L / 3) slot-cycles, and slots stay busy on spans shorter than 18 pixels.
+A group is up to ``LANES`` adjacent pixels of one span, starting at the span's first pixel. Each
+lane composites one pixel of the group. ``LANES`` is a parameter of ``fsc_core``. It was set to 2
+after the first synthesis, because a lane that retires one blend level per cycle takes about
+20,000 cells in this library and two lanes come nearest the size estimate (see the runs record of
+the first synthesis). A lane retires one level per cycle through a backdrop loop of six stages, so
+six groups are interleaved in six slots. In cycle t slot t mod 6 may issue its group's next level,
+and a slot takes its next group as soon as its group has issued its top level. A span of depth d
+and length L therefore takes d * ceil(L / LANES) slot-cycles, and slots stay busy on spans shorter
+than 6 * ``LANES`` pixels.
 
 Level records and image pixels are broadcast to all lanes. A level that depends only on the record
 and source pixel (opacity, unpremultiplied source, its luminosity and saturation, reciprocals of
@@ -407,21 +410,20 @@ group can wait behind a full buffer. The output FIFO is the reorder store. Finis
 written at their positions, and the write pointer that the engine side sees moves only over
 contiguous written pixels, one position per core cycle at most.
 
-With three lanes at 133 MHz a full group of depth 7 takes 7 cycles for 3 pixels, which is
-57.0 Mpx/s. The engine's 50 Mpx/s is met at depth 7 when two conditions hold.
+The throughput bar is 50 * ``LANES`` / 3 Mpx/s, which is 33.3 Mpx/s with two lanes. With two lanes
+at 133 MHz a full group of depth 7 takes 7 cycles for 2 pixels, which is 38.0 Mpx/s. The bar is met
+at depth 7 when two conditions hold.
 
-* Over each line, at least 88% of the group positions hold a pixel (50 / 57.0).
+* Over each line, at least 88% of the group positions hold a pixel (33.3 / 38.0).
 * Over every run of consecutive groups in a line, the core time of the run exceeds the engine time
   of its pixels by no more than the 256 pixels that the output FIFO holds when the line starts,
-  that is n d * 7.518 ns <= (p + 256) * 20 ns for n groups of p pixels at depth d.
+  that is n d * 7.518 ns <= (p + 256) * T for n groups of p pixels at depth d, where T is the
+  engine's pixel time at the bar (30 ns with two lanes, 20 ns with three).
 
 The second condition covers a cluster of short spans that the line average hides. Stacks of seven
-levels with at most two image levels at half resolution meet the rate under these conditions.
-A cache hit takes no slot and writes one pixel a cycle, and the output FIFO takes one pixel a cycle,
-which bounds shallow stacks at 133 Mpx/s.
-
-``LANES`` may be 2 if the first synthesis runs over the cell estimate. The throughput then scales by
-``LANES / 3``.
+levels with at most two image levels at half resolution meet the bar under these conditions. The
+engine is held to the bar with ``eng_stall``. A cache hit takes no slot and writes one pixel a
+cycle, and the output FIFO takes one pixel a cycle, which bounds shallow stacks at 133 Mpx/s.
 
 Result cache
 ------------
