@@ -24,6 +24,13 @@ module fsc_reset_sync (
     end
 
     // Bypass in test mode so the scan tester controls every reset
-    assign rst_n = test_mode ? test_rst_n : stable;
+    // A kit cell keeps the bypass as one mux, so that in func mode the raw
+    // reset reaches nothing past the synchronizer.
+    sg13g2_mux2_1 u_bypass (
+        .A0 (stable),
+        .A1 (test_rst_n),
+        .S  (test_mode),
+        .X  (rst_n)
+    );
 
 endmodule

@@ -1,0 +1,88 @@
+{
+  "top": "fsc_chip",
+  "files": [
+    "rtl/fsc_chip.v",
+    "rtl/fsc_clock_gate.v",
+    "rtl/fsc_clock_mux.v",
+    "rtl/fsc_core.v",
+    "rtl/fsc_edge_decoder.v",
+    "rtl/fsc_host_parser.v",
+    "rtl/fsc_host_rx.v",
+    "rtl/fsc_image_fetch.v",
+    "rtl/fsc_lane.v",
+    "rtl/fsc_lane_reciprocal.v",
+    "rtl/fsc_lane_soft_light.v",
+    "rtl/fsc_output.v",
+    "rtl/fsc_reset_sync.v",
+    "rtl/fsc_ring.v",
+    "rtl/fsc_scan_out.v",
+    "rtl/fsc_sram_1p_256x32.v",
+    "rtl/fsc_sram_1p_256x48.v",
+    "rtl/fsc_sram_1p_256x64.v",
+    "rtl/fsc_sram_2p_256x32.v",
+    "rtl/fsc_stack_fetch.v",
+    "rtl/fsc_sync.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.518,
+      "target_ns": 7.518
+    },
+    {
+      "port": "host_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "eng_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "fsc_tb",
+    "files": [
+      "tb/*.sv"
+    ],
+    "inc": [],
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/fsc_model.sv",
+  "macros": [
+    "fsc_core",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/chip/config.mk",
+    "sdc": [
+      "sdc/fsc_chip_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_mpx_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

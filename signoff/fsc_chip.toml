@@ -1,0 +1,73 @@
+# Humenne-FSC chip: implementation
+include = "signoff/fsc_chip.limits.toml"
+design = "designs/fsc_chip.json"
+
+[files]
+synth = "build/chip/synth/fsc_chip.v"
+def = "build/chip/fsc_chip_6_final.def"
+gds = "build/chip/flow/results/ihp-sg13g2/fsc_chip/base/6_final.gds"
+
+# Pad views at each corner
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Core partition and its memories
+[[macro]]
+name = "fsc_core"
+lef = "build/core/results/ihp-sg13g2/fsc_core/base/fsc_core.lef"
+gds = "build/core/results/ihp-sg13g2/fsc_core/base/6_final.gds"
+lib = { slow = "build/core/results/ihp-sg13g2/fsc_core/base/fsc_core_slow.lib", typical = "build/core/results/ihp-sg13g2/fsc_core/base/fsc_core_typ.lib", fast = "build/core/results/ihp-sg13g2/fsc_core/base/fsc_core_fast.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["sdc/fsc_chip_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/fsc_chip_shift.sdc"]
+
+# Board load on the output pads
+[[timing.macro_pin]]
+name = ["u_pad_host_ready/pad", "u_pad_eng_data_*/pad", "u_pad_eng_valid/pad", "u_pad_eng_sol/pad", "u_pad_ring_out/pad"]
+reason = "the board loads every output with 10 pF, above the pad's 2.1 pF limit at the slow corner but inside its delay tables, which reach 15 pF"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "the core's flow swaps every flop for a scan flop and stitches eight chains after placement, so the netlist is compared in functional mode"
+
+# Resets and test pins
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode every domain reset inside the core is rst_n itself, and the shift simulation holds it high"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the die reset passes its pad to the core, which has one reset synchronizer for each domain"
