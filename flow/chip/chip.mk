@@ -1,4 +1,4 @@
-# Chip floorplan and placement
+# Chip floorplan, placement, routing and GDS
 
 CHIP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 CHIP_ROOT := $(abspath $(CHIP_FLOW_DIR)/../..)
@@ -15,6 +15,11 @@ CHIP_CORE_DIR ?= $(CHIP_ROOT)/build/core/results/ihp-sg13g2/fsc_core/base
 CHIP_CORE_LEF_SOURCE ?= $(CHIP_CORE_DIR)/fsc_core.lef
 CHIP_CORE_LIB_DIR ?= $(CHIP_CORE_DIR)
 
+# The core's layout. Until the core is hardened, point this at the stand-in
+# that chip-core-standin draws from the abstract:
+# CHIP_CORE_GDS_SOURCE=$(CHIP_BUILD)/standin/fsc_core_standin.gds
+CHIP_CORE_GDS_SOURCE ?= $(CHIP_CORE_DIR)/6_final.gds
+
 # The chip holds only pads and the core, so its RTL serves as the netlist.
 # Point CHIP_NETLIST_SOURCE at $(CHIP_BUILD)/synth/fsc_chip.v once the chip
 # level holds logic of its own.
@@ -26,14 +31,17 @@ CHIP_INPUTS := $(CHIP_BUILD)/inputs
 CHIP_WORK := $(CHIP_BUILD)/flow
 CHIP_RESULTS := $(CHIP_WORK)/results/ihp-sg13g2/fsc_chip/base
 CHIP_SCRIPTS := pad_order.tcl die_size.tcl tracks.tcl pad_ring.tcl core_place.tcl rows.tcl \
-                pdn.tcl pad_joints.tcl write_def.tcl picture.tcl
+                pdn.tcl pad_joints.tcl write_def.tcl picture.tcl antennas.tcl global_route.tcl \
+                detail_route.tcl core_standin.py stream.py fill.py
+CHIP_LOGS := $(CHIP_BUILD)/logs
+CHIP_REPORTS := $(CHIP_BUILD)/reports
 
 CHIP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CHIP_INPUTS)/config.mk CHIP_INPUTS=$(CHIP_INPUTS) \
   WORK_HOME=$(CHIP_WORK) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(CHIP_THREADS) \
   OPENROAD_EXE=$(CHIP_PNR_EXE)
 
-.PHONY: chip-floorplan chip-place chip-clean chip-force
+.PHONY: chip-floorplan chip-place chip-route chip-gds chip-core-standin chip-clean chip-force
 chip-force:
 
 # Copy each input into the build folder only when its content changes, so
@@ -49,6 +57,7 @@ $(eval $(call chip_input,fsc_chip.v,$(CHIP_NETLIST_SOURCE)))
 $(eval $(call chip_input,fsc_chip.sdc,$(CHIP_SDC_SOURCE)))
 $(eval $(call chip_input,pad_order.txt,$(CHIP_PAD_ORDER_SOURCE)))
 $(eval $(call chip_input,fsc_core.lef,$(CHIP_CORE_LEF_SOURCE)))
+$(eval $(call chip_input,fsc_core.gds,$(CHIP_CORE_GDS_SOURCE)))
 $(eval $(call chip_input,config.mk,$(CHIP_FLOW_DIR)/config.mk))
 $(foreach script,$(CHIP_SCRIPTS),$(eval $(call chip_input,$(script),$(CHIP_FLOW_DIR)/$(script))))
 $(foreach corner,slow fast typ,\
@@ -117,8 +126,99 @@ $(CHIP_BUILD)/fsc_chip_%.def: $(CHIP_RESULTS)/%.odb $(CHIP_INPUTS)/write_def.tcl
 
 $(CHIP_BUILD)/fsc_chip_%.png: $(CHIP_BUILD)/fsc_chip_%.def $(CHIP_INPUTS)/picture.tcl
 	QT_QPA_PLATFORM=offscreen CHIP_PICTURE_LEFS="$(CHIP_PICTURE_LEFS)" CHIP_PICTURE_DEF=$< CHIP_PICTURE=$@ \
+	  CHIP_PICTURE_AREA="$(CHIP_PICTURE_AREA)" \
 	  $(CHIP_VIEW_EXE) -no_init -no_splash -exit $(CHIP_INPUTS)/picture.tcl \
 	  > $(CHIP_BUILD)/picture_$*.log 2>&1 || { tail -20 $(CHIP_BUILD)/picture_$*.log; exit 1; }
+
+# Antenna diodes, global and detailed route, each on new content only
+define chip_own_step
+$(CHIP_RESULTS)/$(1).odb: $(2) $(CHIP_INPUTS)/$(3)
+	@echo "Chip: step $(1)"
+	@mkdir -p $(CHIP_LOGS) $(CHIP_REPORTS)
+	@rm -f $$@
+	CHIP_IN_ODB=$$< CHIP_OUT_ODB=$$@ CHIP_REPORTS=$(CHIP_REPORTS) $(CHIP_PNR_RUN) $(CHIP_INPUTS)/$(3) \
+	  > $(CHIP_LOGS)/$(1).log 2>&1 || { tail -20 $(CHIP_LOGS)/$(1).log; exit 1; }
+	@grep -h "^Antennas: [0-9]\|^Global route:\|^Detailed route:" $(CHIP_LOGS)/$(1).log || true
+endef
+
+$(eval $(call chip_own_step,4_antennas,$(CHIP_RESULTS)/3_place.odb,antennas.tcl))
+$(eval $(call chip_own_step,5_1_grt,$(CHIP_RESULTS)/4_antennas.odb,global_route.tcl))
+$(eval $(call chip_own_step,5_2_route,$(CHIP_RESULTS)/5_1_grt.odb,detail_route.tcl))
+
+# The DEF that sign-off reads, checked against the floorplan targets
+CHIP_CHECK_LEFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef $(CHIP_INPUTS)/fsc_core.lef
+$(CHIP_BUILD)/fsc_chip_final.def: $(CHIP_BUILD)/fsc_chip_5_2_route.def $(CHIP_ROOT)/scripts/check_die.py
+	python3 $(CHIP_ROOT)/scripts/check_die.py $< $(addprefix --lef ,$(CHIP_CHECK_LEFS)) \
+	  > $(CHIP_LOGS)/check_die.log 2>&1 || { cat $(CHIP_LOGS)/check_die.log; exit 1; }
+	@tail -1 $(CHIP_LOGS)/check_die.log
+	cp $< $@
+
+# Stand-in layout of the core: outline and pins only
+CHIP_PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+CHIP_LAYER_MAP = $(CHIP_PLATFORM_DIR)/sg13g2.map
+$(CHIP_BUILD)/standin/fsc_core_standin.gds: $(CHIP_INPUTS)/fsc_core.lef $(CHIP_INPUTS)/core_standin.py
+	@mkdir -p $(@D)
+	python3 $(CHIP_INPUTS)/core_standin.py --lef $< --tech-lef $(CHIP_PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	  --map $(CHIP_LAYER_MAP) --output $@
+
+# Routed chip merged with the layouts of pads, bond pads, cells and core
+CHIP_GDS_WORK = $(CHIP_BUILD)/gds
+CHIP_IO_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io
+CHIP_STREAM_LEFS = $(CHIP_PLATFORM_DIR)/lef/sg13g2_tech.lef $(CHIP_PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(CHIP_IO_DIR)/lef/sg13g2_io.lef $(CHIP_PLATFORM_DIR)/lef/bondpad_70x70.lef $(CHIP_INPUTS)/fsc_core.lef
+CHIP_STREAM_GDS = $(CHIP_PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(CHIP_IO_DIR)/gds/sg13g2_io.gds \
+  $(CHIP_PLATFORM_DIR)/gds/bondpad_70x70.gds $(CHIP_INPUTS)/fsc_core.gds
+$(CHIP_GDS_WORK)/fsc_chip_merged.gds: $(CHIP_BUILD)/fsc_chip_final.def $(CHIP_INPUTS)/stream.py $(CHIP_INPUTS)/fsc_core.gds
+	@mkdir -p $(@D) $(CHIP_LOGS)
+	python3 $(CHIP_INPUTS)/stream.py --def $< $(addprefix --lef ,$(CHIP_STREAM_LEFS)) \
+	  $(addprefix --gds ,$(CHIP_STREAM_GDS)) --map $(CHIP_LAYER_MAP) --top fsc_chip --output $@ \
+	  > $(CHIP_LOGS)/stream.log 2>&1 || { tail -20 $(CHIP_LOGS)/stream.log; exit 1; }
+	@tail -1 $(CHIP_LOGS)/stream.log
+
+# Seal ring from the kit's script, in the top cell. The script gives its
+# width to the ring's vertical extent, so the die's height goes in as width.
+CHIP_KLAYOUT ?= klayout
+CHIP_KIT_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+CHIP_KIT_RUN = PDK=ihp-sg13g2 KLAYOUT_PATH=$(CHIP_KIT_KLAYOUT) $(CHIP_KLAYOUT) -n sg13g2 -zz
+$(CHIP_GDS_WORK)/fsc_chip_sealed.gds: $(CHIP_GDS_WORK)/fsc_chip_merged.gds $(CHIP_INPUTS)/die.mk
+	@rm -f $@
+	$(CHIP_KIT_RUN) -r $(CHIP_KIT_KLAYOUT)/tech/scripts/sealring.py \
+	  -rd width=$$(awk '/^export DIE_AREA/ { print $$7 - $$5 }' $(CHIP_INPUTS)/die.mk) \
+	  -rd height=$$(awk '/^export DIE_AREA/ { print $$6 - $$4 }' $(CHIP_INPUTS)/die.mk) \
+	  -rd input=$< -rd output=$@ > $(CHIP_LOGS)/sealring.log 2>&1 || { tail -20 $(CHIP_LOGS)/sealring.log; exit 1; }
+	@test -s $@ || { echo "Chip: the seal ring script wrote no layout"; exit 1; }
+
+# Density fill in the top cell, then the kit's density deck
+$(CHIP_BUILD)/fsc_chip.gds: $(CHIP_GDS_WORK)/fsc_chip_sealed.gds $(CHIP_INPUTS)/fill.py
+	python3 $(CHIP_INPUTS)/fill.py --input $< --output $@ --top fsc_chip --core-cell fsc_core \
+	  > $(CHIP_LOGS)/fill.log 2>&1 || { rm -f $@; tail -20 $(CHIP_LOGS)/fill.log; exit 1; }
+	@grep "^Fill:" $(CHIP_LOGS)/fill.log
+
+CHIP_DENSITY = $(CHIP_BUILD)/density
+$(CHIP_DENSITY)/density.ok: $(CHIP_BUILD)/fsc_chip.gds
+	@rm -rf $(CHIP_DENSITY) && mkdir -p $(CHIP_DENSITY)
+	python3 $(CHIP_KIT_KLAYOUT)/tech/drc/run_drc.py --path=$< --topcell=fsc_chip --density_only \
+	  --density_thr=$(CHIP_THREADS) --run_dir=$(CHIP_DENSITY) > $(CHIP_LOGS)/density.log 2>&1 \
+	  || { tail -20 $(CHIP_LOGS)/density.log; exit 1; }
+	@grep -h "Density %" $(CHIP_LOGS)/density.log | sed 's/.*: //'
+	@test -n "$$(ls $(CHIP_DENSITY)/*.lyrdb 2>/dev/null)" || { echo "Chip: the density deck wrote no report"; exit 1; }
+	@! grep -q "<item>" $(CHIP_DENSITY)/*.lyrdb || { echo "Chip: density violations in $(CHIP_DENSITY)"; exit 1; }
+	@grep -q "No DRC violations" $(CHIP_LOGS)/density.log || { echo "Chip: the density deck did not pass"; exit 1; }
+	@echo "Chip: density rules pass" && touch $@
+
+# Detail of the south gap, where the host link runs from its pads to the
+# core's pin channel; the whole die is too coarse to show the wires
+$(CHIP_BUILD)/fsc_chip_5_2_route_south.png: $(CHIP_BUILD)/fsc_chip_5_2_route.def $(CHIP_INPUTS)/picture.tcl
+	QT_QPA_PLATFORM=offscreen CHIP_PICTURE_LEFS="$(CHIP_PICTURE_LEFS)" CHIP_PICTURE_DEF=$< CHIP_PICTURE=$@ \
+	  CHIP_PICTURE_AREA="1300 300 2300 400" $(CHIP_VIEW_EXE) -no_init -no_splash -exit $(CHIP_INPUTS)/picture.tcl \
+	  > $(CHIP_BUILD)/picture_5_2_route_south.log 2>&1 || { tail -20 $(CHIP_BUILD)/picture_5_2_route_south.log; exit 1; }
+
+chip-core-standin: $(CHIP_BUILD)/standin/fsc_core_standin.gds
+
+chip-route: $(CHIP_RESULTS)/5_2_route.odb $(CHIP_BUILD)/fsc_chip_final.def $(CHIP_BUILD)/fsc_chip_5_2_route.png \
+            $(CHIP_BUILD)/fsc_chip_5_2_route_south.png
+
+chip-gds: $(CHIP_BUILD)/fsc_chip.gds $(CHIP_DENSITY)/density.ok
 
 chip-floorplan: $(CHIP_RESULTS)/2_floorplan.odb $(CHIP_BUILD)/fsc_chip_2_floorplan.def \
                 $(CHIP_BUILD)/fsc_chip_2_floorplan.png
@@ -127,4 +227,5 @@ chip-place: $(CHIP_RESULTS)/3_place.odb $(CHIP_BUILD)/fsc_chip_3_place.def \
             $(CHIP_BUILD)/fsc_chip_3_place.png
 
 chip-clean:
-	rm -rf $(CHIP_INPUTS) $(CHIP_WORK) $(CHIP_BUILD)/fsc_chip_*.def $(CHIP_BUILD)/fsc_chip_*.png
+	rm -rf $(CHIP_INPUTS) $(CHIP_WORK) $(CHIP_BUILD)/fsc_chip_*.def $(CHIP_BUILD)/fsc_chip_*.png \
+	  $(CHIP_LOGS) $(CHIP_REPORTS) $(CHIP_GDS_WORK) $(CHIP_DENSITY) $(CHIP_BUILD)/fsc_chip.gds
