@@ -688,13 +688,15 @@ module fsc_lane #(
   wire [5:0] l2_sat_rank = l2_hue ? l2_source_rank : l2_backdrop_rank;
   wire [7:0] l2_middle   = mul255(l2_product[7:0], l2_top);
 
-  reg  [23:0] l2_ss_triple;
+  wire [23:0] l2_ss_triple;
 
-  always @(*) begin
-    l2_ss_triple = 24'd0;
-    l2_ss_triple[8*l2_sat_rank[5:4] +: 8] = l2_top;
-    l2_ss_triple[8*l2_sat_rank[3:2] +: 8] = l2_middle;
-  end
+  // Place the top and middle values at their channels; the minimum stays 0
+  generate
+    for (ch = 0; ch < 3; ch = ch + 1) begin : gen_ss_triple
+      assign l2_ss_triple[8*ch +: 8] = (l2_sat_rank[5:4] == ch) ? l2_top :
+                                       (l2_sat_rank[3:2] == ch) ? l2_middle : 8'd0;
+    end
+  endgenerate
 
   // Compute lum, max - lum and both clip tests of the SetSat triple as parallel sums
   wire [7:0]  l2_luma_target = l2_hue || l2_sat_mode || l2_color_mode ? l2_backdrop_luma : l2_luma;
