@@ -54,11 +54,26 @@
   "bench": {
     "top": "fsc_tb",
     "files": [
-      "tb/*.sv"
+      "tb/fsc_model.sv",
+      "tb/fsc_host_driver.sv",
+      "tb/fsc_ring_driver.sv",
+      "tb/fsc_engine_monitor.sv",
+      "tb/fsc_tb.sv"
     ],
     "inc": [],
     "plusargs": [
-      "+test=workload"
+      "+test=smoke",
+      "+test=workload",
+      "+test=operators",
+      "+test=cache",
+      "+test=deep_group",
+      "+test=wide_images",
+      "+test=short_spans",
+      "+test=pin_reset",
+      "+test=core_reset",
+      "+test=host_reset",
+      "+test=engine_reset",
+      "+test=stalls"
     ]
   },
   "spec": "doc/specification.rst",
