@@ -46,6 +46,12 @@ module fsc_core #(
     wire        host_arst_n;
     wire        eng_arst_n;
 
+    // FIFO side clears while the other domain is reset
+    wire        peer_host_clear;
+    wire        peer_eng_clear;
+    wire        host_peer_core_clear;
+    wire        eng_peer_core_clear;
+
     // Ring fields and status
     wire [12:0] cfg_line_width;
     wire [23:0] cfg_page_color;
@@ -63,9 +69,7 @@ module fsc_core #(
     wire        rd_valid;
     wire        rd_ready;
     wire [31:0] rd_data;
-    wire        host_fifo_rst_n;
     wire        rx_enable;
-    wire        out_fifo_rst_n;
 
     // Band control
     wire        band_busy;
@@ -236,14 +240,13 @@ module fsc_core #(
         .host_rst_n        (host_rst_n),
         .clk               (clk),
         .core_rst_n        (core_rst_n),
-        .test_mode         (test_mode),
-        .test_rst_n        (rst_n),
+        .peer_core_clear   (host_peer_core_clear),
+        .peer_host_clear   (peer_host_clear),
         .host_valid        (host_valid),
         .host_data         (host_data),
         .host_ready        (host_ready),
         .status_overflow   (status_overflow),
         .host_clear_status (host_clear_status),
-        .host_fifo_rst_n   (host_fifo_rst_n),
         .rx_enable         (rx_enable),
         .rd_valid          (rd_valid),
         .rd_ready          (rd_ready),
@@ -257,9 +260,9 @@ module fsc_core #(
         .rd_valid         (rd_valid),
         .rd_ready         (rd_ready),
         .rd_data          (rd_data),
-        .host_fifo_rst_n  (host_fifo_rst_n),
         .rx_enable        (rx_enable),
-        .out_fifo_rst_n   (out_fifo_rst_n),
+        .peer_host_clear  (peer_host_clear),
+        .peer_eng_clear   (peer_eng_clear),
         .cfg_resume       (cfg_resume),
         .status_resync    (status_resync),
         .band_busy        (band_busy),
@@ -428,15 +431,14 @@ module fsc_core #(
         .rst_n             (core_rst_n),
         .eng_clk           (eng_clock),
         .eng_rst_n         (eng_rst_n),
-        .test_mode         (test_mode),
-        .test_rst_n        (rst_n),
+        .peer_eng_clear    (peer_eng_clear),
+        .peer_core_clear   (eng_peer_core_clear),
         .band_start        (band_start),
         .band_abort        (band_abort),
         .band_lines        (band_lines),
         .cfg_line_width    (cfg_line_width),
         .cfg_page_color    (cfg_page_color),
         .band_busy         (band_busy),
-        .out_fifo_rst_n    (out_fifo_rst_n),
         .lookup_valid      (lookup_valid),
         .lookup_stack      (lookup_stack),
         .lookup_done       (lookup_done),
@@ -481,9 +483,16 @@ module fsc_core #(
         .host_hard_rst_n   (host_hard_rst_n),
         .eng_clk           (eng_clock),
         .eng_hard_rst_n    (eng_hard_rst_n),
+        .core_rst_n        (core_rst_n),
+        .host_rst_n        (host_rst_n),
+        .eng_rst_n         (eng_rst_n),
         .soft_rst_core     (soft_rst_core),
         .soft_rst_host     (soft_rst_host),
         .soft_rst_eng      (soft_rst_eng),
+        .peer_host_clear   (peer_host_clear),
+        .peer_eng_clear    (peer_eng_clear),
+        .host_peer_core_clear (host_peer_core_clear),
+        .eng_peer_core_clear  (eng_peer_core_clear),
         .cfg_line_width    (cfg_line_width),
         .cfg_page_color    (cfg_page_color),
         .cfg_resume        (cfg_resume),

@@ -7,9 +7,9 @@ module fsc_host_parser (
     input  wire        rd_valid,
     output wire        rd_ready,
     input  wire [31:0] rd_data,
-    input  wire        host_fifo_rst_n,
     output reg         rx_enable,
-    input  wire        out_fifo_rst_n,
+    input  wire        peer_host_clear,
+    input  wire        peer_eng_clear,
 
     input  wire        cfg_resume,
     output wire        status_resync,
@@ -51,19 +51,17 @@ module fsc_host_parser (
     localparam [2:0] STATE_RECORD_FLAGS = 3'd4;
     localparam [2:0] STATE_IMAGE = 3'd5;
 
-    // Band abort from the FIFO resets
-    reg host_fifo_ready;
-    reg out_fifo_ready;
+    // Abort the band while a FIFO side is cleared and after reset
+    // The clear from the previous cycle also holds the abort for one cycle after a reset ends.
+    reg peer_clear_q;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            host_fifo_ready <= 1'b0;
-            out_fifo_ready <= 1'b0;
+            peer_clear_q <= 1'b1;
             band_abort <= 1'b1;
         end else begin
-            host_fifo_ready <= host_fifo_rst_n;
-            out_fifo_ready <= out_fifo_rst_n;
-            band_abort <= ~host_fifo_rst_n | ~out_fifo_rst_n | ~host_fifo_ready | ~out_fifo_ready;
+            peer_clear_q <= peer_host_clear | peer_eng_clear;
+            band_abort <= peer_host_clear | peer_eng_clear | peer_clear_q;
         end
     end
 
@@ -159,7 +157,7 @@ module fsc_host_parser (
                 resume_pending <= 1'b0;
             else if (discard & cfg_resume)
                 resume_pending <= 1'b1;
-            rx_enable <= host_fifo_rst_n & ~band_abort & (~discard | leave_discard);
+            rx_enable <= ~peer_host_clear & ~band_abort & (~discard | leave_discard);
         end
     end
 

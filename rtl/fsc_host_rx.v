@@ -5,8 +5,8 @@ module fsc_host_rx (
     input  wire        host_rst_n,
     input  wire        clk,
     input  wire        core_rst_n,
-    input  wire        test_mode,
-    input  wire        test_rst_n,
+    input  wire        peer_core_clear,
+    input  wire        peer_host_clear,
 
     input  wire        host_valid,
     input  wire [15:0] host_data,
@@ -15,7 +15,6 @@ module fsc_host_rx (
     output reg         status_overflow,
     input  wire        host_clear_status,
 
-    output wire        host_fifo_rst_n,
     input  wire        rx_enable,
     output reg         rd_valid,
     input  wire        rd_ready,
@@ -41,55 +40,42 @@ module fsc_host_rx (
         end
     endfunction
 
-    // FIFO reset from either domain
-    wire fifo_arst_n;
-    wire write_rst_n;
+    // Each side is reset by its own domain and cleared synchronously while the other domain is reset.
+    // A cleared side holds its published Gray pointer and lets it fall to zero only after the clear ends, when
+    // the other side is still in reset, so the other side never sees the pointer jump while it runs.
+    wire write_clear;
+    wire read_clear;
 
-    assign fifo_arst_n = host_rst_n & core_rst_n;
-
-    fsc_reset_sync u_write_rst_sync (
-        .clk        (host_clk),
-        .arst_n     (fifo_arst_n),
-        .test_mode  (test_mode),
-        .test_rst_n (test_rst_n),
-        .rst_n      (write_rst_n)
-    );
-
-    fsc_reset_sync u_read_rst_sync (
-        .clk        (clk),
-        .arst_n     (fifo_arst_n),
-        .test_mode  (test_mode),
-        .test_rst_n (test_rst_n),
-        .rst_n      (host_fifo_rst_n)
-    );
+    assign write_clear = peer_core_clear;
+    assign read_clear = peer_host_clear;
 
     // Receive enable into host_clk
     reg  enable_core;
     wire enable_host;
     wire hold;
 
-    always @(posedge clk or negedge host_fifo_rst_n) begin
-        if (!host_fifo_rst_n)
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n)
             enable_core <= 1'b0;
         else
-            enable_core <= rx_enable;
+            enable_core <= rx_enable & ~read_clear;
     end
 
     fsc_sync u_enable_sync (
         .clk   (host_clk),
-        .rst_n (write_rst_n),
+        .rst_n (host_rst_n),
         .d     (enable_core),
         .q     (enable_host)
     );
 
-    assign hold = ~enable_host;
+    assign hold = ~enable_host | write_clear;
 
     // Capture the link at the pad
     reg        beat_valid;
     reg [15:0] beat_data;
 
-    always @(posedge host_clk or negedge write_rst_n) begin
-        if (!write_rst_n)
+    always @(posedge host_clk or negedge host_rst_n) begin
+        if (!host_rst_n)
             beat_valid <= 1'b0;
         else
             beat_valid <= host_valid;
@@ -106,8 +92,8 @@ module fsc_host_rx (
 
     assign word_complete = beat_valid & upper_valid & ~hold;
 
-    always @(posedge host_clk or negedge write_rst_n) begin
-        if (!write_rst_n)
+    always @(posedge host_clk or negedge host_rst_n) begin
+        if (!host_rst_n)
             upper_valid <= 1'b0;
         else if (hold)
             upper_valid <= 1'b0;
@@ -130,15 +116,17 @@ module fsc_host_rx (
         for (sync_index = 0; sync_index < 9; sync_index = sync_index + 1) begin : gen_read_sync
             fsc_sync u_sync (
                 .clk   (host_clk),
-                .rst_n (write_rst_n),
+                .rst_n (host_rst_n),
                 .d     (read_gray[sync_index]),
                 .q     (read_gray_host[sync_index])
             );
         end
     endgenerate
 
-    always @(posedge host_clk or negedge write_rst_n) begin
-        if (!write_rst_n)
+    always @(posedge host_clk or negedge host_rst_n) begin
+        if (!host_rst_n)
+            read_count_host <= 9'd0;
+        else if (write_clear)
             read_count_host <= 9'd0;
         else
             read_count_host <= gray_to_binary(read_gray_host);
@@ -162,11 +150,14 @@ module fsc_host_rx (
     reg [31:0] write_data;
     reg [8:0]  write_gray;
 
-    always @(posedge host_clk or negedge write_rst_n) begin
-        if (!write_rst_n) begin
+    always @(posedge host_clk or negedge host_rst_n) begin
+        if (!host_rst_n) begin
             write_enable <= 1'b0;
             write_count <= 9'd0;
             write_gray <= 9'd0;
+        end else if (write_clear) begin
+            write_enable <= 1'b0;
+            write_count <= 9'd0;
         end else begin
             write_enable <= write_word;
             if (write_word)
@@ -183,11 +174,11 @@ module fsc_host_rx (
     end
 
     // Drive ready from the fill level
-    always @(posedge host_clk or negedge write_rst_n) begin
-        if (!write_rst_n)
+    always @(posedge host_clk or negedge host_rst_n) begin
+        if (!host_rst_n)
             host_ready <= 1'b0;
         else
-            host_ready <= ~hold & (fill <= READY_LIMIT);
+            host_ready <= ~hold & ~write_clear & (fill <= READY_LIMIT);
     end
 
     // Record dropped words
@@ -207,7 +198,7 @@ module fsc_host_rx (
         for (sync_index = 0; sync_index < 9; sync_index = sync_index + 1) begin : gen_write_sync
             fsc_sync u_sync (
                 .clk   (clk),
-                .rst_n (host_fifo_rst_n),
+                .rst_n (core_rst_n),
                 .d     (write_gray[sync_index]),
                 .q     (write_gray_core[sync_index])
             );
@@ -216,6 +207,7 @@ module fsc_host_rx (
 
     // Read pipeline: issue, macro output, capture register, output queue
     reg  [8:0]  read_count;
+    reg  [8:0]  read_count_gray;
     reg         read_pending;
     reg         capture_valid;
     reg  [31:0] capture_data;
@@ -230,25 +222,32 @@ module fsc_host_rx (
     wire [31:0] read_word;
     wire [2:0]  queue_load;
 
-    assign fifo_empty = (read_gray == write_gray_core);
+    assign fifo_empty = (read_count_gray == write_gray_core);
     assign pop = rd_valid & rd_ready;
     assign read_count_next = read_count + 9'd1;
 
     // Issue a read only if the queue still has room when its word arrives two cycles later.
     assign queue_load = {2'd0, rd_valid} + {2'd0, queue1_valid} + {2'd0, queue2_valid} + {2'd0, capture_valid} + {2'd0, read_pending} - {2'd0, pop};
-    assign read_issue = ~fifo_empty & (queue_load < 3'd3);
+    assign read_issue = ~read_clear & ~fifo_empty & (queue_load < 3'd3);
 
-    always @(posedge clk or negedge host_fifo_rst_n) begin
-        if (!host_fifo_rst_n) begin
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
             read_count <= 9'd0;
+            read_count_gray <= 9'd0;
             read_gray <= 9'd0;
+            read_pending <= 1'b0;
+            capture_valid <= 1'b0;
+        end else if (read_clear) begin
+            read_count <= 9'd0;
+            read_count_gray <= 9'd0;
             read_pending <= 1'b0;
             capture_valid <= 1'b0;
         end else begin
             if (read_issue) begin
                 read_count <= read_count_next;
-                read_gray <= binary_to_gray(read_count_next);
+                read_count_gray <= binary_to_gray(read_count_next);
             end
+            read_gray <= read_count_gray;
             read_pending <= read_issue;
             capture_valid <= read_pending;
         end
@@ -272,8 +271,12 @@ module fsc_host_rx (
     assign shift0_data = pop ? queue1_data : rd_data;
     assign shift1_data = pop ? queue2_data : queue1_data;
 
-    always @(posedge clk or negedge host_fifo_rst_n) begin
-        if (!host_fifo_rst_n) begin
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            rd_valid <= 1'b0;
+            queue1_valid <= 1'b0;
+            queue2_valid <= 1'b0;
+        end else if (read_clear) begin
             rd_valid <= 1'b0;
             queue1_valid <= 1'b0;
             queue2_valid <= 1'b0;

@@ -10,8 +10,8 @@ module fsc_output #(
     input rst_n,
     input eng_clk,
     input eng_rst_n,
-    input test_mode,
-    input test_rst_n,
+    input peer_eng_clear,
+    input peer_core_clear,
 
     input band_start,
     input band_abort,
@@ -19,7 +19,6 @@ module fsc_output #(
     input [12:0] cfg_line_width,
     input [23:0] cfg_page_color,
     output band_busy,
-    output out_fifo_rst_n,
 
     input lookup_valid,
     input [8:0] lookup_stack,
@@ -72,30 +71,14 @@ module fsc_output #(
     localparam TAG_STACK = 13;
     localparam TAG_EPOCH = 22;
 
-    // Output FIFO reset on both sides
-    wire fifo_arst_n;
-    wire fifo_rst_n;
-    wire fifo_eng_rst_n;
+    // Each FIFO side is reset by its own domain and cleared synchronously while the other domain is reset.
+    // A cleared side holds its published Gray pointers and lets them fall to zero only after the clear ends,
+    // when the other side is still in reset, so the other side never sees a pointer jump while it runs.
+    wire write_clear;
+    wire read_clear;
 
-    assign fifo_arst_n = rst_n && eng_rst_n;
-
-    fsc_reset_sync u_fifo_rst_core (
-        .clk(clk),
-        .arst_n(fifo_arst_n),
-        .test_mode(test_mode),
-        .test_rst_n(test_rst_n),
-        .rst_n(fifo_rst_n)
-    );
-
-    fsc_reset_sync u_fifo_rst_eng (
-        .clk(eng_clk),
-        .arst_n(fifo_arst_n),
-        .test_mode(test_mode),
-        .test_rst_n(test_rst_n),
-        .rst_n(fifo_eng_rst_n)
-    );
-
-    assign out_fifo_rst_n = fifo_rst_n;
+    assign write_clear = peer_eng_clear;
+    assign read_clear = peer_core_clear;
 
     // Band settings
     reg [23:0] page_color;
@@ -256,8 +239,8 @@ module fsc_output #(
         end
     end
 
-    always @(posedge clk or negedge fifo_rst_n) begin
-        if (!fifo_rst_n) begin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             finish_write <= {FINISH_BITS{1'b0}};
             finish_read <= {FINISH_BITS{1'b0}};
             finish_count <= {(FINISH_BITS+1){1'b0}};
@@ -299,8 +282,8 @@ module fsc_output #(
         end
     end
 
-    always @(posedge clk or negedge fifo_rst_n) begin
-        if (!fifo_rst_n) begin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             hit_write <= {HIT_BITS{1'b0}};
             hit_read <= {HIT_BITS{1'b0}};
             hit_queued <= {(HIT_BITS+1){1'b0}};
@@ -359,8 +342,8 @@ module fsc_output #(
     assign finish_pop = emit && !pick_hit && pixel_last;
     assign hit_pop = emit && pick_hit && pixel_last;
 
-    always @(posedge clk or negedge fifo_rst_n) begin
-        if (!fifo_rst_n) begin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             drain_active <= 1'b0;
             drain_hit <= 1'b0;
             drain_index <= 2'd0;
@@ -382,8 +365,8 @@ module fsc_output #(
     reg lane_credit_q;
     reg hit_credit_q;
 
-    always @(posedge clk or negedge fifo_rst_n) begin
-        if (!fifo_rst_n) begin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             lane_credit_q <= 1'b0;
             hit_credit_q <= 1'b0;
         end else begin
@@ -405,8 +388,8 @@ module fsc_output #(
     reg select_fill;
     reg [8:0] select_stack;
 
-    always @(posedge clk or negedge fifo_rst_n) begin
-        if (!fifo_rst_n) begin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             select_valid <= 1'b0;
         end else begin
             select_valid <= emit;
@@ -444,8 +427,8 @@ module fsc_output #(
 
     assign uncovered = 8'd255 - select_rgba[7:0];
 
-    always @(posedge clk or negedge fifo_rst_n) begin
-        if (!fifo_rst_n) begin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             blend_valid <= 1'b0;
         end else begin
             blend_valid <= select_valid && !band_abort;
@@ -497,11 +480,11 @@ module fsc_output #(
     reg [7:0] fifo_address;
     reg [31:0] fifo_wdata;
 
-    always @(posedge clk or negedge fifo_rst_n) begin
-        if (!fifo_rst_n) begin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             fifo_we <= 1'b0;
         end else begin
-            fifo_we <= blend_valid && !band_abort;
+            fifo_we <= blend_valid && !band_abort && !write_clear;
         end
     end
 
@@ -556,14 +539,14 @@ module fsc_output #(
     wire write_at_commit;
     wire write_at_next;
 
-    assign advance = head_done && !band_abort;
+    assign advance = head_done && !band_abort && !write_clear;
     assign write_at_commit = fifo_we && fifo_address == commit[7:0];
     assign write_at_next = fifo_we && fifo_address == commit_next[7:0];
 
-    always @(posedge clk or negedge fifo_rst_n) begin
-        if (!fifo_rst_n) begin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             written <= 256'd0;
-        end else if (band_abort) begin
+        end else if (band_abort || write_clear) begin
             written <= 256'd0;
         end else begin
             if (fifo_we) begin
@@ -576,8 +559,12 @@ module fsc_output #(
     end
 
     // Look one position ahead so the bitmap read starts from a register
-    always @(posedge clk or negedge fifo_rst_n) begin
-        if (!fifo_rst_n) begin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            commit <= 9'd0;
+            commit_next <= 9'd1;
+            head_done <= 1'b0;
+        end else if (write_clear) begin
             commit <= 9'd0;
             commit_next <= 9'd1;
             head_done <= 1'b0;
@@ -604,8 +591,13 @@ module fsc_output #(
 
     assign x_last = commit_x == width_minus_one;
 
-    always @(posedge clk or negedge fifo_rst_n) begin
-        if (!fifo_rst_n) begin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            commit_x <= 13'd0;
+            commit_advance_q <= 1'b0;
+            commit_odd_q <= 1'b0;
+            commit_last_q <= 1'b0;
+        end else if (write_clear) begin
             commit_x <= 13'd0;
             commit_advance_q <= 1'b0;
             commit_odd_q <= 1'b0;
@@ -634,12 +626,15 @@ module fsc_output #(
 
     // Count a line four clk cycles after its last pixel is committed. That is longer than one
     // eng_clk period, so the engine side never sees the line before the pointer that covers it.
-    always @(posedge clk or negedge fifo_rst_n) begin
-        if (!fifo_rst_n) begin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             commit_gray <= 9'd0;
             line_delay <= 4'd0;
             lines_committed <= 9'd0;
             lines_gray <= 9'd0;
+        end else if (write_clear) begin
+            line_delay <= 4'd0;
+            lines_committed <= 9'd0;
         end else begin
             commit_gray <= commit ^ (commit >> 1);
             line_delay <= {line_delay[2:0], commit_last_q};
@@ -693,7 +688,7 @@ module fsc_output #(
         for (sync_index = 0; sync_index < 9; sync_index = sync_index + 1) begin : gen_read_sync
             fsc_sync u_sync (
                 .clk(clk),
-                .rst_n(fifo_rst_n),
+                .rst_n(rst_n),
                 .d(read_gray[sync_index]),
                 .q(read_gray_core[sync_index])
             );
@@ -707,8 +702,10 @@ module fsc_output #(
         end
     end
 
-    always @(posedge clk or negedge fifo_rst_n) begin
-        if (!fifo_rst_n) begin
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_position_q <= 9'd0;
+        end else if (write_clear) begin
             read_position_q <= 9'd0;
         end else begin
             read_position_q <= read_binary;
@@ -730,7 +727,7 @@ module fsc_output #(
         for (sync_index = 0; sync_index < 9; sync_index = sync_index + 1) begin : gen_commit_sync
             fsc_sync u_sync (
                 .clk(eng_clk),
-                .rst_n(fifo_eng_rst_n),
+                .rst_n(eng_rst_n),
                 .d(commit_gray[sync_index]),
                 .q(commit_gray_eng[sync_index])
             );
@@ -738,7 +735,7 @@ module fsc_output #(
         for (sync_index = 0; sync_index < 9; sync_index = sync_index + 1) begin : gen_lines_sync
             fsc_sync u_sync (
                 .clk(eng_clk),
-                .rst_n(fifo_eng_rst_n),
+                .rst_n(eng_rst_n),
                 .d(lines_gray[sync_index]),
                 .q(lines_gray_eng[sync_index])
             );
@@ -754,8 +751,11 @@ module fsc_output #(
         end
     end
 
-    always @(posedge eng_clk or negedge fifo_eng_rst_n) begin
-        if (!fifo_eng_rst_n) begin
+    always @(posedge eng_clk or negedge eng_rst_n) begin
+        if (!eng_rst_n) begin
+            commit_eng <= 9'd0;
+            lines_eng <= 9'd0;
+        end else if (read_clear) begin
             commit_eng <= 9'd0;
             lines_eng <= 9'd0;
         end else begin
@@ -786,13 +786,17 @@ module fsc_output #(
 
     // Count a word as held from its read request until it leaves the prefetch queue
     assign reserved = {2'd0, read_pending} + {2'd0, read_q_valid} + prefetch_count;
-    assign fifo_read = fifo_level != 9'd0 && reserved < 3'd4;
+    assign fifo_read = !read_clear && fifo_level != 9'd0 && reserved < 3'd4;
     assign fifo_read_address = read_address[7:0];
 
-    always @(posedge eng_clk or negedge fifo_eng_rst_n) begin
-        if (!fifo_eng_rst_n) begin
+    always @(posedge eng_clk or negedge eng_rst_n) begin
+        if (!eng_rst_n) begin
             read_address <= 9'd0;
             read_gray <= 9'd0;
+            read_pending <= 1'b0;
+            read_q_valid <= 1'b0;
+        end else if (read_clear) begin
+            read_address <= 9'd0;
             read_pending <= 1'b0;
             read_q_valid <= 1'b0;
         end else begin
@@ -815,8 +819,12 @@ module fsc_output #(
         end
     end
 
-    always @(posedge eng_clk or negedge fifo_eng_rst_n) begin
-        if (!fifo_eng_rst_n) begin
+    always @(posedge eng_clk or negedge eng_rst_n) begin
+        if (!eng_rst_n) begin
+            prefetch_write <= 2'd0;
+            prefetch_read <= 2'd0;
+            prefetch_count <= 3'd0;
+        end else if (read_clear) begin
             prefetch_write <= 2'd0;
             prefetch_read <= 2'd0;
             prefetch_count <= 3'd0;
@@ -856,12 +864,18 @@ module fsc_output #(
     assign out_load = out_free && prefetch_count != 3'd0 && (!prefetch_head[24] || start_allowed);
     assign underrun_event = transfer && !out_load && in_line;
 
-    always @(posedge eng_clk or negedge fifo_eng_rst_n) begin
-        if (!fifo_eng_rst_n) begin
+    always @(posedge eng_clk or negedge eng_rst_n) begin
+        if (!eng_rst_n) begin
             out_valid <= 1'b0;
             out_sol <= 1'b0;
             out_eol <= 1'b0;
             out_data <= 24'd0;
+            in_line <= 1'b0;
+            lines_passed <= 9'd0;
+        end else if (read_clear) begin
+            out_valid <= 1'b0;
+            out_sol <= 1'b0;
+            out_eol <= 1'b0;
             in_line <= 1'b0;
             lines_passed <= 9'd0;
         end else begin

@@ -13,10 +13,17 @@ module fsc_ring (
     input  wire        host_hard_rst_n,
     input  wire        eng_clk,
     input  wire        eng_hard_rst_n,
+    input  wire        core_rst_n,
+    input  wire        host_rst_n,
+    input  wire        eng_rst_n,
 
     output wire        soft_rst_core,
     output wire        soft_rst_host,
     output wire        soft_rst_eng,
+    output wire        peer_host_clear,
+    output wire        peer_eng_clear,
+    output wire        host_peer_core_clear,
+    output wire        eng_peer_core_clear,
     output wire [12:0] cfg_line_width,
     output wire [23:0] cfg_page_color,
     output wire        cfg_resume,
@@ -40,6 +47,7 @@ module fsc_ring (
     reg         shifted;
     reg         busy;
     reg         request;
+    reg         load_phase;
     reg  [1:0]  status_wait;
 
     wire [4:0]  frame_ctrl;
@@ -55,6 +63,8 @@ module fsc_ring (
     wire        core_request;
     wire        core_load;
     reg         core_ack;
+    reg         core_host_clear;
+    reg         core_eng_clear;
     reg         core_soft_reset;
     reg  [12:0] core_line_width;
     reg  [23:0] core_page_color;
@@ -64,12 +74,14 @@ module fsc_ring (
     wire        host_request;
     wire        host_load;
     reg         host_ack;
+    reg         host_core_clear;
     reg         host_soft_reset;
     reg         host_clear;
 
     wire        eng_request;
     wire        eng_load;
     reg         eng_ack;
+    reg         eng_core_clear;
     reg         eng_soft_reset;
     reg         eng_clear;
 
@@ -90,8 +102,10 @@ module fsc_ring (
     assign frame_line_width = frame[20:8];
     assign frame_page_color = frame[47:24];
 
-    // Shift and start updates
+    // Shift and run updates in two phases
     // A shift request that arrives while an update is in flight is dropped, so the fields stay stable for the shadows.
+    // The first phase sets the peer clears and the second loads the soft resets and the other fields, so a FIFO side
+    // stops reading a domain's pointers before that domain's reset asserts, and resumes while that domain is still held.
     assign update_start = !busy && !ring_en && shifted;
 
     always @(posedge ring_clk or negedge ring_rst_n) begin
@@ -101,6 +115,7 @@ module fsc_ring (
             shifted <= 1'b0;
             busy <= 1'b0;
             request <= 1'b0;
+            load_phase <= 1'b0;
             status_wait <= 2'd0;
         end else begin
             ring_out_q <= frame[55];
@@ -112,9 +127,14 @@ module fsc_ring (
                 busy <= 1'b1;
                 shifted <= 1'b0;
                 request <= ~request;
+                load_phase <= 1'b0;
                 status_wait <= 2'd0;
             end
-            if (busy && all_acked) begin
+            if (busy && all_acked && !load_phase) begin
+                request <= ~request;
+                load_phase <= 1'b1;
+            end
+            if (busy && all_acked && load_phase) begin
                 status_wait <= status_wait + 2'd1;
                 if (status_wait == STATUS_WAIT) begin
                     frame[55:48] <= status_word;
@@ -164,6 +184,8 @@ module fsc_ring (
     always @(posedge clk or negedge core_hard_rst_n) begin
         if (!core_hard_rst_n) begin
             core_ack <= 1'b0;
+            core_host_clear <= 1'b0;
+            core_eng_clear <= 1'b0;
             core_soft_reset <= 1'b0;
             core_line_width <= 13'd0;
             core_page_color <= 24'd0;
@@ -171,9 +193,13 @@ module fsc_ring (
             core_clear_status <= 1'b0;
         end else begin
             core_ack <= core_request;
-            core_resume <= core_load & frame_ctrl[3];
-            core_clear_status <= core_load & frame_ctrl[4];
-            if (core_load) begin
+            core_resume <= core_load & load_phase & frame_ctrl[3];
+            core_clear_status <= core_load & load_phase & frame_ctrl[4];
+            if (core_load && !load_phase) begin
+                core_host_clear <= frame_ctrl[1];
+                core_eng_clear <= frame_ctrl[2];
+            end
+            if (core_load && load_phase) begin
                 core_soft_reset <= frame_ctrl[0];
                 core_line_width <= frame_line_width;
                 core_page_color <= frame_page_color;
@@ -182,6 +208,8 @@ module fsc_ring (
     end
 
     assign soft_rst_core = core_soft_reset;
+    assign peer_host_clear = core_host_clear;
+    assign peer_eng_clear = core_eng_clear;
     assign cfg_line_width = core_line_width;
     assign cfg_page_color = core_page_color;
     assign cfg_resume = core_resume;
@@ -201,18 +229,23 @@ module fsc_ring (
     always @(posedge host_clk or negedge host_hard_rst_n) begin
         if (!host_hard_rst_n) begin
             host_ack <= 1'b0;
+            host_core_clear <= 1'b0;
             host_soft_reset <= 1'b0;
             host_clear <= 1'b0;
         end else begin
             host_ack <= host_request;
-            host_clear <= host_load & frame_ctrl[4];
-            if (host_load) begin
+            host_clear <= host_load & load_phase & frame_ctrl[4];
+            if (host_load && !load_phase) begin
+                host_core_clear <= frame_ctrl[0];
+            end
+            if (host_load && load_phase) begin
                 host_soft_reset <= frame_ctrl[1];
             end
         end
     end
 
     assign soft_rst_host = host_soft_reset;
+    assign host_peer_core_clear = host_core_clear;
     assign host_clear_status = host_clear;
 
     // Load engine shadow
@@ -229,24 +262,30 @@ module fsc_ring (
     always @(posedge eng_clk or negedge eng_hard_rst_n) begin
         if (!eng_hard_rst_n) begin
             eng_ack <= 1'b0;
+            eng_core_clear <= 1'b0;
             eng_soft_reset <= 1'b0;
             eng_clear <= 1'b0;
         end else begin
             eng_ack <= eng_request;
-            eng_clear <= eng_load & frame_ctrl[4];
-            if (eng_load) begin
+            eng_clear <= eng_load & load_phase & frame_ctrl[4];
+            if (eng_load && !load_phase) begin
+                eng_core_clear <= frame_ctrl[0];
+            end
+            if (eng_load && load_phase) begin
                 eng_soft_reset <= frame_ctrl[2];
             end
         end
     end
 
     assign soft_rst_eng = eng_soft_reset;
+    assign eng_peer_core_clear = eng_core_clear;
     assign eng_clear_status = eng_clear;
 
     // Register status at its source
+    // Each register shares its source's domain reset, so it never samples a flop that a soft reset is clearing.
 
-    always @(posedge clk or negedge core_hard_rst_n) begin
-        if (!core_hard_rst_n) begin
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
             resync_q <= 1'b1;
             band_busy_q <= 1'b0;
             band_count_gray <= 4'd0;
@@ -257,16 +296,16 @@ module fsc_ring (
         end
     end
 
-    always @(posedge host_clk or negedge host_hard_rst_n) begin
-        if (!host_hard_rst_n) begin
+    always @(posedge host_clk or negedge host_rst_n) begin
+        if (!host_rst_n) begin
             overflow_q <= 1'b0;
         end else begin
             overflow_q <= status_overflow;
         end
     end
 
-    always @(posedge eng_clk or negedge eng_hard_rst_n) begin
-        if (!eng_hard_rst_n) begin
+    always @(posedge eng_clk or negedge eng_rst_n) begin
+        if (!eng_rst_n) begin
             underrun_q <= 1'b0;
         end else begin
             underrun_q <= status_underrun;
