@@ -56,7 +56,7 @@ Plan review
    * - 8
      - A core reset resets the host FIFO on one side only; words are lost or repeated and payload is decoded as commands.
      - high
-     - FIFO reset is the OR of both sides' resets; ``host_ready`` held low; receiver held until resume; ``STATUS.resync``.
+     - Each FIFO side is reset by its own domain and cleared synchronously while the other side's domain is held; ``host_ready`` held low; receiver held until resume; ``STATUS.resync``.
      - bench runs ``reset_all``, ``reset_core``, ``reset_host``, ``reset_eng``
    * - 9
      - A chain through a reset synchronizer resets the core in mid-shift.
@@ -95,12 +95,12 @@ Second reading
      - The published output pointer jumps by many positions when an old group completes a contiguous region, so two Gray bits change in one cycle and the engine side can read a wrong pointer.
      - high
      - The contiguous-written position stays inside the core clock; the published pointer follows it one position per cycle and is registered as Gray code before the crossing.
-     - bench assertion on the published pointer (one step per cycle)
+     - assertion in the output unit that the published pointer changes one Gray bit per cycle at most, checked in every bench run
    * - 14
      - A soft reset of one domain asynchronously clears FIFO flip-flops that the other domain's running logic samples.
      - high
-     - Open: the plan's OR reset is built; a synchronous stop of the surviving side ahead of the asynchronous reset is not yet designed.
-     - none yet; listed as open
+     - A ring update runs in two phases: the first clears every FIFO side that faces the domain to be reset, synchronously in its own clock; the second loads the soft reset. No side samples a pointer that a reset is changing, and no asynchronously asserted reset is sampled as data.
+     - bench runs ``core_reset``, ``host_reset``, ``engine_reset``
    * - 15
      - A record write invalidates only the entry of the written address, but stacks that start earlier and reach the record stay valid.
      - high

@@ -200,7 +200,7 @@ it is ignored.
      - 55:52
      - 0
      -
-     - bands completed since ``rst_n``, modulo 16
+     - bands completed since ``rst_n`` or the last core soft reset, modulo 16
 
 Shared resources
 ----------------
@@ -245,10 +245,13 @@ Where two requests can meet, the outcome is fixed as below, or the order is stat
      - ``eng_valid`` falls until the next pixel is committed, and ``STATUS.underrun`` is set.
    * - ring update
      - against traffic in any domain
-     - The new ``LINE_WIDTH`` and ``PAGE_COLOR`` take effect at the next ``BAND_START``; a running band is not affected. A soft reset takes effect when its domain's shadow is loaded.
+     - The new ``LINE_WIDTH`` and ``PAGE_COLOR`` take effect at the next ``BAND_START``; a running band is not affected. A soft reset takes effect in the second phase of the update, after the FIFO sides that face its domain have been cleared in the first.
    * - ring update
      - against shifting
      - Shifts during an update are ignored; wait 16 ``ring_clk`` cycles.
+   * - output FIFO
+     - host soft reset against pixels of the abandoned band
+     - Pixels committed before the abort reach the engine. The band's last line can be short, and the next band's first line follows with ``eng_sol``.
    * - ``BAND_START``
      - against a band in progress
      - The command waits until the band has completed.

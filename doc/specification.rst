@@ -459,7 +459,8 @@ and its last pixel flag in bit 25.
 
 A pixel transfers on a rising edge of ``eng_clk`` with ``eng_valid`` high and ``eng_stall`` low.
 While ``eng_stall`` is high, ``eng_valid``, ``eng_sol`` and ``eng_data`` hold. The engine side
-starts a line only when the FIFO is full or holds the line's last pixel. Once started, ``eng_valid``
+starts a line only when the FIFO holds the line's last pixel or is full to within one group
+(257 - ``LANES`` words), since groups are written whole and the FIFO may never hold exactly 256. Once started, ``eng_valid``
 stays high until the line's last pixel has transferred. If the FIFO runs empty inside a line
 (the throughput conditions were not met), ``eng_valid`` falls until the next pixel arrives and
 ``STATUS.underrun`` is set.
@@ -470,9 +471,12 @@ Configuration ring
 The ring is a 56-bit shift register on ``ring_clk``. While ``ring_en`` is high, each rising edge
 shifts ``ring_in`` into bit 0 and ``ring_out`` shows bit 55, registered. After 56 shifts you have
 written a new frame and read the old one, most significant bit first. The first edge with
-``ring_en`` low ends the shift and starts an update. The update copies the written fields into
-shadow registers in the core, host and engine domains through a toggle request and acknowledge,
-then loads the status into the frame. You wait 16 ``ring_clk`` cycles after ``ring_en`` falls
+``ring_en`` low ends the shift and starts an update. The update runs in two phases, each a toggle
+request into the core, host and engine domains with an acknowledge from each. The first phase sets
+the FIFO clears that go with the soft reset bits (see Resets). The second starts when every domain
+has acknowledged the first, and copies the soft reset bits and the other written fields into shadow
+registers. The status is then loaded into the frame. With every clock at its nominal rate an update
+takes at most 13 ``ring_clk`` cycles. You wait 16 ``ring_clk`` cycles after ``ring_en`` falls
 before shifting again. An update completes only while the target domains' clocks run. The frame
 fields are in :doc:`interface`. The core reads ``LINE_WIDTH`` and ``PAGE_COLOR`` only at
 ``BAND_START``, so an update during a band takes effect at the next band.
@@ -484,12 +488,39 @@ Resets
 host and engine domains, and each resets that domain alone while its bit is 1. Each domain has one
 reset synchronizer, asserted asynchronously and released on its own clock. A soft reset enters its
 domain's synchronizer asynchronously. The ring's shadow registers and handshakes are reset by
-``rst_n`` only, so a soft reset never clears the register that holds it. Each FIFO's reset is the OR
-of the resets of its two sides, asserted on both sides at once and released on each side by its own
-clock.
+``rst_n`` only, so a soft reset never clears the register that holds it.
 
-Every reset abandons the band in progress, because the host has to send it again. Each reset alone
-does the following.
+Each side of a FIFO is reset by its own domain only. While the domain on the other side is held by
+its soft reset, the side is cleared synchronously in its own clock instead. A cleared side holds its
+pointers, and the registers that take the other side's synchronized pointer, at zero, and it ignores
+the other side's pointer. The Gray pointer that it sends to the other side keeps its last value
+during the clear and returns to zero in the cycle after the clear ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - FIFO side
+     - Clock
+     - Cleared while
+   * - host FIFO write side
+     - ``host_clk``
+     - ``CTRL`` core_soft_reset is 1
+   * - host FIFO read side
+     - ``clk``
+     - ``CTRL`` host_soft_reset is 1
+   * - output FIFO write side
+     - ``clk``
+     - ``CTRL`` eng_soft_reset is 1
+   * - output FIFO read side
+     - ``eng_clk``
+     - ``CTRL`` core_soft_reset is 1
+
+A ring update sets these clears in its first phase and the soft resets in its second, so a side is
+cleared before the reset on its other side asserts, and it leaves the clear while that domain is
+still held. No side therefore reads a pointer that a reset is changing. The core abandons the band
+in progress from the cycle after the host FIFO's read side or the output FIFO's write side is
+cleared until one cycle after that clear ends, and in the first cycle after the core domain leaves
+reset, because the host has to send the band again.
 
 .. list-table::
    :header-rows: 1
@@ -503,24 +534,34 @@ does the following.
      - edge and level SRAM contents (undefined after power-up)
      - at the first line of the next band
    * - core soft reset
-     - the core domain, both FIFOs
+     - the core domain; the host FIFO's write side and the output FIFO's read side are cleared
      - ring, host and engine domains' registers, SRAM contents
      - at the first line of the next band
    * - host soft reset
-     - the host domain and the host FIFO; the core abandons the band
-     - core tables, cache until the next band start, engine domain
-     - at the first line of the next band
+     - the host domain; the host FIFO's read side is cleared and the core abandons the band
+     - core tables, cache until the next band start, engine domain, output FIFO
+     - with the pixels committed before the abort, then at the first line of the next band
    * - engine soft reset
-     - the engine domain and the output FIFO; the core abandons the band
+     - the engine domain; the output FIFO's write side is cleared and the core abandons the band
      - core tables, host domain
      - at the first line of the next band
 
 After any reset the receiver holds ``host_ready`` low and drops every beat, the parser discards the
 host FIFO's contents, and ``STATUS.resync`` is set. You then write ``CTRL.resume`` = 1 through the
-ring. Once the parser has emptied the FIFO and seen the resume, it clears ``STATUS.resync`` and
-releases the receiver, which raises ``host_ready`` with an empty packer, so the next beat is the
-first half of a command word. While the engine domain is in reset ``eng_valid`` is low, and while
-the host domain is in reset ``host_ready`` is low.
+ring, in an update after the one that releases the soft reset. Once the parser has emptied the FIFO
+and seen the resume, it clears ``STATUS.resync`` and releases the receiver, which raises
+``host_ready`` with an empty packer, so the next beat is the first half of a command word.
+
+While the engine domain is in reset or its FIFO side is cleared, ``eng_valid`` is low, and while the
+host domain is in reset or its FIFO side is cleared, ``host_ready`` is low. A host soft reset leaves
+the output FIFO as it is. The pixels of the abandoned band that the core committed before the abort
+still reach the engine, so the engine can receive a last line of that band that is shorter than
+``LINE_WIDTH``, followed by the first line of the next band with ``eng_sol``. If the engine had not
+started that line, it waits until the next band's first line has been committed and the two go out
+back to back. If the engine had started it, because the line did not fit in the output FIFO,
+``eng_valid`` falls inside it and ``STATUS.underrun`` is set. A core or engine soft reset cuts the
+line at the engine instead. ``eng_valid`` falls inside it without setting ``STATUS.underrun``, and
+the next pixel is the first of the next band.
 
 Scan and clock gating
 ---------------------

@@ -645,6 +645,9 @@ module fsc_output #(
         end
     end
 
+    // Check that the published pointer changes one Gray bit per cycle at most
+    assert property (@(posedge clk) disable iff (!rst_n) $onehot0(commit_gray ^ $past(commit_gray)));
+
     // Band progress
     reg band_busy_q;
     reg [11:0] band_lines_done;
