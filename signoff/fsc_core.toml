@@ -109,13 +109,7 @@ reason = "in test mode every domain reset is rst_n itself, bypassing the synchro
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "the die reset enters one reset synchronizer for each domain and one for each side of both FIFOs"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_rst_core.stable*", "u_rst_host.stable*", "u_rst_eng.stable*"]
-modes = ["func"]
-reason = "a FIFO reset is asserted from either side's domain reset and released by each side's own synchronizer"
+reason = "the die reset enters one reset synchronizer for each domain, and each FIFO side is reset by its own domain only"
 
 # Host FIFO
 [[crossing]]
@@ -142,8 +136,8 @@ reason = "update request and acknowledge toggles of the ring handshake"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.frame"]
-reason = "ring fields are loaded into a domain's shadows only on a synchronized request, and the ring holds them until the acknowledge returns"
+from = ["u_ring.frame", "u_ring.load_phase"]
+reason = "ring fields and the update phase are loaded into a domain's shadows only on a synchronized request, and the ring holds them until the acknowledge returns"
 
 [[crossing]]
 scheme = "synchroniser"
