@@ -173,9 +173,11 @@ module fsc_core #(
     );
 
     // Combine hard and soft resets
-    assign core_arst_n = rst_n & ~soft_rst_core;
-    assign host_arst_n = rst_n & ~soft_rst_host;
-    assign eng_arst_n = rst_n & ~soft_rst_eng;
+    // The soft reset registers are scan flops, so test mode masks them: a one shifting
+    // through them must not clear the synchronizers, which are chain members too.
+    assign core_arst_n = rst_n & (test_mode | ~soft_rst_core);
+    assign host_arst_n = rst_n & (test_mode | ~soft_rst_host);
+    assign eng_arst_n = rst_n & (test_mode | ~soft_rst_eng);
 
     // Synchronize domain resets
     fsc_reset_sync u_rst_core (

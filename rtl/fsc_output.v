@@ -646,7 +646,8 @@ module fsc_output #(
     end
 
     // Check that the published pointer changes one Gray bit per cycle at most
-    assert property (@(posedge clk) disable iff (!rst_n) $onehot0(commit_gray ^ $past(commit_gray)));
+    // The return to zero after a clear is left out: the engine side is held in reset then.
+    assert property (@(posedge clk) disable iff (!rst_n) !$past(write_clear, 2) |-> $onehot0(commit_gray ^ $past(commit_gray)));
 
     // Band progress
     reg band_busy_q;

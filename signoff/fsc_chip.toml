@@ -71,3 +71,14 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the die reset passes its pad to the core, which has one reset synchronizer for each domain"
+
+# Coverage
+[[coverage.exclude]]
+module = "fsc_host_parser"
+text = ["else if (discard & cfg_resume)"]
+reason = "the receiver is held from the cycle after the parser starts to discard, so the parser has emptied the host FIFO long before a resume can arrive through a later ring update, and a resume in the update that causes the abort comes while the abort still holds; the parser therefore leaves discard in the cycle of every resume"
+
+[[coverage.exclude]]
+module = "fsc_host_parser"
+text = ["default: begin"]
+reason = "the command state is never given the codes 6 and 7"

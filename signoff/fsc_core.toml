@@ -143,3 +143,14 @@ reason = "ring fields and the update phase are loaded into a domain's shadows on
 scheme = "synchroniser"
 from = ["u_ring.resync_q", "u_ring.band_busy_q", "u_ring.band_count_gray", "u_ring.overflow_q", "u_ring.underrun_q"]
 reason = "status levels and the Gray-coded band count, registered in their own domain and synchronized into the ring clock"
+
+# Coverage
+[[coverage.exclude]]
+module = "fsc_host_parser"
+text = ["else if (discard & cfg_resume)"]
+reason = "the receiver is held from the cycle after the parser starts to discard, so the parser has emptied the host FIFO long before a resume can arrive through a later ring update, and a resume in the update that causes the abort comes while the abort still holds; the parser therefore leaves discard in the cycle of every resume"
+
+[[coverage.exclude]]
+module = "fsc_host_parser"
+text = ["default: begin"]
+reason = "the command state is never given the codes 6 and 7"

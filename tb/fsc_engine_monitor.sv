@@ -14,12 +14,14 @@ module fsc_engine_monitor (
   localparam int STALL_RANDOM = 1;
   localparam int STALL_PERIODIC = 2;
   localparam int STALL_BURST = 3;
+  localparam int STALL_ONE_IN = 4;
 
   // Expected lines, in output order
   bit [23:0] expected[$];
   int        expected_width[$];
   int        expected_band[$];
   int        expected_line[$];
+  bit        expected_cut_ok[$];
 
   // Stall pattern
   int stall_mode = STALL_NONE;
@@ -44,6 +46,20 @@ module fsc_engine_monitor (
   int      band = 0;
   int      line = 0;
   bit      sol_noted = 0;
+  bit      line_cut_ok = 0;
+
+  // Abandoned-band lines: a segment that starts while the head line may be cut is matched against
+  // that line and against the first line of the next band until the segment ends
+  bit      segment = 0;
+  bit      segment_match_cut = 0;
+  bit      segment_match_next = 0;
+  int      segment_next_offset = 0;
+  int      segment_next_width = 0;
+  int      segment_gaps = 0;
+  int      abandoned_complete = 0;
+  int      abandoned_cut = 0;
+  int      abandoned_dropped = 0;
+  int      cut_length = -1;
   int      log_band[$];
   int      log_line[$];
   realtime log_visible[$];
@@ -77,6 +93,10 @@ module fsc_engine_monitor (
       STALL_RANDOM: stall = ($urandom_range(99) < stall_percent);
       STALL_PERIODIC: begin
         stall = (stall_phase != 0);
+        stall_phase = (stall_phase + 1) % stall_period;
+      end
+      STALL_ONE_IN: begin
+        stall = (stall_phase == stall_period - 1);
         stall_phase = (stall_phase + 1) % stall_period;
       end
       STALL_BURST: begin
@@ -117,34 +137,36 @@ module fsc_engine_monitor (
 
       if (in_line && !valid) begin
         gaps++;
-        if (!allow_gap) report($sformatf("eng_valid fell inside band %0d line %0d at x %0d", band, line, x));
+        if (segment) segment_gaps++;
+        else if (!allow_gap && !line_cut_ok)
+          report($sformatf("eng_valid fell inside band %0d line %0d at x %0d", band, line, x));
       end
 
       if (valid && !stall) begin
         transfers++;
         last_transfer = $realtime;
+
+        // A first pixel ends a cut line of the abandoned band
+        if (in_line && eng_sol === 1'b1 && (segment || line_cut_ok)) end_cut_line();
+
         if (!in_line) begin
           if (eng_sol !== 1'b1) report($sformatf("pixel %06h without eng_sol where a line must start", eng_data));
           if (expected_width.size() == 0) begin
             report($sformatf("unexpected pixel %06h (sol %b), no line is expected", eng_data, eng_sol));
           end else begin
-            width = expected_width.pop_front();
-            band = expected_band.pop_front();
-            line = expected_line.pop_front();
-            in_line = 1;
-            x = 0;
-            log_band.push_back(band);
-            log_line.push_back(line);
-            log_visible.push_back(sol_noted ? visible_time : $realtime);
-            log_first.push_back($realtime);
-            log_last.push_back(0);
+            start_line();
           end
           sol_noted = 0;
         end else if (eng_sol !== 1'b0) begin
           report($sformatf("eng_sol inside band %0d line %0d at x %0d", band, line, x));
         end
 
-        if (in_line) begin
+        if (in_line && segment) begin
+          if (eng_data !== expected[x]) segment_match_cut = 0;
+          if (segment_match_next && eng_data !== expected[segment_next_offset + x]) segment_match_next = 0;
+          x++;
+          if (x == width) end_segment();
+        end else if (in_line) begin
           if (expected.size() == 0) begin
             report("expected pixel queue is empty inside a line");
           end else begin
@@ -161,6 +183,7 @@ module fsc_engine_monitor (
           x++;
           if (x == width) begin
             in_line = 0;
+            line_cut_ok = 0;
             lines_done++;
             log_last[log_last.size() - 1] = $realtime;
           end
@@ -173,10 +196,117 @@ module fsc_engine_monitor (
     prev_data = eng_data;
   end
 
+  // Take the next expected line; a line that may be cut opens a segment
+  function automatic void start_line();
+    bit cut_ok;
+    width = expected_width.pop_front();
+    band = expected_band.pop_front();
+    line = expected_line.pop_front();
+    cut_ok = expected_cut_ok.pop_front();
+    in_line = 1;
+    x = 0;
+    line_cut_ok = 0;
+    segment = cut_ok;
+    if (cut_ok) begin
+      segment_match_cut = 1;
+      segment_gaps = 0;
+      segment_next_offset = width;
+      segment_match_next = 0;
+      segment_next_width = 0;
+      foreach (expected_cut_ok[i]) begin
+        if (!expected_cut_ok[i]) begin
+          segment_match_next = (expected_width[i] == width);
+          segment_next_width = expected_width[i];
+          break;
+        end
+        segment_next_offset += expected_width[i];
+      end
+    end
+    log_band.push_back(band);
+    log_line.push_back(line);
+    log_visible.push_back(sol_noted ? visible_time : $realtime);
+    log_first.push_back($realtime);
+    log_last.push_back(0);
+  endfunction
+
+  // Forget the rest of the abandoned band
+  function automatic void drop_cut_lines();
+    while (expected_cut_ok.size() > 0 && expected_cut_ok[0]) begin
+      for (int i = 0; i < expected_width[0]; i++) void'(expected.pop_front());
+      void'(expected_width.pop_front());
+      void'(expected_band.pop_front());
+      void'(expected_line.pop_front());
+      void'(expected_cut_ok.pop_front());
+      abandoned_dropped++;
+    end
+  endfunction
+
+  // A full-width segment is a whole line of the abandoned band, or else the next band's first line
+  function automatic void end_segment();
+    segment = 0;
+    in_line = 0;
+    log_last[log_last.size() - 1] = $realtime;
+    lines_done++;
+    if (segment_match_cut) begin
+      for (int i = 0; i < width; i++) void'(expected.pop_front());
+      abandoned_complete++;
+      if (segment_gaps != 0)
+        report($sformatf("eng_valid fell %0d times inside band %0d line %0d, which was committed whole", segment_gaps, band, line));
+    end else if (segment_match_next) begin
+      for (int i = 0; i < width; i++) void'(expected.pop_front());
+      drop_cut_lines();
+      band = expected_band.pop_front();
+      line = expected_line.pop_front();
+      void'(expected_width.pop_front());
+      void'(expected_cut_ok.pop_front());
+      for (int i = 0; i < segment_next_width; i++) void'(expected.pop_front());
+      log_band[log_band.size() - 1] = band;
+      log_line[log_line.size() - 1] = line;
+      if (segment_gaps != 0)
+        report($sformatf("eng_valid fell %0d times inside band %0d line %0d", segment_gaps, band, line));
+    end else begin
+      mismatches++;
+      report($sformatf("line of %0d pixels after the abort matches neither band %0d line %0d nor the next band's first line",
+                       width, band, line));
+      for (int i = 0; i < width; i++) void'(expected.pop_front());
+    end
+  endfunction
+
+  // eng_sol inside a line that may be cut: the rest of the abandoned band never comes
+  function automatic void end_cut_line();
+    if (segment) begin
+      if (!segment_match_cut) begin
+        mismatches++;
+        report($sformatf("cut line of %0d pixels is not a prefix of band %0d line %0d", x, band, line));
+      end
+      // Not started before the abort, so it leaves with the next band's first line, back to back
+      if (segment_gaps != 0)
+        report($sformatf("cut band %0d line %0d and the next line did not go out back to back (%0d gaps)",
+                         band, line, segment_gaps));
+      for (int i = 0; i < width; i++) void'(expected.pop_front());
+    end else begin
+      for (int i = x; i < width; i++) void'(expected.pop_front());
+    end
+    abandoned_cut++;
+    cut_length = x;
+    segment = 0;
+    line_cut_ok = 0;
+    in_line = 0;
+    log_last[log_last.size() - 1] = $realtime;
+    drop_cut_lines();
+  endfunction
+
+  // Mark the line in progress and every expected line as lines of an abandoned band
+  function automatic void abandon_pending();
+    if (in_line && !segment) line_cut_ok = 1;
+    foreach (expected_cut_ok[i]) expected_cut_ok[i] = 1;
+  endfunction
+
   function automatic void push_line(int band_id, int line_id, ref bit [23:0] pixels[$], input int first, input int count);
     expected_width.push_back(count);
     expected_band.push_back(band_id);
     expected_line.push_back(line_id);
+    expected_cut_ok.push_back(0);
     for (int i = 0; i < count; i++) expected.push_back(pixels[first + i]);
   endfunction
 
@@ -191,8 +321,11 @@ module fsc_engine_monitor (
     was_in_line = in_line;
     lost_pixels = in_line ? width - x : 0;
     in_line = 0;
+    line_cut_ok = 0;
+    segment = 0;
     sol_noted = 0;
     expected.delete();
+    expected_cut_ok.delete();
     expected_width.delete();
     expected_band.delete();
     expected_line.delete();

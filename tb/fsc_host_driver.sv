@@ -13,6 +13,7 @@ module fsc_host_driver (
   int        ready_lag = 2;
   bit        junk = 0;
   bit        paused = 0;
+  bit        ignore_ready = 0;
   bit        flush_request = 0;
 
   longint    beats_sent = 0;
@@ -35,6 +36,7 @@ module fsc_host_driver (
   always @(negedge host_clk) begin
     ready_history = {ready_history[14:0], host_ready === 1'b1};
     ready_seen = (ready_lag == 0) ? (host_ready === 1'b1) : ready_history[ready_lag];
+    if (ignore_ready) ready_seen = 1'b1;
 
     if (flush_request) begin
       words.delete();

@@ -249,6 +249,7 @@ package fsc_model_pkg;
     bit        ring_active[2];
     bit        ring_half[2];
     bit [31:0] image[2][$];
+    int        edges_behind = 0;
 
     function new();
       for (int i = 0; i < 512; i++) begin
@@ -318,6 +319,8 @@ package fsc_model_pkg;
         if (boundary > position) begin
           spans.push_back(make_span(position, boundary - position, current));
           position = boundary;
+        end else if (boundary < position) begin
+          edges_behind++;
         end
         current = edges[i].stack;
         moved = edges[i].x + edges[i].dx;

@@ -9,7 +9,8 @@ module fsc_ring_driver (
   output logic ring_in
 );
 
-  int updates = 0;
+  int   updates = 0;
+  event update_started;
 
   initial begin
     ring_en = 1'b0;
@@ -28,6 +29,7 @@ module fsc_ring_driver (
     ring_en <= 1'b0;
     ring_in <= 1'b0;
     @(posedge ring_clk);
+    -> update_started;
     updates++;
     repeat (16) @(posedge ring_clk);
   endtask
@@ -47,6 +49,7 @@ module fsc_ring_driver (
     ring_en <= 1'b0;
     ring_in <= 1'b0;
     @(posedge ring_clk);
+    -> update_started;
     updates++;
     repeat (16) @(posedge ring_clk);
   endtask

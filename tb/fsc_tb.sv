@@ -35,6 +35,7 @@ module fsc_tb;
   logic        ring_out;
 
   real clk_period = 7.518;
+  bit  eng_paused = 0;
 
   fsc_chip dut (
     .clk        (clk),
@@ -105,11 +106,18 @@ module fsc_tb;
   int        band_pixels[int];
   int        band_groups[int];
   int        band_depth[int];
+  int        band_edges_behind[int];
 
   bit        expect_host_ready_low = 0;
   bit        expect_eng_valid_low = 0;
   string     reset_label = "";
   int        window_errors = 0;
+
+  // Table writes sent right after the next BAND_START, to entries that band does not read
+  int        mid_record_first = -1;
+  int        mid_record_count = 0;
+  int        mid_edge_first = -1;
+  int        mid_edge_count = 0;
 
   // Clocks at their own periods and random phases
   initial begin
@@ -127,11 +135,15 @@ module fsc_tb;
     forever #(HOST_PERIOD / 2.0) host_clk = ~host_clk;
   end
 
+  // eng_clk stops low while eng_paused is set
   initial begin
     real phase;
     phase = $urandom_range(983) / 1000.0 * ENG_PERIOD;
     #(phase);
-    forever #(ENG_PERIOD / 2.0) eng_clk = ~eng_clk;
+    forever begin
+      #(ENG_PERIOD / 2.0);
+      if (!eng_paused || eng_clk) eng_clk = ~eng_clk;
+    end
   end
 
   initial begin
@@ -229,6 +241,18 @@ module fsc_tb;
         return;
       end
     end
+  endtask
+
+  // Ring update that closes the reset windows on its first edge with ring_en low
+  task automatic ring_set_windows(bit [7:0] pulses, bit end_host_window, bit end_engine_window);
+    fork
+      ring_set(pulses);
+      begin
+        @(ring.update_started);
+        if (end_host_window) expect_host_ready_low = 0;
+        if (end_engine_window) expect_eng_valid_low = 0;
+      end
+    join
   endtask
 
   // Power-up: reset, then the first ring update with resume
@@ -356,6 +380,7 @@ module fsc_tb;
     bit        active[2];
     bit        half[2];
     bit        pack[2];
+    int        edges_behind;
 
     width = cfg_width[12:0];
     band_id = band_count++;
@@ -370,6 +395,7 @@ module fsc_tb;
       if (active[r])
         for (int i = 0; i < lines * model.row_pixels(r); i++) model.image[r].push_back(image_pixel(pack[r]));
 
+    edges_behind = model.edges_behind;
     band_width[band_id] = width;
     band_lines_of[band_id] = lines;
     band_pixels[band_id] = 0;
@@ -392,6 +418,10 @@ module fsc_tb;
       host.push_word({4'h6, 28'($urandom)});
       host.push_word({4'hf, 28'($urandom)});
     end
+    if (mid_record_first >= 0) send_records(mid_record_first, mid_record_count);
+    if (mid_edge_first >= 0) send_edges(mid_edge_first, mid_edge_count);
+    mid_record_first = -1;
+    mid_edge_first = -1;
     for (int y = 0; y < lines; y++) begin
       for (int x = 0; x < width; x += chunk_page) begin
         x_end = (x + chunk_page < width) ? x + chunk_page : width;
@@ -406,8 +436,10 @@ module fsc_tb;
     end
     if (extra_words) host.push_word({4'h0, 28'($urandom)});
     host.push_word({4'h5, 28'h0000000});
-    note($sformatf("band %0d queued: %0d lines of %0d pixels, %0d edges, rings %0d%0d half %0d%0d packed %0d%0d",
-                   band_id, lines, width, edge_count, active0, active1, half0, half1, packed0, packed1));
+    edges_behind = model.edges_behind - edges_behind;
+    band_edges_behind[band_id] = edges_behind;
+    note($sformatf("band %0d queued: %0d lines of %0d pixels, %0d edges (%0d left of the position reached), rings %0d%0d half %0d%0d packed %0d%0d",
+                   band_id, lines, width, edge_count, edges_behind, active0, active1, half0, half1, packed0, packed1));
   endtask
 
   task automatic wait_output(realtime limit, string where);
@@ -516,6 +548,9 @@ module fsc_tb;
   // Tests
 
   task automatic test_smoke();
+    int lengths[$];
+    int stacks[$];
+    int position;
     power_up(100, 24'hf0e0d0);
 
     stage_stack(10, 1, -1, -1, 3);
@@ -541,6 +576,7 @@ module fsc_tb;
     host.push_word(32'h7000_0000);
     send_band(4, 6, 1, 0, 0, 0, 0, 0, 64, 1);
     bands_completed++;
+    if (band_edges_behind[0] == 0) fail("bench: no edge of band 0 falls left of the position reached");
     wait_output(100000.0, "band 0");
 
     // Zero-line band completes at once
@@ -567,6 +603,37 @@ module fsc_tb;
     send_band(3, 5, 1, 1, 0, 1, 0, 1, 96);
     bands_completed++;
     wait_output(100000.0, "band 2");
+
+    // One edge a pixel keeps the edge walk and the level reads busy
+    for (int i = 0; i < 96; i++) stage_edge(i, i * 8, 0, (i % 3 == 2) ? 20 : 10);
+    send_edges(0, 96);
+    send_band(2, 96, 0, 0, 0, 0, 0, 0);
+    bands_completed++;
+
+    // Queued behind the held BAND_END, so the writes reach the parser back to back as the next band starts
+    stage_stack(40, 3, -1, -1, -1);
+    stage_stack(43, 5, -1, -1, -1);
+    lengths = '{10, 17, 9, 22, 6, 14, 3, 15};
+    stacks = '{40, 10, 43, 20, 40, 509, 43, 40};
+    position = 0;
+    foreach (lengths[i]) begin
+      stage_edge(96 + i, position * 8 + $urandom_range(7), (i % 2 == 1) ? 5 : -3, stacks[i]);
+      position += lengths[i];
+    end
+    mid_record_first = 40;
+    mid_record_count = 8;
+    mid_edge_first = 96;
+    mid_edge_count = lengths.size();
+    send_band(3, 96, 0, 0, 0, 0, 0, 0);
+    bands_completed++;
+    wait_output(100000.0, "dense bands");
+
+    // The band after uses the edges and records written during the last one, behind 96 edges off the line
+    for (int i = 0; i < 96; i++) stage_edge(i, -8 * (i + 1), 0, 10 + (i % 7));
+    send_edges(0, 96);
+    send_band(3, 96 + lengths.size(), 0, 0, 0, 0, 0, 0);
+    bands_completed++;
+    wait_output(100000.0, "band after the mid-band writes");
     ring_set();
     final_checks();
   endtask
@@ -603,6 +670,8 @@ module fsc_tb;
     real bar;
     real fullness;
     real schedule_rate;
+    int  gaps_before;
+    longint transfers_before;
 
     power_up(192, 24'h204060);
     host.ready_lag = 2;
@@ -634,6 +703,25 @@ module fsc_tb;
     note("figure: mean line period at the engine, engine never stalled; a lower bound of the core's rate when the engine is the limit");
     $display("FIGURE mpx_per_s %0.3f", rate);
     if (rate < bar) fail($sformatf("workload rate %0.3f Mpx/s is below %0.3f", rate, bar));
+
+    // Hold the engine to the bar: eng_stall high one eng_clk cycle in three
+    send_edges(0, edges);
+    band_id = band_count;
+    gaps_before = engine.gaps;
+    transfers_before = engine.transfers;
+    engine.set_stall(engine.STALL_ONE_IN, 0, 3, 1);
+    send_band(24, edges, 1, 1, 1, 1, 1, 1, 96);
+    bands_completed++;
+    wait_output(600000.0, "band held to the bar");
+    engine.set_stall(engine.STALL_NONE, 0, 1, 1);
+    print_line_log(band_id);
+    rate = engine_rate(band_id, gaps_between);
+    note($sformatf("engine held to %0.1f Mpx/s: %0.3f Mpx/s from the first pixel of line 0 to that of line %0d, %0d cycles with eng_valid low inside a line",
+                   1000.0 * 2.0 / (3.0 * ENG_PERIOD), rate, band_lines_of[band_id] - 1, engine.gaps - gaps_before));
+    if (engine.transfers - transfers_before != band_pixels[band_id])
+      fail($sformatf("band held to the bar: %0d pixels out, %0d expected", engine.transfers - transfers_before, band_pixels[band_id]));
+    if (engine.gaps != gaps_before)
+      fail($sformatf("eng_valid fell %0d times inside a started line with the engine held to the bar", engine.gaps - gaps_before));
 
     // Lines just below the FIFO depth, for information
     lengths = '{60, 60, 60, 60};
@@ -675,6 +763,7 @@ module fsc_tb;
 
   // Every operator against the model with random colours, alphas and image backdrops
   task automatic test_operators();
+    bit [7:0] status;
     int lengths[$];
     int stacks[$];
     int edges;
@@ -707,6 +796,22 @@ module fsc_tb;
       bands_completed++;
       wait_output(200000.0, $sformatf("operator round %0d", round));
     end
+
+    // Colour above alpha: the page compositing clamps each channel at 255
+    cfg_page = 24'hffffff;
+    ring_set();
+    stage_record(470, 32'hffc08040, 255, 1, 0, 1);
+    stage_record(472, random_premultiplied(), 255, 1, 3, 0);
+    stage_record(473, 32'he0f0ff20, $urandom_range(255, 128), 3, 0, 1);
+    stage_record(474, 32'h30ff9010, 255, 1, 3, 1);
+    send_records(470, 5);
+    lengths = '{64, 64, 64};
+    stacks = '{470, 472, 474};
+    edges = stage_layout(0, lengths, stacks, 0);
+    send_edges(0, edges);
+    send_band(2, edges, 0, 0, 0, 0, 0, 0);
+    bands_completed++;
+    wait_output(200000.0, "colour above alpha");
     final_checks();
   endtask
 
@@ -874,18 +979,19 @@ module fsc_tb;
   endtask
 
   // Resume after a reset and check a clean band: edges rewritten, records kept
-  task automatic resume_and_check(int edges, string what);
+  task automatic resume_and_check(int edges, string what, int underrun = 0);
     bit [7:0] status;
     longint beats_before;
-    // Overflow and underrun may come from the beats and the line cut by the reset; cleared before resume
-    expect_status(1, -1, -1, 0, bands_completed, {"before resume after ", what});
+    // Beats into a held receiver set no overflow, and a line cut by a soft reset sets no underrun
+    expect_status(1, 0, underrun, 0, bands_completed, {"before resume after ", what});
     ring_set(CTRL_CLEAR);
     send_edges(0, edges);
     send_band(5, edges, 1, 1, 0, 1, 0, 1, 200);
     host.ready_lag = 0;
     beats_before = host.beats_sent;
     if (host_ready !== 1'b0) fail($sformatf("host_ready is high before resume after %s", what));
-    ring_set(CTRL_RESUME);
+    expect_host_ready_low = 1;
+    ring_set_windows(CTRL_RESUME, 1, 0);
     wait_host_ready(3000.0, {"after resume from ", what});
     @(posedge host_clk);
     if (host.beats_sent == beats_before) fail("bench: no beat in the first cycle with host_ready high");
@@ -947,7 +1053,6 @@ module fsc_tb;
     ring.access_at_next_edge({8'h00, cfg_page, cfg_width, ctrl_level}, frame_out);
     last_frame = {8'h00, cfg_page, cfg_width, ctrl_level};
     last_frame_known = 1;
-    expect_host_ready_low = 0;
     expect_eng_valid_low = 0;
     engine.allow_gap = 0;
     bands_completed = 0;
@@ -957,35 +1062,53 @@ module fsc_tb;
   task automatic soft_reset_test(bit [7:0] reset_bit, string what);
     int edges;
     bit [7:0] status;
+    bit cut_started;
     start_reset_band(edges);
     wait_mid_traffic(6, what);
     if (reset_bit != CTRL_HOST_RESET) engine.allow_gap = 1;
     ctrl_level = reset_bit;
-    ring_set();
+
+    // Stop eng_clk through the core reset's update. The core reset may assert only after the engine
+    // side of the output FIFO has acknowledged its clear, so the update must wait for eng_clk.
+    if (reset_bit == CTRL_CORE_RESET) begin
+      eng_paused = 1;
+      note("eng_clk stopped for the core reset's update");
+      ring_set();
+      repeat (24) @(posedge ring_clk);
+      eng_paused = 0;
+      repeat (24) @(posedge ring_clk);
+      note("eng_clk running again, update complete");
+    end else begin
+      ring_set();
+    end
+
     // The soft reset is in place once the update has had its 16 cycles
     reset_label = what;
     host.flush();
     host.junk = 1;
     expect_host_ready_low = 1;
     expect_eng_valid_low = (reset_bit != CTRL_HOST_RESET);
-    if (reset_bit != CTRL_HOST_RESET) finish_abandoned_band(what);
+    if (reset_bit == CTRL_HOST_RESET) begin
+      // A line that the engine had started before the abort may run dry and set underrun
+      cut_started = engine.in_line;
+      engine.abandon_pending();
+    end else begin
+      finish_abandoned_band(what);
+    end
     #($urandom_range(3000, 1500));
-    expect_host_ready_low = 0;
-    expect_eng_valid_low = 0;
     ctrl_level = 8'h00;
-    ring_set();
+    ring_set_windows(8'h00, 0, 1);
+
     // Beats keep coming through the release
     #($urandom_range(400, 200));
     host.junk = 0;
-    if (reset_bit == CTRL_HOST_RESET) begin
-      wait_engine_quiet(3000.0);
-      finish_abandoned_band(what);
-    end else begin
-      #(2000);
-    end
+    #(2000);
     if (engine.transfers == 0) fail("bench: no output before the reset");
     engine.allow_gap = 0;
-    resume_and_check(edges, what);
+    resume_and_check(edges, what, cut_started ? -1 : 0);
+    if (reset_bit == CTRL_HOST_RESET)
+      note($sformatf("abandoned band at the engine: %0d whole lines, %0d cut line of %0d pixels, %0d lines never sent",
+                     engine.abandoned_complete, engine.abandoned_cut, engine.cut_length, engine.abandoned_dropped));
   endtask
 
   // Engine stalls, FIFO full and empty, underrun, and a ring update during a band
@@ -995,6 +1118,8 @@ module fsc_tb;
     int edges;
     int band_id;
     longint transfers_before;
+    longint beats_before;
+    bit [7:0] status;
     power_up(296, 24'h445566);
     host.ready_lag = 14;
     stage_stack(120, 3, 0, -1, -1);
@@ -1069,7 +1194,46 @@ module fsc_tb;
     if (engine.gaps == 0) fail("the deep 1,008-pixel line never ran the FIFO empty");
     note($sformatf("%0d cycles with eng_valid low inside a line", engine.gaps));
     expect_status(0, 0, 1, 0, bands_completed, "after the underrun band");
+
+    // Host ignores host_ready while the band waits for the engine: NOP words beyond the FIFO are dropped
+    cfg_width = 120;
+    ring_set();
+    lengths = '{120};
+    stacks = '{130};
+    edges = stage_layout(0, lengths, stacks, 0);
+    send_edges(0, edges);
+    engine.stall_force = 1;
+    send_band(6, edges, 0, 0, 0, 0, 0, 0);
+    bands_completed++;
+    host.wait_idle();
+    #(2000);
+    stage_stack(160, 3, -1, -1, -1);
+    stage_stack(163, 2, -1, -1, -1);
+    host.ignore_ready = 1;
+    send_records(160, 5);
+    for (int i = 0; i < 400; i++) host.push_word({4'h0, 28'($urandom)});
+    beats_before = host.beats_sent;
+    host.wait_idle();
+    host.ignore_ready = 0;
+    note($sformatf("sent %0d beats with host_ready ignored", host.beats_sent - beats_before));
+    engine.stall_force = 0;
+    wait_output(300000.0, "band behind the overflow");
+
+    // The records written ahead of the dropped words and the link after the overflow
+    lengths = '{40, 50, 30};
+    stacks = '{160, 163, 130};
+    edges = stage_layout(0, lengths, stacks, 0);
+    send_edges(0, edges);
+    send_band(3, edges, 0, 0, 0, 0, 0, 0);
+    bands_completed++;
+    wait_output(300000.0, "band after the overflow");
+    expect_status(0, 1, 1, 0, bands_completed, "after the overflow");
+
+    // The status loaded by the clearing update already shows the clear
     ring_set(CTRL_CLEAR);
+    ring_write(ctrl_level, cfg_width, cfg_page, status);
+    note($sformatf("status %02h in the frame after the clearing update", status));
+    if (status[2:1] !== 2'b00) fail($sformatf("STATUS.overflow %b underrun %b in the frame after the clearing update", status[1], status[2]));
     final_checks();
   endtask
 
