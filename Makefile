@@ -5,6 +5,7 @@
 include flow/core/core.mk
 include flow/chip/chip.mk
 include ci.mk
+include tools/equiv.mk tools/fourstate.mk tools/scan_shift.mk
 
 .PHONY: help
 
