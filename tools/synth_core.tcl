@@ -42,7 +42,10 @@ if { [regexp -line {^\s*source\s+(\S+)} $sdc_text -> helper] } {
 read_sdc -read_dir $sdc_dir $sdc_file
 
 # Build and write, with the constraints beside the netlist as the flow expects
-synthesize
+# Write the inner stages for the equivalence check, replacing any older ones
+set stages_dir $::env(RESULTS_DIR)/synth_stages
+file delete -force $stages_dir
+synthesize -stages $stages_dir
 write_netlist -flat -paths $netlist_file
 file copy -force $sdc_file $::env(RESULTS_DIR)/1_2_yosys.sdc
 
