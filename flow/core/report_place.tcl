@@ -1,6 +1,7 @@
 # Placement report
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file dirname [info script]]/timing.tcl
 load_design 3_place.odb 3_place.sdc
 estimate_parasitics -placement
 
@@ -56,6 +57,9 @@ puts "\ncells by unit"
 foreach unit [lsort [dict keys $units]] {
   puts [format "  %-24s %6d" $unit [dict get $units $unit]]
 }
+
+# Summarize both corners before the tree
+core_timing_report 3_place $::env(REPORTS_DIR)/3_place_timing.rpt
 
 # Report setup at the slow corner
 puts "\nsetup, slow corner"

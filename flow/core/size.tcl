@@ -11,6 +11,9 @@ set aspect 2.5
 set ring 360.0
 set site_width 0.48
 set row_height 3.78
+
+# Fit the south macro row: three 256x48, the host FIFO and the cache, the
+# 150 um pin channel and three channels of 40 um
 set min_width 3178.91
 
 set block [ord::get_db_block]
@@ -57,18 +60,30 @@ set width [expr { max($width, $min_width) }]
 set width [expr { ceil($width / $site_width) * $site_width }]
 set height [expr { ceil($core_area / $width / $row_height) * $row_height }]
 
-puts [format "standard cell area %.0f um2 after buffer removal" $cell_area]
-puts [format "flops %d, scan adds %.0f um2" $flops $scan_growth]
-puts [format "logic %.0f um2, macros %.0f um2" $logic_area $macro_area]
-puts [format "core area at %.0f%%: %.0f um2" [expr { 100 * $target_utilization }] $core_area]
-puts [format "core %.2f x %.2f um, die of the chip %.0f x %.0f um" $width $height \
+set lines {}
+lappend lines [format "standard cell area %.0f um2 after buffer removal" $cell_area]
+lappend lines [format "flops %d, scan adds %.0f um2" $flops $scan_growth]
+lappend lines [format "logic %.0f um2, macros %.0f um2" $logic_area $macro_area]
+lappend lines [format "core area at %.0f%%: %.0f um2" [expr { 100 * $target_utilization }] $core_area]
+lappend lines [format "core %.2f x %.2f um, die of the chip %.0f x %.0f um" $width $height \
   [expr { $width + 2 * $ring }] [expr { $height + 2 * $ring }]]
-puts "DIE_AREA = 0 0 [format %.2f $width] [format %.2f $height]"
+lappend lines [format "utilization at that core %.1f%%" \
+  [expr { 100.0 * ($logic_area + $macro_area) / ($width * $height) }]]
+lappend lines "DIE_AREA = 0 0 [format %.2f $width] [format %.2f $height]"
 
-puts "\ncells by unit"
+lappend lines "" "cells by unit"
 set total 0
 foreach unit [lsort [dict keys $units]] {
-  puts [format "  %-24s %6d" $unit [dict get $units $unit]]
+  lappend lines [format "  %-24s %6d" $unit [dict get $units $unit]]
   incr total [dict get $units $unit]
 }
-puts [format "  %-24s %6d" total $total]
+lappend lines [format "  %-24s %6d" total $total]
+
+# Print and keep the figures
+puts [join $lines \n]
+if { [info exists ::env(CORE_SIZE_REPORT)] } {
+  set channel [open $::env(CORE_SIZE_REPORT) w]
+  puts $channel [join $lines \n]
+  close $channel
+  puts "Wrote $::env(CORE_SIZE_REPORT)"
+}

@@ -1,0 +1,21 @@
+# Hand-off views for one corner
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file dirname [info script]]/timing.tcl
+set corner $::env(CORE_VIEW_CORNER)
+
+# Load the final layout with this corner's libraries alone, and the
+# constraints without the port drivers
+# With several corners loaded, every view gets the slow corner's
+# clock-to-output, which hides hold misses at the chip level. A driving
+# cell on the clock ports would be counted into every arc of the model.
+core_load $::env(RESULTS_DIR)/6_final.odb $::env(CORE_VIEWS_SDC)
+read_spef $::env(RESULTS_DIR)/6_final_$corner.spef
+
+# Write the timing view and, once, the abstract
+write_timing_model -corner $corner $::env(RESULTS_DIR)/fsc_core_$corner.lib
+puts "Wrote fsc_core_$corner.lib"
+if { $corner == "slow" } {
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/fsc_core.lef
+  puts "Wrote fsc_core.lef"
+}
