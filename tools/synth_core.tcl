@@ -41,10 +41,11 @@ if { [regexp -line {^\s*source\s+(\S+)} $sdc_text -> helper] } {
 }
 read_sdc -read_dir $sdc_dir $sdc_file
 
-# Build and write, with the constraints beside the netlist as the flow expects
-# Write the inner stages for the equivalence check, replacing any older ones
+# Keep the inner stages for the equivalence check, replacing any older ones
 set stages_dir $::env(RESULTS_DIR)/synth_stages
 file delete -force $stages_dir
+
+# Build and write, with the constraints beside the netlist as the flow expects
 synthesize -stages $stages_dir
 write_netlist -flat -paths $netlist_file
 file copy -force $sdc_file $::env(RESULTS_DIR)/1_2_yosys.sdc
