@@ -7,11 +7,12 @@ CI_CORE_DEF ?= $(CI_CORE_RESULTS)/3_place.def
 CI_CHIP_NETLIST ?= $(or $(CHIP_NETLIST_SOURCE),build/chip/synth/fsc_chip.v)
 CI_EQUIV_TARGET ?= core-equiv
 CI_FLOORPLAN_CASE = tests/cases/floorplan_flipped_macro.def.gz
+CI_FLOORPLAN_CASE_CONFIG = tests/cases/floorplan_flipped_macro.config.mk
 
 # Each step runs on its own; a step that needs an earlier one's output fails
 # when that output is missing, so a failed flow is never run twice.
-CI_STEPS = ci-core-function ci-chip-function ci-floorplan-case ci-core-place ci-floorplan \
-           ci-core-equiv ci-core-early ci-chip-synth ci-chip-early
+CI_STEPS = ci-core-function ci-chip-function ci-floorplan-case ci-core-place ci-floorplan ci-fourstate \
+           ci-core-equiv ci-scan-shift ci-core-early ci-chip-synth ci-chip-early
 
 .PHONY: ci $(CI_STEPS)
 
@@ -31,8 +32,9 @@ ci:
 	echo "CI PASSED"
 
 # Check the lock, the design files and the bench at both levels
+# Mutants and coverage run once, at the core, since both levels share the bench.
 ci-core-function:
-	signoff run signoff/fsc_core.toml --only lock,design,bench
+	signoff run signoff/fsc_core.toml --only lock,design,bench,mutants,coverage
 
 ci-chip-function:
 	signoff run signoff/fsc_chip.toml --only lock,design,bench
@@ -40,11 +42,19 @@ ci-chip-function:
 # Show that the floorplan check catches a flipped macro
 ci-floorplan-case:
 	@mkdir -p build/ci
-	@if python3 scripts/check_floorplan.py $(CI_FLOORPLAN_CASE) > build/ci/floorplan_case.log 2>&1; then \
+	@if python3 scripts/check_floorplan.py $(CI_FLOORPLAN_CASE) --config $(CI_FLOORPLAN_CASE_CONFIG) > build/ci/floorplan_case.log 2>&1; then \
 	  cat build/ci/floorplan_case.log; echo "the floorplan check passed a flipped macro"; exit 1; fi
 	@grep "FAIL  orientation/u_cache_ram" build/ci/floorplan_case.log
 	@grep -c "^FAIL" build/ci/floorplan_case.log | grep -qx 1 || { cat build/ci/floorplan_case.log; echo "the case failed on more than the flipped macro"; exit 1; }
 	@echo "The floorplan check failed on the flipped macro alone, as it should"
+
+# Show that no control output is unknown after reset
+ci-fourstate:
+	$(MAKE) -f $(CI_MAKEFILE) --no-print-directory fourstate
+
+# Shift through every scan chain of the placed netlist
+ci-scan-shift:
+	$(MAKE) -f $(CI_MAKEFILE) --no-print-directory scan-shift
 
 # Run the core flow through placement
 ci-core-place:
