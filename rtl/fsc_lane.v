@@ -152,6 +152,36 @@ module fsc_lane #(
     end
   endfunction
 
+  // Decode a channel position
+  function [2:0] onehot;
+    input [1:0] position;
+    begin
+      onehot = {position == 2'd2, position == 2'd1, position == 2'd0};
+    end
+  endfunction
+
+  // Pick the distance of the two channels other than a one-hot channel
+  function [7:0] pick;
+    input [23:0] d;
+    input [2:0]  excluded;
+    begin
+      pick = ({8{excluded[0]}} & d[7:0]) | ({8{excluded[1]}} & d[15:8]) | ({8{excluded[2]}} & d[23:16]);
+    end
+  endfunction
+
+  // Weight a value by the luminance weight of a channel
+  function [15:0] weighted;
+    input [7:0] value;
+    input [1:0] position;
+    begin
+      case (position)
+        2'd0:    weighted = WEIGHT_RED * value;
+        2'd1:    weighted = WEIGHT_GREEN * value;
+        default: weighted = WEIGHT_BLUE * value;
+      endcase
+    end
+  endfunction
+
   genvar ch;
 
   // Input registers
@@ -331,15 +361,37 @@ module fsc_lane #(
     endcase
   end
 
+  // Fold the bottom level into the color factors, since its backdrop is zero
+  reg [1:0] p2_source_code;
+  reg [7:0] p2_backdrop_factor;
+
+  always @(*) begin
+    case (p2_factors[7:6])
+      FACTOR_OTHER:   p2_source_code = p2_first ? FACTOR_ZERO : FACTOR_OTHER;
+      FACTOR_INVERSE: p2_source_code = p2_first ? FACTOR_FULL : FACTOR_INVERSE;
+      default:        p2_source_code = p2_factors[7:6];
+    endcase
+    case (p2_factors[5:4])
+      FACTOR_ZERO:  p2_backdrop_factor = 8'd0;
+      FACTOR_FULL:  p2_backdrop_factor = 8'd255;
+      FACTOR_OTHER: p2_backdrop_factor = p2_alpha;
+      default:      p2_backdrop_factor = ~p2_alpha;
+    endcase
+    if (p2_first)
+      p2_backdrop_factor = 8'd0;
+  end
+
   reg        p3_first;
   reg        p3_done;
   reg [4:0]  p3_op;
   reg        p3_blend;
-  reg [7:0]  p3_factors;
+  reg [1:0]  p3_source_code;
+  reg [7:0]  p3_backdrop_factor;
+  reg [3:0]  p3_alpha_factors;
   reg [7:0]  p3_alpha;
   reg [23:0] p3_color;
   reg [23:0] p3_straight;
-  reg [2:0]  p3_order;
+  reg [5:0]  p3_rank;
   reg [7:0]  p3_luma;
   reg [7:0]  p3_saturation;
   reg [7:0]  p3_span;
@@ -363,11 +415,13 @@ module fsc_lane #(
   always @(posedge clk) begin
     p3_op           <= p2_op;
     p3_blend        <= (p2_op >= OP_MULTIPLY) && (p2_op <= OP_LUMINOSITY);
-    p3_factors      <= p2_factors;
+    p3_source_code  <= p2_source_code;
+    p3_backdrop_factor <= p2_backdrop_factor;
+    p3_alpha_factors <= p2_factors[3:0];
     p3_alpha        <= p2_alpha;
     p3_color        <= p2_color;
     p3_straight     <= p2_straight;
-    p3_order        <= p2_order;
+    p3_rank         <= p2_rank;
     p3_luma         <= p2_luma;
     p3_saturation   <= p2_saturation;
     p3_span         <= p2_span;
@@ -384,11 +438,23 @@ module fsc_lane #(
   reg [7:0]  backdrop_alpha;
   reg [15:0] backdrop_recip;
 
-  wire [23:0] l0_color = p3_first ? 24'd0 : backdrop_color;
+  // Clear only the divider inputs and the alpha for a bottom level. The folded factors already clear its terms.
   wire [7:0]  l0_alpha = p3_first ? 8'd0 : backdrop_alpha;
   wire [15:0] l0_recip = p3_first ? 16'd0 : backdrop_recip;
 
   wire [7:0] l0_both_alpha = mul255(p3_alpha, l0_alpha);
+
+  // Multiply by the inverted alpha for an inverse factor, since mul255(x, 255 - y) equals x - mul255(x, y) exactly
+  reg [7:0] l0_source_factor;
+
+  always @(*) begin
+    case (p3_source_code)
+      FACTOR_ZERO:  l0_source_factor = 8'd0;
+      FACTOR_FULL:  l0_source_factor = 8'd255;
+      FACTOR_OTHER: l0_source_factor = backdrop_alpha;
+      default:      l0_source_factor = ~backdrop_alpha;
+    endcase
+  end
 
   wire [23:0] l0_straight;
   wire [23:0] l0_source_terms;
@@ -397,54 +463,13 @@ module fsc_lane #(
   generate
     for (ch = 0; ch < 3; ch = ch + 1) begin : g_backdrop
       wire [7:0] source   = p3_color[8*ch +: 8];
-      wire [7:0] backdrop = l0_color[8*ch +: 8];
-      wire [7:0] source_part   = mul255(source, l0_alpha);
-      wire [7:0] backdrop_part = mul255(backdrop, p3_alpha);
-      reg  [7:0] source_term;
-      reg  [7:0] backdrop_term;
+      wire [7:0] backdrop = backdrop_color[8*ch +: 8];
 
-      assign l0_straight[8*ch +: 8] = divide(backdrop, l0_recip, l0_alpha);
-
-      always @(*) begin
-        case (p3_factors[7:6])
-          FACTOR_ZERO:  source_term = 8'd0;
-          FACTOR_FULL:  source_term = source;
-          FACTOR_OTHER: source_term = source_part;
-          default:      source_term = source - source_part;
-        endcase
-        case (p3_factors[5:4])
-          FACTOR_ZERO:  backdrop_term = 8'd0;
-          FACTOR_FULL:  backdrop_term = backdrop;
-          FACTOR_OTHER: backdrop_term = backdrop_part;
-          default:      backdrop_term = backdrop - backdrop_part;
-        endcase
-      end
-
-      assign l0_source_terms[8*ch +: 8]   = source_term;
-      assign l0_backdrop_terms[8*ch +: 8] = backdrop_term;
+      assign l0_straight[8*ch +: 8]       = divide(backdrop, l0_recip, l0_alpha);
+      assign l0_source_terms[8*ch +: 8]   = mul255(source, l0_source_factor);
+      assign l0_backdrop_terms[8*ch +: 8] = mul255(backdrop, p3_backdrop_factor);
     end
   endgenerate
-
-  // Form the result alpha early so that its reciprocal is ready for the next level
-  reg [7:0] l0_source_alpha_term;
-  reg [7:0] l0_backdrop_alpha_term;
-
-  always @(*) begin
-    case (p3_factors[3:2])
-      FACTOR_ZERO:  l0_source_alpha_term = 8'd0;
-      FACTOR_FULL:  l0_source_alpha_term = p3_alpha;
-      FACTOR_OTHER: l0_source_alpha_term = l0_both_alpha;
-      default:      l0_source_alpha_term = p3_alpha - l0_both_alpha;
-    endcase
-    case (p3_factors[1:0])
-      FACTOR_ZERO:  l0_backdrop_alpha_term = 8'd0;
-      FACTOR_FULL:  l0_backdrop_alpha_term = l0_alpha;
-      FACTOR_OTHER: l0_backdrop_alpha_term = l0_both_alpha;
-      default:      l0_backdrop_alpha_term = l0_alpha - l0_both_alpha;
-    endcase
-  end
-
-  wire [7:0] l0_result_alpha = saturate({2'b00, l0_source_alpha_term} + {2'b00, l0_backdrop_alpha_term});
 
   wire [7:0] l0_red   = l0_straight[7:0];
   wire [7:0] l0_green = l0_straight[15:8];
@@ -455,18 +480,24 @@ module fsc_lane #(
   assign l0_distances[15:8]  = (l0_red >= l0_blue) ? l0_red - l0_blue : l0_blue - l0_red;
   assign l0_distances[23:16] = (l0_red >= l0_green) ? l0_red - l0_green : l0_green - l0_red;
 
+  wire [5:0] l0_backdrop_rank = rank({l0_red >= l0_green, l0_red >= l0_blue, l0_green >= l0_blue});
+
   reg        l1_done;
   reg [4:0]  l1_op;
   reg        l1_blend;
   reg [7:0]  l1_both_alpha;
-  reg [7:0]  l1_result_alpha;
+  reg [7:0]  l1_source_alpha;
+  reg [7:0]  l1_backdrop_alpha;
+  reg [3:0]  l1_alpha_factors;
   reg [23:0] l1_source_terms;
   reg [23:0] l1_backdrop_terms;
   reg [23:0] l1_backdrop;
-  reg [2:0]  l1_backdrop_order;
+  reg [5:0]  l1_backdrop_rank;
+  reg [2:0]  l1_backdrop_max;
+  reg [2:0]  l1_backdrop_mid;
   reg [23:0] l1_distances;
   reg [23:0] l1_source;
-  reg [2:0]  l1_source_order;
+  reg [5:0]  l1_source_rank;
   reg [7:0]  l1_luma;
   reg [7:0]  l1_saturation;
   reg [7:0]  l1_span;
@@ -488,14 +519,18 @@ module fsc_lane #(
     l1_op             <= p3_op;
     l1_blend          <= p3_blend;
     l1_both_alpha     <= l0_both_alpha;
-    l1_result_alpha   <= l0_result_alpha;
+    l1_source_alpha   <= p3_alpha;
+    l1_backdrop_alpha <= l0_alpha;
+    l1_alpha_factors  <= p3_alpha_factors;
     l1_source_terms   <= l0_source_terms;
     l1_backdrop_terms <= l0_backdrop_terms;
     l1_backdrop       <= l0_straight;
-    l1_backdrop_order <= {l0_red >= l0_green, l0_red >= l0_blue, l0_green >= l0_blue};
+    l1_backdrop_rank  <= l0_backdrop_rank;
+    l1_backdrop_max   <= onehot(l0_backdrop_rank[5:4]);
+    l1_backdrop_mid   <= onehot(l0_backdrop_rank[3:2]);
     l1_distances      <= l0_distances;
     l1_source         <= p3_straight;
-    l1_source_order   <= p3_order;
+    l1_source_rank    <= p3_rank;
     l1_luma           <= p3_luma;
     l1_saturation     <= p3_saturation;
     l1_span           <= p3_span;
@@ -508,10 +543,9 @@ module fsc_lane #(
   end
 
   // Loop 2: backdrop luminance and saturation, first blend product
-  wire [5:0] l1_backdrop_rank  = rank(l1_backdrop_order);
-  wire [7:0] l1_backdrop_luma  = luminance(l1_backdrop);
-  wire [7:0] l1_backdrop_sat   = distance(l1_distances, l1_backdrop_rank[5:4], l1_backdrop_rank[1:0]);
-  wire [7:0] l1_backdrop_span  = distance(l1_distances, l1_backdrop_rank[3:2], l1_backdrop_rank[1:0]);
+  wire [7:0] l1_backdrop_luma = luminance(l1_backdrop);
+  wire [7:0] l1_backdrop_sat  = pick(l1_distances, l1_backdrop_mid);
+  wire [7:0] l1_backdrop_span = pick(l1_distances, l1_backdrop_max);
 
   wire l1_dodge      = (l1_op == OP_DODGE);
   wire l1_burn       = (l1_op == OP_BURN);
@@ -598,23 +632,64 @@ module fsc_lane #(
     end
   endgenerate
 
+  // Form the result alpha here, since its reciprocal is not looked up before loop 5
+  reg [7:0] l1_source_alpha_term;
+  reg [7:0] l1_backdrop_alpha_term;
+
+  always @(*) begin
+    case (l1_alpha_factors[3:2])
+      FACTOR_ZERO:  l1_source_alpha_term = 8'd0;
+      FACTOR_FULL:  l1_source_alpha_term = l1_source_alpha;
+      FACTOR_OTHER: l1_source_alpha_term = l1_both_alpha;
+      default:      l1_source_alpha_term = l1_source_alpha - l1_both_alpha;
+    endcase
+    case (l1_alpha_factors[1:0])
+      FACTOR_ZERO:  l1_backdrop_alpha_term = 8'd0;
+      FACTOR_FULL:  l1_backdrop_alpha_term = l1_backdrop_alpha;
+      FACTOR_OTHER: l1_backdrop_alpha_term = l1_both_alpha;
+      default:      l1_backdrop_alpha_term = l1_backdrop_alpha - l1_both_alpha;
+    endcase
+  end
+
+  wire [7:0] l1_result_alpha = saturate({2'b00, l1_source_alpha_term} + {2'b00, l1_backdrop_alpha_term});
+
+  // Prepare SetSat: hue keeps the source hue, saturation the backdrop hue
+  wire       l1_color_mode = (l1_op == OP_COLOR);
+  wire       l1_flat       = l1_hue ? (l1_saturation == 8'd0) : (l1_backdrop_sat == 8'd0);
+  wire [7:0] l1_top        = l1_flat ? 8'd0 : (l1_hue ? l1_backdrop_sat : l1_saturation);
+  wire [5:0] l1_sat_rank   = l1_hue ? l1_source_rank : l1_backdrop_rank;
+
+  // Weigh the top value now, so that loop 3 only adds the weighted middle value
+  wire [15:0] l1_top_weighted = weighted(l1_top, l1_sat_rank[5:4]);
+  wire [15:0] l1_ss_base      = l1_top_weighted + 16'd128;
+  wire [15:0] l1_ss_room      = {l1_top, 8'd0} - l1_top_weighted + 16'd127;
+  wire [7:0]  l1_luma_target  = l1_hue || l1_sat_mode || l1_color_mode ? l1_backdrop_luma : l1_luma;
+  wire [17:0] l1_low_bound    = {2'b00, l1_ss_base} - {2'b00, l1_luma_target, 8'd0} - 18'd256;
+  wire [17:0] l1_high_bound   = {2'b00, l1_ss_room} + {2'b00, l1_luma_target, 8'd0} - 18'd65536;
+
   reg        l2_done;
   reg [4:0]  l2_op;
-  reg        l2_blend;
+  reg        l2_setsat;
+  reg        l2_color_mode;
   reg [7:0]  l2_both_alpha;
   reg [7:0]  l2_result_alpha;
   reg [26:0] l2_sum;
   reg [23:0] l2_backdrop;
-  reg [5:0]  l2_backdrop_rank;
+  reg [1:0]  l2_backdrop_max;
+  reg [1:0]  l2_backdrop_min;
   reg [7:0]  l2_backdrop_luma;
-  reg [7:0]  l2_backdrop_sat;
   reg [23:0] l2_product;
   reg [23:0] l2_source;
-  reg [5:0]  l2_source_rank;
   reg [7:0]  l2_luma;
-  reg [7:0]  l2_saturation;
+  reg [7:0]  l2_luma_target;
   reg [7:0]  l2_below;
   reg [7:0]  l2_above;
+  reg [7:0]  l2_top;
+  reg [5:0]  l2_sat_rank;
+  reg [15:0] l2_ss_base;
+  reg [15:0] l2_ss_room;
+  reg [17:0] l2_low_bound;
+  reg [17:0] l2_high_bound;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -623,29 +698,33 @@ module fsc_lane #(
       l2_done <= l1_done;
   end
 
+  // Clear the blend alpha of a Porter-Duff level so that loop 6 needs no select
   always @(posedge clk) begin
     l2_op            <= l1_op;
-    l2_blend         <= l1_blend;
-    l2_both_alpha    <= l1_both_alpha;
+    l2_setsat        <= l1_hue || l1_sat_mode;
+    l2_color_mode    <= l1_color_mode;
+    l2_both_alpha    <= l1_blend ? l1_both_alpha : 8'd0;
     l2_result_alpha  <= l1_result_alpha;
     l2_sum           <= l1_sum;
     l2_backdrop      <= l1_backdrop;
-    l2_backdrop_rank <= l1_backdrop_rank;
+    l2_backdrop_max  <= l1_backdrop_rank[5:4];
+    l2_backdrop_min  <= l1_backdrop_rank[1:0];
     l2_backdrop_luma <= l1_backdrop_luma;
-    l2_backdrop_sat  <= l1_backdrop_sat;
     l2_product       <= l1_product;
     l2_source        <= l1_source;
-    l2_source_rank   <= rank(l1_source_order);
     l2_luma          <= l1_luma;
-    l2_saturation    <= l1_saturation;
+    l2_luma_target   <= l1_luma_target;
     l2_below         <= l1_below;
     l2_above         <= l1_above;
+    l2_top           <= l1_top;
+    l2_sat_rank      <= l1_sat_rank;
+    l2_ss_base       <= l1_ss_base;
+    l2_ss_room       <= l1_ss_room;
+    l2_low_bound     <= l1_low_bound;
+    l2_high_bound    <= l1_high_bound;
   end
 
   // Loop 3: separable results, SetSat and the SetLum clip test
-  wire l2_hue        = (l2_op == OP_HUE);
-  wire l2_sat_mode   = (l2_op == OP_SATURATION);
-  wire l2_color_mode = (l2_op == OP_COLOR);
   wire l2_soft_light = (l2_op == OP_SOFT_LIGHT);
 
   wire [23:0] l2_separable;
@@ -681,12 +760,7 @@ module fsc_lane #(
     end
   endgenerate
 
-  // Choose the SetSat input and target: hue keeps the source hue, saturation the backdrop hue
-  wire [7:0] l2_target   = l2_hue ? l2_backdrop_sat : l2_saturation;
-  wire       l2_flat     = l2_hue ? (l2_saturation == 8'd0) : (l2_backdrop_sat == 8'd0);
-  wire [7:0] l2_top      = l2_flat ? 8'd0 : l2_target;
-  wire [5:0] l2_sat_rank = l2_hue ? l2_source_rank : l2_backdrop_rank;
-  wire [7:0] l2_middle   = mul255(l2_product[7:0], l2_top);
+  wire [7:0] l2_middle = mul255(l2_product[7:0], l2_top);
 
   wire [23:0] l2_ss_triple;
 
@@ -699,15 +773,14 @@ module fsc_lane #(
   endgenerate
 
   // Compute lum, max - lum and both clip tests of the SetSat triple as parallel sums
-  wire [7:0]  l2_luma_target = l2_hue || l2_sat_mode || l2_color_mode ? l2_backdrop_luma : l2_luma;
-  wire [17:0] l2_ss_weighted = WEIGHT_RED * l2_ss_triple[7:0] + WEIGHT_GREEN * l2_ss_triple[15:8] + WEIGHT_BLUE * l2_ss_triple[23:16];
-  wire [17:0] l2_ss_luma_sum = l2_ss_weighted + 18'd128;
-  wire [17:0] l2_ss_above    = {2'b00, l2_top, 8'd0} - l2_ss_weighted + 18'd127;
-  wire [17:0] l2_ss_low      = l2_ss_weighted - {2'b00, l2_luma_target, 8'd0} - 18'd128;
-  wire [17:0] l2_ss_high     = {2'b00, l2_top, 8'd0} - l2_ss_weighted + {2'b00, l2_luma_target, 8'd0} + 18'd127 - 18'd65536;
+  wire [15:0] l2_middle_weighted = weighted(l2_middle, l2_sat_rank[3:2]);
+  wire [15:0] l2_ss_luma_sum     = l2_ss_base + l2_middle_weighted;
+  wire [15:0] l2_ss_above        = l2_ss_room - l2_middle_weighted;
+  wire [17:0] l2_ss_low          = l2_low_bound + {2'b00, l2_middle_weighted};
+  wire [17:0] l2_ss_high         = l2_high_bound - {2'b00, l2_middle_weighted};
 
-  wire [7:0] l2_backdrop_below = l2_backdrop_luma - channel(l2_backdrop, l2_backdrop_rank[1:0]);
-  wire [7:0] l2_backdrop_above = channel(l2_backdrop, l2_backdrop_rank[5:4]) - l2_backdrop_luma;
+  wire [7:0] l2_backdrop_below = l2_backdrop_luma - channel(l2_backdrop, l2_backdrop_min);
+  wire [7:0] l2_backdrop_above = channel(l2_backdrop, l2_backdrop_max) - l2_backdrop_luma;
 
   reg [23:0] l2_setlum_color;
   reg [7:0]  l2_setlum_luma;
@@ -717,7 +790,7 @@ module fsc_lane #(
   reg        l2_clip_high;
 
   always @(*) begin
-    if (l2_hue || l2_sat_mode) begin
+    if (l2_setsat) begin
       l2_setlum_color = l2_ss_triple;
       l2_setlum_luma  = l2_ss_luma_sum[15:8];
       l2_below_sel    = l2_ss_luma_sum[15:8];
@@ -742,7 +815,6 @@ module fsc_lane #(
   end
 
   reg        l3_done;
-  reg        l3_blend;
   reg        l3_nonseparable;
   reg [7:0]  l3_both_alpha;
   reg [7:0]  l3_result_alpha;
@@ -766,7 +838,6 @@ module fsc_lane #(
   end
 
   always @(posedge clk) begin
-    l3_blend        <= l2_blend;
     l3_nonseparable <= (l2_op >= OP_HUE) && (l2_op <= OP_LUMINOSITY);
     l3_both_alpha   <= l2_both_alpha;
     l3_result_alpha <= l2_result_alpha;
@@ -796,34 +867,36 @@ module fsc_lane #(
   wire [15:0] l3_clip_product = l3_numerator * l3_clip_recip + 16'd128;
   wire [7:0]  l3_clip_k    = l3_clip_product[15:8];
 
-  wire [23:0] l3_offset;
   wire [2:0]  l3_negative;
   wire [23:0] l3_unclipped;
+  wire [23:0] l3_operand;
+  wire [23:0] l3_factor;
 
+  // Select the operands of the loop 5 product here
   generate
     for (ch = 0; ch < 3; ch = ch + 1) begin : g_setlum_offset
       wire [8:0] difference = {1'b0, l3_setlum_color[8*ch +: 8]} - {1'b0, l3_setlum_luma};
+      wire [7:0] offset     = difference[8] ? -difference[7:0] : difference[7:0];
 
       assign l3_negative[ch]          = difference[8];
-      assign l3_offset[8*ch +: 8]     = difference[8] ? -difference[7:0] : difference[7:0];
       assign l3_unclipped[8*ch +: 8]  = l3_luma_target + difference[7:0];
+      assign l3_operand[8*ch +: 8]    = l3_nonseparable ? offset : l3_product[8*ch +: 8];
+      assign l3_factor[8*ch +: 8]     = l3_nonseparable ? l3_clip_k : ~l3_separable[8*ch +: 8];
     end
   endgenerate
 
   reg        l4_done;
-  reg        l4_blend;
   reg        l4_nonseparable;
   reg        l4_clip;
-  reg [7:0]  l4_clip_k;
   reg [7:0]  l4_luma_target;
-  reg [23:0] l4_offset;
+  reg [23:0] l4_operand;
+  reg [23:0] l4_factor;
   reg [2:0]  l4_negative;
   reg [23:0] l4_unclipped;
   reg [7:0]  l4_both_alpha;
   reg [7:0]  l4_result_alpha;
   reg [26:0] l4_sum;
   reg [23:0] l4_separable;
-  reg [23:0] l4_product;
   reg [2:0]  l4_soft_low;
 
   always @(posedge clk or negedge rst_n) begin
@@ -834,19 +907,17 @@ module fsc_lane #(
   end
 
   always @(posedge clk) begin
-    l4_blend        <= l3_blend;
     l4_nonseparable <= l3_nonseparable;
     l4_clip         <= l3_clip_low || l3_clip_high;
-    l4_clip_k       <= l3_clip_k;
     l4_luma_target  <= l3_luma_target;
-    l4_offset       <= l3_offset;
+    l4_operand      <= l3_operand;
+    l4_factor       <= l3_factor;
     l4_negative     <= l3_negative;
     l4_unclipped    <= l3_unclipped;
     l4_both_alpha   <= l3_both_alpha;
     l4_result_alpha <= l3_result_alpha;
     l4_sum          <= l3_sum;
     l4_separable    <= l3_separable;
-    l4_product      <= l3_product;
     l4_soft_low     <= l3_soft_low;
   end
 
@@ -856,9 +927,7 @@ module fsc_lane #(
   generate
     for (ch = 0; ch < 3; ch = ch + 1) begin : g_blend_value
       wire [7:0] separable = l4_separable[8*ch +: 8];
-      wire [7:0] operand   = l4_nonseparable ? l4_offset[8*ch +: 8] : l4_product[8*ch +: 8];
-      wire [7:0] factor    = l4_nonseparable ? l4_clip_k : ~separable;
-      wire [7:0] scaled    = mul255(operand, factor);
+      wire [7:0] scaled    = mul255(l4_operand[8*ch +: 8], l4_factor[8*ch +: 8]);
       wire [9:0] raised    = {2'b00, l4_luma_target} + {2'b00, scaled};
       wire [9:0] lowered   = {2'b00, l4_luma_target} - {2'b00, scaled};
       reg  [7:0] value;
@@ -889,7 +958,6 @@ module fsc_lane #(
   );
 
   reg        l5_done;
-  reg        l5_blend;
   reg [23:0] l5_blend_value;
   reg [7:0]  l5_both_alpha;
   reg [7:0]  l5_result_alpha;
@@ -904,7 +972,6 @@ module fsc_lane #(
   end
 
   always @(posedge clk) begin
-    l5_blend        <= l4_blend;
     l5_blend_value  <= l4_blend_value;
     l5_both_alpha   <= l4_both_alpha;
     l5_result_alpha <= l4_result_alpha;
@@ -917,7 +984,7 @@ module fsc_lane #(
 
   generate
     for (ch = 0; ch < 3; ch = ch + 1) begin : g_composite
-      wire [7:0] blended = l5_blend ? mul255(l5_both_alpha, l5_blend_value[8*ch +: 8]) : 8'd0;
+      wire [7:0] blended = mul255(l5_both_alpha, l5_blend_value[8*ch +: 8]);
 
       assign l5_result_color[8*ch +: 8] = saturate({1'b0, l5_sum[9*ch +: 9]} + {2'b00, blended});
     end
