@@ -607,31 +607,33 @@ Sizing
 ~~~~~~
 
 The core area follows from a utilization of 52% over cells and macros. The nine macros take
-711,800 um\ :sup:`2`. The die and the utilization are fixed at RTL freeze from the first
-synthesized area; the figures derived from it are in the sizing table below.
+711,782 um\ :sup:`2`. The die and the utilization were fixed at RTL freeze from the two-lane
+synthesis.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Plan
-     - From the first synthesis
+     - Two-lane synthesis, frozen
    * - standard cells
      - about 32,000
-     - to be entered
-   * - placed logic area
+     - 60,516 synthesized, 58,135 without buffers
+   * - placed logic area, scan included
      - about 0.75 mm\ :sup:`2`
-     - to be entered
+     - 0.954 mm\ :sup:`2`
    * - core
      - 3,245 x 866 um
-     - to be entered
+     - 3,421.44 x 937.44 um (7,128 sites by 248 rows)
    * - die
      - 3,965 x 1,586 um
-     - to be entered
+     - 4,141 x 1,657 um
 
-The pad ring takes 320 um on each side (seal ring offset, bond pad and 180 um pads) and the chip's
-core ring about 40 um more. The 38 north pads alone need 3,680 um of die width, so the core sets the
-die.
+The logic area is the synthesized cell area without buffers plus the area that scan flip-flops
+add. The pad ring takes 320 um on each side (seal ring offset, bond pad and 180 um pads) and the
+chip's core ring 40 um more, so the die is the core plus 720 um in each direction, at 2.5:1. The 38
+north pads need only about 3,717 um of die width, so the core sets the die. Clock trees and timing
+repair raise the placed utilization to about 55%.
 
 Pads
 ~~~~
@@ -705,6 +707,14 @@ In shift mode every port has input delays of 2 ns min and 10 ns max and output d
 and 10 ns max to ``scan_clk``. ``rst_n``, ``test_mode`` and ``scan_en`` are asynchronous or static
 and keep a bounded delay. The core's own port budgets are the chip budgets less the pad and chip
 wire delays.
+
+RTL freeze
+----------
+
+The RTL, ``LANES`` = 2, the die outline of 4,141 x 1,657 um, the core of 3,421.44 x 937.44 um and
+the core utilization of 52% are frozen from the commit that records the freeze in the README. A
+later RTL change needs a reason from a report, a review or a failing test, and is recorded under
+``runs/``.
 
 Late change
 -----------

@@ -1,0 +1,53 @@
+Runs
+====
+
+Each row is one run of the core flow that decided something. Slack is at the slow corner
+(``slow_1p08V_125C``, maximum RC) with 5% derate and 0.225 ns setup uncertainty, hold at the fast
+corner (``fast_1p32V_m40C``, minimum RC), as the flow's own final report gives them. Figures marked
+"flow" are the flow's; sign-off figures are in the run records below and in ``signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - Router DRC
+     - Area
+   * - 1, three lanes
+     - 14:31 snapshot
+     - detailed placement
+     - -0.172
+     - -3.546
+     - not repaired
+     - 0.099 (placement)
+     -
+     - 83,753 cells, 51.4%
+   * - 2, two lanes
+     - ``62a50af``
+     - detailed route
+     - -0.227
+     - -3.07
+     - +0.056
+     - 0
+     - 0
+     - 70,724 cells, 55.6%
+   * - 2, ECO stage
+     - ``62a50af``
+     - ECO on the routed database
+     - -0.225
+     - -3.09
+     - +0.121
+     - 0
+     - 0
+     - 55.6%
+
+Records
+-------
+
+* :doc:`first_synthesis`: the cell count that set two lanes.
+* :doc:`lane_loop`: the routed miss in the lanes' second loop stage and the rebalanced loop.
