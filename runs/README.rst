@@ -45,6 +45,18 @@ corner (``fast_1p32V_m40C``, minimum RC), as the flow's own final report gives t
      - 0
      - 0
      - 55.6%
+   * - 3, rebalanced loop
+     - ``02a3fc2``
+     - GDS and views
+     - +0.470
+     - 0
+     - +0.059
+     - 1 track over the reserve, none short
+     - 0
+     - 70,154 cells, 55%
+
+Run 3 passed through placement at +0.199 ns, after the clock tree at +0.402 ns and after global
+routing at +0.519 ns, all at the slow corner, and shift mode met setup by 18.5 ns.
 
 Records
 -------
