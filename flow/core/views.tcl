@@ -15,7 +15,9 @@ read_spef $::env(RESULTS_DIR)/6_final_$corner.spef
 # Write the timing view and, once, the abstract
 write_timing_model -corner $corner $::env(RESULTS_DIR)/fsc_core_$corner.lib
 puts "Wrote fsc_core_$corner.lib"
+# Keep the true shapes near the edge: a blanket obstruction reached 0.63 um past the
+# boundary and covered the pins, so the chip's wires to them shorted against it.
 if { $corner == "slow" } {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/fsc_core.lef
+  write_abstract_lef -edge_detail 3 $::env(RESULTS_DIR)/fsc_core.lef
   puts "Wrote fsc_core.lef"
 }
