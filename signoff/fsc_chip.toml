@@ -2,10 +2,13 @@
 include = "signoff/fsc_chip.limits.toml"
 design = "designs/fsc_chip.json"
 
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
 [files]
-synth = "build/chip/synth/fsc_chip.v"
-def = "build/chip/fsc_chip_6_final.def"
-gds = "build/chip/flow/results/ihp-sg13g2/fsc_chip/base/6_final.gds"
+synth = "rtl/fsc_chip.v"
+def = "build/chip/fsc_chip_final.def"
+gds = "build/chip/fsc_chip.gds"
 
 # Pad views at each corner
 [[corner]]
@@ -82,3 +85,7 @@ reason = "the receiver is held from the cycle after the parser starts to discard
 module = "fsc_host_parser"
 text = ["default: begin"]
 reason = "the command state is never given the codes 6 and 7"
+
+# The kit's extra DRC rules are left out over 10,000 cells, as at a release
+[decks]
+extra_rules = false

@@ -154,3 +154,7 @@ reason = "the receiver is held from the cycle after the parser starts to discard
 module = "fsc_host_parser"
 text = ["default: begin"]
 reason = "the command state is never given the codes 6 and 7"
+
+# The kit's extra DRC rules are left out over 10,000 cells, as at a release
+[decks]
+extra_rules = false

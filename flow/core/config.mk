@@ -41,6 +41,7 @@ export MAKE_TRACKS = $(CORE_FLOW_DIR)/tracks.tcl
 export REMOVE_ABC_BUFFERS = 1
 export PRE_FLOORPLAN_TCL = $(CORE_FLOW_DIR)/scan_hold.tcl
 export POST_FLOORPLAN_TCL = $(CORE_FLOW_DIR)/scan_swap.tcl
+export TAPCELL_TCL = $(CORE_FLOW_DIR)/rows.tcl
 export MACRO_PLACEMENT_TCL = $(CORE_FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 10 10
 export PDN_TCL = $(CORE_FLOW_DIR)/pdn.tcl

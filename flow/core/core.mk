@@ -29,7 +29,7 @@ CORE_TIME = $(CORE_HOME)/flow/core/stage_time.sh $(CORE_BUILD)/stage_times.txt
 # setting of a later stage never redoes an earlier one.
 CORE_SYNTH_INPUTS = $(CORE_RTL) $(CORE_SDC) $(CORE_TOOL_FILES)
 CORE_FLOORPLAN_INPUTS = $(CORE_TOOL_FILES) \
-  $(addprefix $(CORE_DIR)/,scan_hold.tcl scan_swap.tcl macros.tcl pdn.tcl tracks.tcl)
+  $(addprefix $(CORE_DIR)/,scan_hold.tcl scan_swap.tcl macros.tcl rows.tcl pdn.tcl tracks.tcl)
 CORE_PLACE_INPUTS = $(CORE_TOOL_FILES) \
   $(addprefix $(CORE_DIR)/,scan_stitch.tcl pins.tcl scan_enable.tcl)
 CORE_CTS_INPUTS = $(CORE_TOOL_FILES) $(addprefix $(CORE_DIR)/,cts_repair.tcl clock_roots.tcl timing.tcl)
