@@ -6,6 +6,7 @@ include flow/core/core.mk
 include flow/chip/chip.mk
 include ci.mk
 include tools/equiv.mk tools/fourstate.mk tools/scan_shift.mk
+include signoff.mk
 
 .PHONY: help
 
@@ -13,3 +14,12 @@ help:
 	@echo "make ci              checks that run on every landing"
 	@echo "make core-place      core partition through detailed placement"
 	@echo "make chip-place      chip with pads and the core placed"
+
+# Draw the layout pictures under runs/ from the final GDS of each level
+PYTHON_EXE ?= /opt/eda/bin/python
+LAYER_COLOURS = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
+
+.PHONY: pictures
+pictures:
+	$(PYTHON_EXE) scripts/layout_picture.py build/chip/fsc_chip.gds runs/fsc_chip.png --width 900 --layers $(LAYER_COLOURS)
+	$(PYTHON_EXE) scripts/layout_picture.py $(CORE_RESULTS)/6_final.gds runs/fsc_core.png --width 1200 --layers $(LAYER_COLOURS)

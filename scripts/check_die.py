@@ -2,21 +2,45 @@
 # Die, pad ring and core placement check
 
 import argparse
+import glob
 import gzip
+import os
 import re
+import subprocess
 import sys
+import tempfile
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+PDK_ROOT = os.environ.get("PDK_ROOT", "/opt/pdk")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
 parser.add_argument("--lef", action="append", required=True, help="LEF files with the pad and core sizes")
-parser.add_argument("--width", type=float, default=3965.0, help="planned die width in microns")
-parser.add_argument("--height", type=float, default=1586.0, help="planned die height in microns")
-parser.add_argument("--size-tolerance", type=float, default=0.01)
+# Frozen outline
+# The die follows the two-lane core of 3421.44 x 937.44 um by the rule in
+# flow/chip/die_size.tcl, and is fixed from RTL freeze on.
+parser.add_argument("--width", type=float, default=4145.0, help="frozen die width in microns")
+parser.add_argument("--height", type=float, default=1658.0, help="frozen die height in microns")
+parser.add_argument("--size-tolerance", type=float, default=0.005, help="in microns")
+parser.add_argument("--die-rule", default=os.path.join(ROOT, "flow/chip/die_size.tcl"))
+parser.add_argument("--pad-order", default=os.path.join(ROOT, "flow/chip/pad_order.txt"))
 parser.add_argument("--aspect", type=float, default=2.5)
 parser.add_argument("--aspect-tolerance", type=float, default=0.02)
 parser.add_argument("--core", default="u_core")
 parser.add_argument("--core-gap", type=float, default=30.0, help="least gap between pads and core in microns")
+
+# Starting utilization of the core
+parser.add_argument("--core-def", default=os.path.join(ROOT, "build/core/results/ihp-sg13g2/fsc_core/base/2_floorplan.def"),
+                    help="the core's floorplan DEF, with the synthesized cells and the scan flops")
+parser.add_argument("--cell-lef", action="append",
+                    help="LEF files with the core's cells and SRAMs; default the platform's cells and the kit's SRAMs")
+parser.add_argument("--utilization", type=float, default=52.0, help="in percent")
+parser.add_argument("--utilization-tolerance", type=float, default=2.0, help="in percentage points")
 args = parser.parse_args()
+if not args.cell_lef:
+    args.cell_lef = [os.path.join(FLOW_HOME, "platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef")] + \
+        sorted(glob.glob(os.path.join(PDK_ROOT, "ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_*.lef")))
 
 problems = []
 
@@ -35,10 +59,12 @@ def read_text(path):
 
 # Read the masters' sizes
 sizes = {}
+defined_in = {}
 for path in args.lef:
     for name, width, height in re.findall(r"^\s*MACRO\s+(\S+).*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)",
                                           read_text(path), re.M | re.S):
         sizes[name] = (float(width), float(height))
+        defined_in[name] = path
 print(f"check_die: {len(sizes)} masters from {len(args.lef)} LEF files")
 
 # Read the die, the components and the port nets
@@ -71,10 +97,9 @@ for entry in ";".join(nets).split(";"):
         if inst != "PIN" and pin == "pad" and ports:
             port_of[inst] = re.sub(r"\\", "", ports[0])
 
-# Die size and aspect
-check(abs(width / args.width - 1) <= args.size_tolerance and abs(height / args.height - 1) <= args.size_tolerance,
-      f"die {width:.2f} x {height:.2f} um against {args.width:.0f} x {args.height:.0f} within "
-      f"{args.size_tolerance * 100:.0f}%")
+# Die against the frozen outline
+check(abs(width - args.width) <= args.size_tolerance and abs(height - args.height) <= args.size_tolerance,
+      f"die {width:.2f} x {height:.2f} um against the frozen {args.width:.2f} x {args.height:.2f}")
 aspect = width / height
 check(abs(aspect / args.aspect - 1) <= args.aspect_tolerance,
       f"aspect {aspect:.3f}:1 against {args.aspect}:1 within {args.aspect_tolerance * 100:.0f}%")
@@ -98,6 +123,94 @@ def side_of(name):
     distances = {"west": centre_x - x1, "east": x2 - centre_x, "south": centre_y - y1, "north": y2 - centre_y}
     return min(distances, key=distances.get)
 
+
+# Derive the outline by the chip flow's rule from the core's LEF
+def derived_outline():
+    if args.core not in placed or placed[args.core][0] not in defined_in:
+        return None, f"no LEF of {args.core} among --lef"
+    with tempfile.TemporaryDirectory() as folder:
+        result = subprocess.run(["tclsh", args.die_rule, defined_in[placed[args.core][0]], args.pad_order,
+                                 os.path.join(folder, "die.mk")], capture_output=True, text=True)
+        if result.returncode != 0:
+            return None, f"{args.die_rule} failed: {(result.stderr or result.stdout).strip()[-200:]}"
+        with open(os.path.join(folder, "die.mk")) as stream:
+            found = re.search(r"^export DIE_AREA = 0 0 ([\d.]+) ([\d.]+)$", stream.read(), re.M)
+    if not found:
+        return None, f"{args.die_rule} wrote no DIE_AREA"
+    return (float(found.group(1)), float(found.group(2))), "from " + os.path.basename(defined_in[placed[args.core][0]])
+
+
+rule, source = derived_outline()
+if rule is None:
+    check(False, f"outline by the chip flow's rule: {source}")
+else:
+    check(abs(rule[0] - args.width) <= args.size_tolerance and abs(rule[1] - args.height) <= args.size_tolerance,
+          f"frozen outline {args.width:.2f} x {args.height:.2f} against {rule[0]:.2f} x {rule[1]:.2f} by the chip "
+          f"flow's rule, {source}")
+
+
+# Core utilization over cells and macros, fill and decap left out
+def core_utilization():
+    if not os.path.exists(args.core_def):
+        return None, f"no core DEF {args.core_def}"
+    cells = {}
+    for path in args.cell_lef:
+        if not os.path.exists(path):
+            return None, f"no LEF {path}"
+        for name, body in re.findall(r"^[ \t]*MACRO[ \t]+(\S+)[ \t]*$(.*?)^[ \t]*END[ \t]+\1[ \t]*$", read_text(path), re.M | re.S):
+            size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body, re.M)
+            kind = re.search(r"^\s*CLASS\s+([^;]+);", body, re.M)
+            if not (size and kind):
+                return None, f"no SIZE or CLASS of {name} in {path}"
+            cells[name] = (float(size.group(1)) * float(size.group(2)), kind.group(1).split())
+    core_text = read_text(args.core_def)
+    core_units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", core_text, re.M)
+    rows = re.findall(r"^\s*ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
+                      core_text, re.M)
+    listed = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", core_text, re.M | re.S)
+    if not (core_units and rows and listed):
+        return None, f"{args.core_def} lacks UNITS, ROW or COMPONENTS"
+    scale = float(core_units.group(1))
+    site_sizes = {}
+    for site in rows:
+        if site[0] not in site_sizes:
+            found = [re.search(rf"^\s*SITE\s+{re.escape(site[0])}\b.*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)",
+                               read_text(path), re.M | re.S) for path in args.cell_lef]
+            found = [entry for entry in found if entry]
+            if not found:
+                return None, f"no SITE {site[0]} in the cell LEF"
+            site_sizes[site[0]] = (float(found[0].group(1)), float(found[0].group(2)))
+    boxes = []
+    for site, x, y, count_x, count_y, step_x, step_y in rows:
+        site_width, site_height = site_sizes[site]
+        x, y, count_x, count_y = int(x) / scale, int(y) / scale, int(count_x), int(count_y)
+        width = (count_x - 1) * int(step_x) / scale + site_width if count_x > 1 else site_width
+        height = (count_y - 1) * int(step_y) / scale + site_height if count_y > 1 else site_height
+        boxes.append((x, y, x + width, y + height))
+    area = (max(box[2] for box in boxes) - min(box[0] for box in boxes)) * \
+        (max(box[3] for box in boxes) - min(box[1] for box in boxes))
+    logic = macros = 0.0
+    count = 0
+    for master in re.findall(r"^\s*-\s+\S+\s+(\S+)", listed.group(1), re.M):
+        if master not in cells:
+            return None, f"no LEF size for {master} of the core"
+        cell_area, kind = cells[master]
+        if kind[0] == "BLOCK":
+            macros += cell_area
+        elif kind[0] == "CORE" and "SPACER" not in kind and "decap" not in master:
+            logic += cell_area
+            count += 1
+    return 100 * (logic + macros) / area, (f"{count} cells {logic:.0f} um2 and macros {macros:.0f} um2 over "
+                                          f"{area:.0f} um2 in {os.path.relpath(args.core_def)}")
+
+
+utilization, detail = core_utilization()
+if utilization is None:
+    check(False, f"core utilization: {detail}")
+else:
+    check(abs(utilization - args.utilization) <= args.utilization_tolerance,
+          f"core utilization {utilization:.1f}% against {args.utilization:g}% within {args.utilization_tolerance:g} "
+          f"points, {detail}")
 
 # Pad count and sides
 pads = sorted(name for name, entry in placed.items() if entry[0].startswith("sg13g2_IOPad"))

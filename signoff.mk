@@ -1,0 +1,140 @@
+# Sign-off of every level
+
+SIGNOFF_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+SIGNOFF_THREADS ?= 4
+SIGNOFF_LOGS ?= build/own/signoff
+SIGNOFF_CORE_RESULTS = build/core/results/ihp-sg13g2/fsc_core/base
+SIGNOFF_SRAM_LEFS = $(wildcard $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_*_c2_bm_bist.lef)
+SIGNOFF_IO_LEF = $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef
+SIGNOFF_CELL_LEF = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+SIGNOFF_PAD_LEFS = $(addprefix $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lef/,sg13g2_io.lef bondpad_70x70.lef)
+
+# Steps in order, each run on whatever the steps before it left
+SIGNOFF_STEPS = signoff-core-build signoff-chip-build signoff-core-run signoff-chip-run \
+                signoff-scan-shift signoff-fourstate signoff-core-equiv \
+                signoff-die signoff-ir-total signoff-em-core signoff-em-chip signoff-flat-timing
+
+.PHONY: signoff own-checks own-checks-cases $(SIGNOFF_STEPS)
+
+# Run every step, log each, and sum up their verdicts at the end
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/summary.txt
+	@begin=$$(date +%s); \
+	for step in $(SIGNOFF_STEPS); do \
+	  log=$(SIGNOFF_LOGS)/$$step.log; \
+	  echo "=== $$step, log in $$log"; start=$$(date +%s); \
+	  if $(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory $$step > $$log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	  last=$$(grep -v '^make' $$log | grep . | tail -1 | cut -c1-150); \
+	  line=$$(printf '%-22s %-4s %6s s  %s' $$step $$verdict $$(( $$(date +%s) - start )) "$$last"); \
+	  echo "$$line" | tee -a $(SIGNOFF_LOGS)/summary.txt; \
+	done; \
+	echo "=== Sign-off took $$(( $$(date +%s) - begin )) s"; \
+	cat $(SIGNOFF_LOGS)/summary.txt; \
+	if grep -q '^[^ ]* *FAIL' $(SIGNOFF_LOGS)/summary.txt; then \
+	  echo "SIGNOFF STEPS FAILED: $$(grep '^[^ ]* *FAIL' $(SIGNOFF_LOGS)/summary.txt | cut -d' ' -f1 | tr '\n' ' ')"; exit 1; fi; \
+	echo "SIGNOFF STEPS PASSED"
+
+# Build the core to GDS, then its timing ECO
+signoff-core-build:
+	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory core-final CORE_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory core-eco CORE_THREADS=$(SIGNOFF_THREADS)
+	@echo "Core built to GDS and through its ECO"
+
+# Build the chip to GDS around the routed core
+signoff-chip-build:
+	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory chip-gds CHIP_THREADS=$(SIGNOFF_THREADS)
+	@echo "Chip built to GDS"
+
+# Whole sign-off runs, one level at a time
+# Only SIGNOFF PASS passes here. OPEN leaves items on the pending list,
+# which still keep the design from sign-off.
+define signoff_level
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff run signoff/$(1).toml, whole, log in $(SIGNOFF_LOGS)/$(1).run.log"
+	@signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) > $(SIGNOFF_LOGS)/$(1).run.log 2>&1; status=$$?; \
+	  grep -v '^PASS\|^N/A' $(SIGNOFF_LOGS)/$(1).run.log; echo "signoff exit $$status"; \
+	  verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_LOGS)/$(1).run.log | tail -1); \
+	  test -n "$$verdict" || { echo "$(1): the run gave no verdict"; exit 1; }; \
+	  echo "$$verdict" | grep -q '^SIGNOFF PASS' || { echo "$(1): $$verdict, not signed off"; exit 1; }
+	@echo "$(1): SIGNOFF PASS"
+endef
+
+signoff-core-run:
+	$(call signoff_level,fsc_core)
+
+signoff-chip-run:
+	$(call signoff_level,fsc_chip)
+
+# Simulations and the equivalence proof
+signoff-scan-shift:
+	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory scan-shift SCAN_THREADS=$(SIGNOFF_THREADS)
+
+signoff-fourstate:
+	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory fourstate VERIFY_THREADS=$(SIGNOFF_THREADS)
+
+signoff-core-equiv:
+	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory core-equiv EQUIV_THREADS=$(SIGNOFF_THREADS)
+
+# Own checks of what the sign-off command does not measure
+signoff-die:
+	python3 scripts/check_die.py build/chip/fsc_chip_final.def --lef $(SIGNOFF_IO_LEF) \
+	  --lef $(SIGNOFF_CORE_RESULTS)/fsc_core.lef
+
+signoff-ir-total:
+	python3 scripts/ir_total.py --core-run build/signoff/fsc_core --chip-run build/signoff/fsc_chip
+
+signoff-em-core:
+	python3 scripts/em_check.py build/signoff/fsc_core $(addprefix --lef ,$(SIGNOFF_CELL_LEF) $(SIGNOFF_SRAM_LEFS))
+
+signoff-em-chip:
+	python3 scripts/em_check.py build/signoff/fsc_chip $(addprefix --lef ,$(SIGNOFF_CELL_LEF) $(SIGNOFF_PAD_LEFS)) \
+	  --lef $(SIGNOFF_CORE_RESULTS)/fsc_core.lef
+
+signoff-flat-timing:
+	python3 scripts/flat_timing.py --core-run build/signoff/fsc_core --chip-run build/signoff/fsc_chip \
+	  --jobs $(SIGNOFF_THREADS) $(FLAT_TIMING_ARGS)
+
+# The own checks alone, on the last runs
+own-checks:
+	@failed=""; \
+	for step in signoff-die signoff-ir-total signoff-em-core signoff-em-chip signoff-flat-timing; do \
+	  echo "=== $$step"; \
+	  $(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "OWN CHECKS FAILED:$$failed"; exit 1; fi; \
+	echo "OWN CHECKS PASSED"
+
+# Show that each own check fails on its bad input, and on that fault alone
+OWN_CASES = build/own/cases
+
+# Arguments: case name, command, line that the failure must print
+define own_case
+	@mkdir -p $(OWN_CASES)
+	@echo "=== $(1)"
+	@if $(2) > $(OWN_CASES)/$(1).log 2>&1; then cat $(OWN_CASES)/$(1).log; echo "CASE FAIL: $(1) passed a bad input"; exit 1; fi
+	@grep -F -- "$(strip $(3))" $(OWN_CASES)/$(1).log || { cat $(OWN_CASES)/$(1).log; echo "CASE FAIL: $(1) failed, but not on its fault"; exit 1; }
+	@test $$(grep -c ' FAIL ' $(OWN_CASES)/$(1).log) -eq 1 || { cat $(OWN_CASES)/$(1).log; echo "CASE FAIL: $(1) failed on more than its fault"; exit 1; }
+	@echo "CASE PASS: $(1) caught its fault"
+endef
+
+own-checks-cases:
+	$(call own_case,ir_total_over_budget,\
+	  python3 scripts/ir_total.py --core-run tests/cases/ir_total_over_budget/core --chip-run tests/cases/ir_total_over_budget/chip,\
+	  ir_total: FAIL VDD: core 1.620% + chip 1.480% = 3.100% (at most 3%))
+	$(call own_case,em_check_narrow_strap,\
+	  python3 scripts/em_check.py tests/cases/em_check_narrow_strap,\
+	  em_check: FAIL Metal5: worst 1.250 of the limit)
+	$(call own_case,check_die_wide_die,\
+	  python3 scripts/check_die.py tests/cases/check_die_wide_die.def.gz --lef $(SIGNOFF_IO_LEF) \
+	    --lef $(SIGNOFF_CORE_RESULTS)/fsc_core.lef,\
+	  check_die: FAIL die 4147.00 x 1658.00 um against the frozen 4145.00 x 1658.00)
+	$(call own_case,flat_timing_host_late,\
+	  python3 scripts/flat_timing.py --mode func --corner slow_1p08V_125C --out $(OWN_CASES)/flat_timing \
+	    --sdc func=tests/cases/flat_timing_host_late.sdc,\
+	  flat_timing: FAIL func slow_1p08V_125C: setup WNS -)
+	@awk '/^Startpoint: host_/ { found = 1 } found && /slack \(/ { print; exit }' \
+	  $(OWN_CASES)/flat_timing/func_slow_1p08V_125C.log | grep -q VIOLATED \
+	  || { echo "CASE FAIL: flat_timing_host_late missed setup elsewhere than on the host inputs"; exit 1; }
+	@echo "CASE PASS: flat_timing_host_late missed setup on the host inputs"
+	@echo "OWN CHECK CASES PASSED"
