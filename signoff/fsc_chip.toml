@@ -70,10 +70,10 @@ modes = ["shift"]
 reason = "in test mode every domain reset inside the core is rst_n itself, and the shift simulation holds it high"
 
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["rst_n"]
 modes = ["func"]
-reason = "the die reset passes its pad to the core, which has one reset synchronizer for each domain"
+reason = "the die reset passes its pad straight to the core partition and meets no flip-flop at this level; the core's own whole run holds it to its reset synchronizers (crossings reset/rst_n passes there)"
 
 # Coverage
 [[coverage.exclude]]
