@@ -14,6 +14,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# Functional clocks
+# The tester holds host_clk, eng_clk and ring_clk low while shifting. The core's test clock muxes select clk, so these pads clock nothing in this mode.
+set_case_analysis 0 [get_ports {host_clk eng_clk ring_clk}]
+
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
