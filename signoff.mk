@@ -12,7 +12,7 @@ SIGNOFF_PAD_LEFS = $(addprefix $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-s
 # Steps in order, each run on whatever the steps before it left
 SIGNOFF_STEPS = signoff-core-build signoff-chip-build signoff-core-run signoff-chip-run \
                 signoff-scan-shift signoff-fourstate signoff-core-equiv \
-                signoff-die signoff-ir-total signoff-em-core signoff-em-chip signoff-flat-timing
+                signoff-die signoff-signal-layers signoff-ir-total signoff-em-core signoff-em-chip signoff-flat-timing
 
 .PHONY: signoff own-checks own-checks-cases $(SIGNOFF_STEPS)
 
@@ -81,6 +81,11 @@ signoff-die:
 	python3 scripts/check_die.py build/chip/fsc_chip_final.def --lef $(SIGNOFF_IO_LEF) \
 	  --lef $(SIGNOFF_CORE_RESULTS)/fsc_core.lef
 
+# The chip's ports are its bond pads on TopMetal2, which the sign-off routing check counts as
+# signal nets above Metal5; this holds the signal wires alone to Metal1 to Metal5.
+signoff-signal-layers:
+	python3 scripts/check_signal_layers.py build/chip/fsc_chip_final.def
+
 signoff-ir-total:
 	python3 scripts/ir_total.py --core-run build/signoff/fsc_core --chip-run build/signoff/fsc_chip
 
@@ -98,7 +103,7 @@ signoff-flat-timing:
 # The own checks alone, on the last runs
 own-checks:
 	@failed=""; \
-	for step in signoff-die signoff-ir-total signoff-em-core signoff-em-chip signoff-flat-timing; do \
+	for step in signoff-die signoff-signal-layers signoff-ir-total signoff-em-core signoff-em-chip signoff-flat-timing; do \
 	  echo "=== $$step"; \
 	  $(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
@@ -129,6 +134,9 @@ own-checks-cases:
 	  python3 scripts/check_die.py tests/cases/check_die_wide_die.def.gz --lef $(SIGNOFF_IO_LEF) \
 	    --lef $(SIGNOFF_CORE_RESULTS)/fsc_core.lef,\
 	  check_die: FAIL die 4147.00 x 1658.00 um against the frozen 4145.00 x 1658.00)
+	$(call own_case,signal_layers_top_metal,\
+	  python3 scripts/check_signal_layers.py tests/cases/signal_layers_top_metal.def,\
+	  signal_layers: FAIL clk_core has wiring on TopMetal2)
 	$(call own_case,flat_timing_host_late,\
 	  python3 scripts/flat_timing.py --mode func --corner slow_1p08V_125C --out $(OWN_CASES)/flat_timing \
 	    --sdc func=tests/cases/flat_timing_host_late.sdc,\
