@@ -32,6 +32,11 @@ set_input_delay -clock host_clk -min 1.0 $host_inputs
 set_output_delay -clock host_clk -max 0.0 [get_ports host_ready]
 set_output_delay -clock host_clk -min 0.0 [get_ports host_ready]
 
+# host_data[7:0] also reach the first flop of each scan chain, clocked by clk, which scan_en holds idle in this mode. The core's view keeps that arc, so bound it as the core bounds its other crossings between asynchronous clocks, and drop its hold check.
+set scan_heads [get_ports {host_data[0] host_data[1] host_data[2] host_data[3] host_data[4] host_data[5] host_data[6] host_data[7]}]
+set_max_delay -ignore_clock_latency 7.5 -from $scan_heads -to [get_clocks clk]
+set_false_path -hold -from $scan_heads -to [get_clocks clk]
+
 # Engine video, at the pads
 set engine_outputs [get_ports {eng_data[*] eng_valid eng_sol}]
 set_input_delay -clock eng_clk -max 9.0 [get_ports eng_stall]
