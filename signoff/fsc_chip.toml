@@ -71,6 +71,13 @@ reason = "in test mode every domain reset inside the core is rst_n itself, and t
 
 [[crossing]]
 scheme = "other"
+from = ["host_data"]
+to = ["u_core.host_data"]
+modes = ["func"]
+reason = "host_data[7:0] are also the scan chain inputs, so inside the core they reach the first flop of each chain on clk besides the link capture flops on host_clk; scan_en holds that path idle in func mode, and the core's own whole run checks its crossings"
+
+[[crossing]]
+scheme = "other"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the die reset passes its pad straight to the core partition and meets no flip-flop at this level; the core's own whole run holds it to its reset synchronizers (crossings reset/rst_n passes there)"
