@@ -54,6 +54,15 @@ corner (``fast_1p32V_m40C``, minimum RC), as the flow's own final report gives t
      - 1 track over the reserve, none short
      - 0
      - 70,154 cells, 55%
+   * - 4, rows cut clear of the macros
+     - ``02a3fc2``, flow ``c99cbff``
+     - GDS, views, core SIGNOFF PASS
+     - +0.477 (sign-off +0.384)
+     - 0
+     - +0.063 (sign-off +0.037)
+     - 1 track over the reserve, none short
+     - 0
+     - 70,031 cells, 56.3%
 
 Run 3 passed through placement at +0.199 ns, after the clock tree at +0.402 ns and after global
 routing at +0.519 ns, all at the slow corner, and shift mode met setup by 18.5 ns.
@@ -63,3 +72,10 @@ Records
 
 * :doc:`first_synthesis`: the cell count that set two lanes.
 * :doc:`lane_loop`: the routed miss in the lanes' second loop stage and the rebalanced loop.
+* :doc:`core_signoff`: the core's whole sign-off runs, the N-well spacing at the SRAMs' edges, and
+  the passing run.
+* :doc:`chip_signoff`: the chip's whole sign-off run and the fixes to its configuration.
+
+``signoff.csv`` holds the main figures of the core's passing run, written by the sign-off
+command's ``--record``. ``fsc_chip.png`` and ``fsc_core.png`` are drawn from the final GDS by
+``make pictures``.

@@ -1,0 +1,57 @@
+Chip sign-off
+=============
+
+The first whole run of ``fsc_chip`` judged the chip built around the signed-off core (flow run 4),
+with the configuration of commit ``c99cbff``. It found five faults, four of them in the chip's own
+configuration and constraints.
+
+.. code-block:: text
+
+   FAIL  crossings  reset/rst_n: rst_n reaches u_core.rst_n, which is no flip-flop
+   FAIL  slack      setup/func/slow_1p08V_125C: -5.1138 ns, host_data[1] to u_core/host_data[1];
+                    8 of 21 endpoints miss
+   FAIL  constrained  input_delay/shift: eng_clk, host_clk, ring_clk have no set_input_delay
+   FAIL  clocks     tree/shift: shift: no clock reaches a register
+   FAIL  routing    top_layer: 55 nets above Metal5: clk on TopMetal2 at 105.000 744.000 um, ...
+   ERROR lvs        inside/fsc_core: nothing shows that this macro is clean
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cause
+     - Fix, and the run that shows it
+   * - crossings, reset
+     - At the chip, ``rst_n`` runs from its pad into the core and meets no flip-flop.
+     - Listed as passed to the core, whose own run holds it to the synchronizers; crossings pass.
+   * - slack
+     - The eight failing endpoints are ``host_data[7:0]``, the scan chain heads. The core's view
+       keeps their arcs into the first flop of each chain on ``clk``, and drops the core's own
+       crossing bound, so the chip timed them as a synchronous path.
+     - Bounded as a crossing at the chip, and listed as one; slack passes at every corner.
+   * - constrained, shift
+     - The core's view takes the functional clocks as clock pins, and nothing drove them in shift.
+     - The tester holds them low by case analysis; constrained passes.
+   * - clocks, shift
+     - The core's views are written in func mode, so the chip sees no register in shift.
+     - Open. Shift timing is met inside the core and in flat timing across both levels.
+   * - routing, top layer
+     - The chip's ports are its bond pads on TopMetal2, which the command counts as signal nets.
+     - Open, as a fault of the command. ``scripts/check_signal_layers.py`` finds every signal wire
+       on Metal1 to Metal5.
+   * - lvs, inside the core
+     - The core's own run had not finished when the chip's reached it.
+     - Once the core gave SIGNOFF PASS on the same GDS, LVS passed with 24 of 24 items and levels
+       passed.
+
+The checks named in the last column were rerun after the fixes with ``--only`` into folders of
+their own. These passed in the first whole run: lock, size, structure, equiv, rtl, antenna,
+placement, grid, parasitics, electrical (with each output pad's outside pin held to its table
+range at the board's 10 pF), corners, exceptions, sdc, design, macros, bench, power, ir (0.42% of
+drop on each rail) and coverage.
+
+Flat timing across both levels (``make signoff-flat-timing``), with both levels' final netlists and
+parasitics, met setup by 0.384 ns and hold by 0.037 ns in func mode, and setup by 17.7 ns and hold
+by 0.037 ns in shift mode.
+
+The whole run's DRC check, which runs the kit's extra rules on the whole chip because the chip level has under 10,000 cells of its own, had not finished when this record was written.
