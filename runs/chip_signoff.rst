@@ -54,4 +54,18 @@ Flat timing across both levels (``make signoff-flat-timing``), with both levels'
 parasitics, met setup by 0.384 ns and hold by 0.037 ns in func mode, and setup by 17.7 ns and hold
 by 0.037 ns in shift mode.
 
-The whole run's DRC check, which runs the kit's extra rules on the whole chip because the chip level has under 10,000 cells of its own, had not finished when this record was written.
+The whole run's DRC check runs the kit's extra rules on the whole chip, because the chip level has
+under 10,000 cells of its own. It had not finished after an hour, so the chip's DRC is unchecked
+but for density. The chip flow's own density run (``run_drc.py --density_only``) failed.
+
+.. code-block:: text
+
+   Violated rules are : {'M4Fil.h', 'M5Fil.h', 'M2Fil.h', 'M2.j', 'M3Fil.h'}
+   M2.j     global Metal2 density under 35%                       1 marker
+   M2Fil.h  Metal2 and fill under 25% in an 800 um window           15 markers
+   M3Fil.h, M4Fil.h, M5Fil.h  the same on Metal3 to Metal5          20 markers
+
+With the stand-in core, whose area was all fill, every density rule passed. With the real core the
+failing windows lie over the core. The fill keeps 0.6 um from every wire and places squares of
+2.8 to 3.0 um at a 4.2 um pitch, which rarely fit between the core's routed tracks. The next step is
+smaller fill shapes over the core, or fill written into the core's own layout.
