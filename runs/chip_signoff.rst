@@ -69,3 +69,26 @@ With the stand-in core, whose area was all fill, every density rule passed. With
 failing windows lie over the core. The fill keeps 0.6 um from every wire and places squares of
 2.8 to 3.0 um at a 4.2 um pitch, which rarely fit between the core's routed tracks. The next step is
 smaller fill shapes over the core, or fill written into the core's own layout.
+
+A second fill pass of 1 um squares at a 1.6 um pitch, kept 0.42 um from the first pass and 0.6 um
+from the wires (the kit's smallest fill width and spacing), was added to ``flow/chip/fill.py``. Run
+on the chip GDS above, it cleared Metal4 and Metal5 and left 14 markers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Coarse fill only
+     - With the fine pass
+   * - M2.j (global Metal2, at least 35%)
+     - 1
+     - 1 (28%)
+   * - M2Fil.h (800 um windows, at least 25%)
+     - 15
+     - 8 (about 23%)
+   * - M3Fil.h
+     - 7
+     - 5
+   * - M4Fil.h, M5Fil.h
+     - 13
+     - 0

@@ -12,7 +12,7 @@ parser.add_argument("--input", required=True)
 parser.add_argument("--output", required=True)
 parser.add_argument("--top", required=True)
 parser.add_argument("--core-cell", required=True, help="block filled round its own shapes")
-parser.add_argument("--layers", default="active,metal,topmetal")
+parser.add_argument("--layers", default="active,metal,fine,topmetal")
 parser.add_argument("--tile", type=float, default=480.0, help="tile edge in microns")
 args = parser.parse_args()
 
@@ -102,7 +102,18 @@ for layer, name in [(126, "TopMetal1"), (134, "TopMetal2")]:
         "keep": [(layer, 0, 3.05), (layer, 2, 3.05), (layer, 23, 0.0), (layer, 24, 3.05), (26, 0, 4.9), (160, 0, 0.0)],
         "margin": 3.05,
     }
+# A second pass of the kit's smallest fill squares reaches the gaps between the
+# core's wires, where the larger squares do not fit, and keeps clear of the first.
+for layer, name in [(10, "Metal2"), (30, "Metal3"), (50, "Metal4"), (67, "Metal5")]:
+    patterns[name + "_fine"] = {
+        "shapes": [((layer, 22), (0.0, 0.0, 1.0, 1.0))],
+        "pitch": (1.6, 1.6),
+        "keep": [(layer, 0, 0.6), (layer, 2, 0.6), (layer, 22, 0.42), (layer, 23, 0.0), (layer, 24, 0.6),
+                 (26, 0, 1.0), (160, 0, 0.0)],
+        "margin": 0.6,
+    }
 groups = {"active": ["active"], "metal": ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"],
+          "fine": ["Metal2_fine", "Metal3_fine", "Metal4_fine", "Metal5_fine"],
           "topmetal": ["TopMetal1", "TopMetal2"]}
 chosen = []
 for group in args.layers.split(","):
