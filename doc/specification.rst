@@ -627,12 +627,14 @@ synthesis.
      - 3,421.44 x 937.44 um (7,128 sites by 248 rows)
    * - die
      - 3,965 x 1,586 um
-     - 4,141 x 1,657 um
+     - 4,145 x 1,658 um
 
 The logic area is the synthesized cell area without buffers plus the area that scan flip-flops
 add. The pad ring takes 320 um on each side (seal ring offset, bond pad and 180 um pads) and the
-chip's core ring 40 um more, so the die is the core plus 720 um in each direction, at 2.5:1. The 38
-north pads need only about 3,717 um of die width, so the core sets the die. Clock trees and timing
+chip's core ring 40 um more, so the die is at least the core plus 720 um in each direction
+(4,141.44 x 1,657.44 um). Its height is rounded up to a 2 um grid and its width set to 2.5 times
+the height, which gives 4,145 x 1,658 um. The 38 north pads need only about 3,717 um of die
+width, so the core sets the die. Clock trees and timing
 repair raise the placed utilization to about 55%.
 
 Pads
@@ -711,7 +713,7 @@ wire delays.
 RTL freeze
 ----------
 
-The RTL, ``LANES`` = 2, the die outline of 4,141 x 1,657 um, the core of 3,421.44 x 937.44 um and
+The RTL, ``LANES`` = 2, the die outline of 4,145 x 1,658 um, the core of 3,421.44 x 937.44 um and
 the core utilization of 52% are frozen from the commit that records the freeze in the README. A
 later RTL change needs a reason from a report, a review or a failing test, and is recorded under
 ``runs/``.
