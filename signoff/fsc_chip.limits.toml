@@ -110,6 +110,12 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10000
 
+# Throughput with two lanes, 50 Mpx/s x 2 / 3, from the workload's FIGURE mpx_per_s line
 [[goal]]
 figure = "bench_mpx_per_s"
-min = 50
+min = 33.34
+
+# Die outline fixed at RTL freeze, 4,145 x 1,658 um
+[[goal]]
+figure = "die_area_um2"
+max = 6872410

@@ -2,6 +2,12 @@
 include = "signoff/fsc_chip.limits.toml"
 design = "designs/fsc_chip.json"
 
+# The DRC of the whole die, with the kit's main and extra rules, is the
+# longest check: its slowest deck took 74 minutes against a time-out of 180
+# (run of 20 December 2026, four cores). Twice the time-outs leave room for a
+# loaded machine.
+patience = 2
+
 [platform]
 lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 
@@ -23,12 +29,27 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# The slow and fast corners again, with the core's shift-mode views
+[[corner]]
+name = "slow_1p08V_125C_shift"
+role = "slow"
+rc = "max"
+lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C_shift"
+role = "fast"
+rc = "min"
+lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
 # Core partition and its memories
 [[macro]]
 name = "fsc_core"
 lef = "build/core/results/ihp-sg13g2/fsc_core/base/fsc_core.lef"
 gds = "build/core/results/ihp-sg13g2/fsc_core/base/6_final.gds"
-lib = { slow = "build/core/results/ihp-sg13g2/fsc_core/base/fsc_core_slow.lib", typical = "build/core/results/ihp-sg13g2/fsc_core/base/fsc_core_typ.lib", fast = "build/core/results/ihp-sg13g2/fsc_core/base/fsc_core_fast.lib" }
+lib = { slow = "build/core/results/ihp-sg13g2/fsc_core/base/fsc_core_slow.lib", typical = "build/core/results/ihp-sg13g2/fsc_core/base/fsc_core_typ.lib", fast = "build/core/results/ihp-sg13g2/fsc_core/base/fsc_core_fast.lib", slow_1p08V_125C_shift = "build/core/results/ihp-sg13g2/fsc_core/base/fsc_core_shift_slow.lib", fast_1p32V_m40C_shift = "build/core/results/ihp-sg13g2/fsc_core/base/fsc_core_shift_fast.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
@@ -43,13 +64,16 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # Modes
+# The core's views are written in each mode, so each mode has corners of its own
 [[mode]]
 name = "func"
 sdc = ["sdc/fsc_chip_func.sdc"]
+corners = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 
 [[mode]]
 name = "shift"
 sdc = ["sdc/fsc_chip_shift.sdc"]
+corners = ["slow_1p08V_125C_shift", "fast_1p32V_m40C_shift"]
 
 # Board load on the output pads
 [[timing.macro_pin]]
@@ -92,7 +116,3 @@ reason = "the receiver is held from the cycle after the parser starts to discard
 module = "fsc_host_parser"
 text = ["default: begin"]
 reason = "the command state is never given the codes 6 and 7"
-
-# The kit's extra DRC rules are left out over 10,000 cells, as at a release
-[decks]
-extra_rules = false

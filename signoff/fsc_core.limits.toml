@@ -58,3 +58,8 @@ uncertainty_ns = [0.05, 0.225]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.05, 0.225]
+
+# Partition outline fixed at RTL freeze, 3,421.44 x 937.44 um
+[[goal]]
+figure = "die_area_um2"
+max = 3207395

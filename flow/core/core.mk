@@ -124,6 +124,7 @@ $(CORE_RESULTS)/5_route.odb: $(CORE_STAMPS)/route.sum | $(CORE_RESULTS)/5_1_grt.
 # Write the final database, DEF, netlist, GDS, parasitics and hand-off views
 # Each timing view is written in a session with its own corner alone.
 CORE_VIEWS_SDC = $(CORE_BUILD)/views/fsc_core_views.sdc
+CORE_VIEWS_SHIFT_SDC = $(CORE_BUILD)/views/fsc_core_shift_views.sdc
 $(CORE_RESULTS)/fsc_core.lef: $(CORE_STAMPS)/final.sum | $(CORE_RESULTS)/5_route.odb
 	@echo "Core final"
 	rm -f $(CORE_RESULTS)/6_* $(CORE_RESULTS)/fsc_core*
@@ -136,10 +137,16 @@ $(CORE_RESULTS)/fsc_core.lef: $(CORE_STAMPS)/final.sum | $(CORE_RESULTS)/5_route
 	  CORE_REPORT_MODE=shift CORE_REPORT_SDC=$(CORE_SHIFT_SDC)
 	mkdir -p $(dir $(CORE_VIEWS_SDC))
 	grep -v '^ *set_driving_cell' $(CORE_SDC) > $(CORE_VIEWS_SDC)
+	grep -v '^ *set_driving_cell' $(CORE_SHIFT_SDC) > $(CORE_VIEWS_SHIFT_SDC)
 	for corner in fast typ slow; do \
 	  $(CORE_TIME) view_$$corner $(CORE_FLOW) run RUN_SCRIPT=$(CORE_DIR)/views.tcl \
 	    RUN_LOG_NAME_STEM=6_view_$$corner CORNERS=$$corner CORE_VIEW_CORNER=$$corner \
-	    CORE_VIEWS_SDC=$(CORE_VIEWS_SDC) || exit 1; \
+	    CORE_VIEW_NAME=fsc_core_$$corner CORE_VIEWS_SDC=$(CORE_VIEWS_SDC) || exit 1; \
+	done
+	for corner in fast slow; do \
+	  $(CORE_TIME) view_shift_$$corner $(CORE_FLOW) run RUN_SCRIPT=$(CORE_DIR)/views.tcl \
+	    RUN_LOG_NAME_STEM=6_view_shift_$$corner CORNERS=$$corner CORE_VIEW_CORNER=$$corner \
+	    CORE_VIEW_NAME=fsc_core_shift_$$corner CORE_VIEWS_SDC=$(CORE_VIEWS_SHIFT_SDC) || exit 1; \
 	done
 
 # Repair the last violations on the routed database
