@@ -130,6 +130,9 @@ own-checks-cases:
 	$(call own_case,em_check_narrow_strap,\
 	  python3 scripts/em_check.py tests/cases/em_check_narrow_strap,\
 	  em_check: FAIL Metal5: worst 1.250 of the limit)
+	$(call own_case,em_check_unplaced_segment,\
+	  python3 scripts/em_check.py tests/cases/em_check_unplaced_segment $(addprefix --lef ,$(SIGNOFF_PAD_LEFS)),\
+	  em_check: FAIL VSS: 1 segments lie on no shape of the layout)
 	$(call own_case,check_die_wide_die,\
 	  python3 scripts/check_die.py tests/cases/check_die_wide_die.def.gz --lef $(SIGNOFF_IO_LEF) \
 	    --lef $(SIGNOFF_CORE_RESULTS)/fsc_core.lef,\

@@ -79,6 +79,7 @@ def cut_layer(lower, upper):
 vias = {}
 for name, body in re.findall(r"^[ \t]*(?i:via)[ \t]+(\S+).*?$(.*?)^[ \t]*(?i:end)[ \t]+\1[ \t]*$", tech, re.M | re.S):
     counts = collections.Counter()
+    metals = []
     layer = None
     for line in body.splitlines():
         words = line.replace(";", " ").split()
@@ -86,11 +87,13 @@ for name, body in re.findall(r"^[ \t]*(?i:via)[ \t]+(\S+).*?$(.*?)^[ \t]*(?i:end
             layer = words[1]
         elif words[:1] == ["RECT"] and kinds.get(layer) == "CUT":
             counts[layer] += 1
+        elif words[:1] == ["RECT"] and kinds.get(layer) == "ROUTING":
+            metals.append((layer, tuple(float(value) for value in words[1:5])))
     boxes = [[float(value) for value in line.replace(";", " ").split()[1:5]] for line in body.splitlines()
              if line.split()[:1] == ["RECT"]]
     if len(counts) == 1 and boxes:
         half = (max(max(abs(box[0]), abs(box[2])) for box in boxes), max(max(abs(box[1]), abs(box[3])) for box in boxes))
-        vias[name] = next(iter(counts.items())) + half
+        vias[name] = next(iter(counts.items())) + half + (metals,)
 
 layout = read(def_file)
 say(f"layout {show(def_file)}")
@@ -111,9 +114,15 @@ for entry in (section.group(1).split(";") if section else []):
             stop(f"via {name.group(1)} of {def_file} cannot be read")
         rows_, columns = numbers["ROWCOL"]
         enclosure = numbers["ENCLOSURE"]
-        width = columns * numbers["CUTSIZE"][0] + (columns - 1) * numbers["CUTSPACING"][0] + 2 * max(enclosure[0], enclosure[2])
-        height = rows_ * numbers["CUTSIZE"][1] + (rows_ - 1) * numbers["CUTSPACING"][1] + 2 * max(enclosure[1], enclosure[3])
-        vias[name.group(1)] = (layers.group(2), rows_ * columns, width / 2 / dbu, height / 2 / dbu)
+        array = (columns * numbers["CUTSIZE"][0] + (columns - 1) * numbers["CUTSPACING"][0],
+                 rows_ * numbers["CUTSIZE"][1] + (rows_ - 1) * numbers["CUTSPACING"][1])
+        width = array[0] + 2 * max(enclosure[0], enclosure[2])
+        height = array[1] + 2 * max(enclosure[1], enclosure[3])
+        metals = []
+        for metal, (beyond_x, beyond_y) in ((layers.group(1), enclosure[:2]), (layers.group(3), enclosure[2:])):
+            half = ((array[0] / 2 + beyond_x) / dbu, (array[1] / 2 + beyond_y) / dbu)
+            metals.append((metal, (-half[0], -half[1], half[0], half[1])))
+        vias[name.group(1)] = (layers.group(2), rows_ * columns, width / 2 / dbu, height / 2 / dbu, metals)
     else:
         shapes_ = re.findall(r"\+\s*RECT\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
         cuts = collections.Counter(shape[0] for shape in shapes_ if kinds.get(shape[0]) == "CUT")
@@ -121,7 +130,8 @@ for entry in (section.group(1).split(";") if section else []):
             stop(f"via {name.group(1)} of {def_file} has no single cut layer")
         half = (max(abs(int(value)) for shape in shapes_ for value in shape[1::2]) / dbu,
                 max(abs(int(value)) for shape in shapes_ for value in shape[2::2]) / dbu)
-        vias[name.group(1)] = next(iter(cuts.items())) + half
+        metals = [(shape[0], tuple(int(value) / dbu for value in shape[1:])) for shape in shapes_ if kinds.get(shape[0]) == "ROUTING"]
+        vias[name.group(1)] = next(iter(cuts.items())) + half + (metals,)
 
 
 # Index the supply shapes of each net by layer and place
@@ -138,11 +148,15 @@ class Shapes:
     def add_via(self, name, x, y):
         if name not in vias:
             stop(f"via {name} at ({x:g}, {y:g}) is defined nowhere")
-        layer, count, half_width, half_height = vias[name]
+        layer, count, half_width, half_height, metals = vias[name]
         box = (x - half_width, y - half_height, x + half_width, y + half_height)
         reach = (box[0] - VIA_REACH, box[1] - VIA_REACH, box[2] + VIA_REACH, box[3] + VIA_REACH)
         for key in self.keys(reach):
             self.cuts[(layer,) + key].append((x, y, count, box))
+
+        # Keep each landing as a wire too, because the solver puts nodes and segments on the metal of a via stack.
+        for metal, (left, low, right, high) in metals:
+            self.add_wire(metal, (x + left, y + low, x + right, y + high))
 
     @staticmethod
     def keys(box):
@@ -155,13 +169,27 @@ class Shapes:
         return math.floor(x / BIN), math.floor(y / BIN)
 
 
+# FW mirrors about the x axis before it turns, so a west pad's bond edge lands on its left side.
 def orient_point(orient, x, y, width, height):
     moves = {"N": (x, y), "S": (width - x, height - y), "FN": (width - x, y), "FS": (x, height - y),
-             "E": (y, width - x), "W": (height - y, x), "FE": (y, x), "FW": (height - y, width - x)}
+             "E": (y, width - x), "W": (height - y, x), "FE": (height - y, width - x), "FW": (y, x)}
     if orient not in moves:
         stop(f"orientation {orient} cannot be read")
     return moves[orient]
 
+
+# Read the connections of the supply nets
+pin_nets = collections.defaultdict(dict)
+section = re.search(r"^SPECIALNETS\s+\d+\s*;(.*?)^END SPECIALNETS", layout, re.M | re.S)
+if not section:
+    stop(f"{def_file} has no SPECIALNETS")
+for entry in section.group(1).split(";"):
+    name = re.match(r"\s*-\s+(\S+)", entry)
+    if not name or name.group(1) not in nets:
+        continue
+    for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0]):
+        pin_nets[instance][pin] = name.group(1)
+named_pins = {pin for instance in pin_nets for pin in pin_nets[instance]}
 
 # Read the supply pin shapes of the macros and pads
 masters = {}
@@ -171,7 +199,8 @@ for path in args.lef:
         size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body, re.M)
         pins = []
         for pin, pin_body in re.findall(r"^[ \t]*PIN[ \t]+(\S+)[ \t]*$(.*?)^[ \t]*END[ \t]+\1[ \t]*$", body, re.M | re.S):
-            if not re.search(r"^\s*USE\s+(POWER|GROUND)\s*;", pin_body, re.M):
+            # A bond pad's pin is a signal pin in its LEF, so the connections of the layout decide as well.
+            if pin not in named_pins and not re.search(r"^\s*USE\s+(POWER|GROUND)\s*;", pin_body, re.M):
                 continue
             layer = None
             for line in pin_body.splitlines():
@@ -184,16 +213,6 @@ for path in args.lef:
 
 shapes = {net: Shapes() for net in nets}
 components = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", layout, re.M | re.S)
-pin_nets = collections.defaultdict(dict)
-section = re.search(r"^SPECIALNETS\s+\d+\s*;(.*?)^END SPECIALNETS", layout, re.M | re.S)
-if not section:
-    stop(f"{def_file} has no SPECIALNETS")
-for entry in section.group(1).split(";"):
-    name = re.match(r"\s*-\s+(\S+)", entry)
-    if not name or name.group(1) not in nets:
-        continue
-    for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0]):
-        pin_nets[instance][pin] = name.group(1)
 placed_pins = 0
 for entry in (components.group(1).split(";") if components else []):
     found = re.match(r"\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
@@ -275,6 +294,7 @@ def inside(point, box, margin=1e-3):
 
 # Judge each segment and via of each net
 worst = {}
+judged = collections.Counter()
 for net_name in nets:
     path = os.path.join(args.run, "ir", f"{net_name}.current.csv")
     if not os.path.exists(path):
@@ -282,7 +302,7 @@ for net_name in nets:
     net = shapes[net_name]
     via_current = collections.defaultdict(float)
     via_count = {}
-    rows = unmatched = joined = 0
+    rows = unmatched = joined = segments = via_rows = 0
     with open(path, newline="") as stream:
         reader = csv.reader(stream)
         header = [name.strip() for name in next(reader, [])]
@@ -317,6 +337,8 @@ for net_name in nets:
                 if not both:
                     joined += 1
                 width = max(both) if both else min(max(across[0]), max(across[1]))
+                segments += 1
+                judged[layer] += 1
                 ratio = current / (limits[layer] * width)
                 where = f"{current:.3f} mA in {width:g} um at ({first[1]:g}, {first[2]:g})"
             else:
@@ -334,14 +356,17 @@ for net_name in nets:
                 x, y, count = min(found, key=lambda cut: math.dist(cut[:2], first[1:]) + math.dist(cut[:2], second[1:]))
                 via_current[(layer, x, y)] += current
                 via_count[(layer, x, y)] = count
+                via_rows += 1
                 continue
             if ratio > worst.get(layer, (-1,))[0]:
                 worst[layer] = (ratio, f"{net_name} {where}")
     for (layer, x, y), current in via_current.items():
+        judged[layer] += 1
         ratio = current / (limits[layer] * via_count[(layer, x, y)])
         if ratio > worst.get(layer, (-1,))[0]:
             worst[layer] = (ratio, f"{net_name} {current:.3f} mA through {via_count[(layer, x, y)]} cuts at ({x:g}, {y:g})")
-    say(f"{net_name}: {rows} rows, {len(via_current)} vias, {joined} segments across two shapes, {unmatched} on no shape")
+    say(f"{net_name}: {rows} rows, {segments} segments placed ({joined} across two shapes), "
+        f"{via_rows} via rows placed on {len(via_current)} vias, {unmatched} on no shape")
     if rows == 0:
         problems.append(f"{net_name}: the current file holds no segment")
         say(f"FAIL {net_name}: the current file holds no segment")
@@ -354,7 +379,8 @@ for layer in limits:
     if layer not in worst:
         continue
     ratio, where = worst[layer]
-    say(f"{'ok  ' if ratio <= 1.0 else 'FAIL'} {layer}: worst {ratio:.3f} of the limit, {where}")
+    items = "vias" if kinds[layer] == "CUT" else "segments"
+    say(f"{'ok  ' if ratio <= 1.0 else 'FAIL'} {layer}: worst {ratio:.3f} of the limit over {judged[layer]} {items}, {where}")
     if ratio > 1.0:
         problems.append(f"{layer} at {ratio:.3f} of its limit")
 
