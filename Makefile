@@ -7,6 +7,8 @@ include flow/chip/chip.mk
 include ci.mk
 include tools/equiv.mk tools/fourstate.mk tools/scan_shift.mk
 include signoff.mk
+include eco/eco.mk
+include handoff.mk
 
 .PHONY: help
 

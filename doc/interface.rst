@@ -218,7 +218,7 @@ Where two requests can meet, the outcome is fixed as below, or the order is stat
      - The write waits for a free cycle of its bank. Which line first uses the new edge is free, so write edges between bands.
    * - level SRAMs
      - ``RECORD_WRITE`` during a band against the stack fetch
-     - The write waits for a free cycle of its bank. A group whose read of that record comes after the write composites the new record; one that read it before keeps the old one. A cached colour is not changed.
+     - The write waits for a free cycle of its bank. A group whose read of that record comes after the write composites the new record; one that read it before keeps the old one. Frozen design: a cached colour is not changed. ECO design: the write clears the whole result cache. A lookup requested in the write's cycle or later misses until the restarted clear sweep ends 256 cycles later, no group started before the write fills the cache, and a span whose lookup was requested before the write keeps the colour it was given (Late change in :doc:`specification`).
    * - result cache
      - fill against lookup of the same entry
      - The order is free; both give the same pixels, because a fill writes the colour the lanes computed.

@@ -435,21 +435,26 @@ colour after page compositing in ``u_cache_ram``, 256 entries indexed by stack i
    :header-rows: 1
 
    * - Bits
-     - Field
+     - Frozen design
+     - ECO design
    * - 23:0
+     - RGB after page compositing
      - RGB after page compositing
    * - 24
      - valid
+     - valid
    * - 25
+     - stack index bit 8 (tag)
      - stack index bit 8 (tag)
    * - 31:26
      - 0, kept free for the late change
+     - 0, not needed by the late change
 
 The macro has no reset. The output unit clears all 256 entries after every core reset and at every
 band start, and every lookup misses until that sweep has ended. A span whose lookup hits is sent
 from the cache at one pixel a cycle without a lane slot. A lane group of a flat stack that missed
-fills the entry when it finishes. Until the late change, a record written in mid-band leaves a
-cached colour unchanged.
+fills the entry when it finishes. In the frozen design a record written in mid-band leaves a cached
+colour unchanged. The ECO design also clears the cache on every record write (see Late change).
 
 Output and engine interface
 ---------------------------
@@ -721,10 +726,53 @@ later RTL change needs a reason from a report, a review or a failing test, and i
 Late change
 -----------
 
-A host write to a level record must stop the cache from returning a colour that the write has made
-stale. Because a stack is a run of records, one write can change the colour of every stack that
-starts at or before the written record and reaches it, so the invalidate cannot be by record
-address alone. On each record write the cache clear sweep restarts, and lookups miss until it ends.
-A fill whose records were read before the write is dropped, because a group in flight would
-otherwise fill its entry with the old colour after the sweep. The change is made as an ECO on the
-frozen database beside ``u_cache_ram``, using the cache word's free bits and the spare region.
+The ECO design makes a host write to a level record invalidate every cached colour that the write
+can make stale. Because a stack is a run of records, one write can change the colour of every stack
+that starts at or before the written record and reaches it, so the whole cache is cleared rather
+than one entry. The ECO design is the frozen RTL with the patch in ``eco/`` applied, and it is
+placed as an ECO on the frozen routed database, in the spare region beside ``u_cache_ram``.
+
+A record write is a ``clk`` cycle in which the parser's record write is accepted by the stack fetch
+(``rec_wr_valid`` and ``rec_wr_ready`` both high), so exactly one level SRAM word is written. Record
+writes, lookups, fills and the sweep all run on ``clk``, so the write event needs no synchronizer and
+adds no crossing latency. The patch adds the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+   * - ``fsc_core``
+     - Passes the accepted record write to the output unit as ``record_write``.
+   * - output unit
+     - ``record_write`` restarts the clear sweep from entry 0, forces a miss on a lookup requested in
+       the same cycle and drops the pending fill.
+   * - stack fetch
+     - A record write clears the flat flag of every busy slot, so that a group in flight at the write
+       finishes without a cache fill.
+
+The change adds about 20 gates and no flip-flop, and it leaves the ports of ``fsc_core``, the
+macros, the clocks and the scan chains as they are. Bits 31:26 of the cache word stay 0. No colour from
+before a write is left in the cache once the sweep has ended, so a write generation stored with the
+entry would have nothing to catch.
+
+Take cycle W as the cycle of the write. The outcome is then as follows.
+
+* A lookup requested in cycle W or later misses until the sweep has cleared all 256 entries, which
+  ends with cycle W + 256.
+* A lookup requested before cycle W answers with the colour cached before the write, at the latest
+  in cycle W + 3. From cycle W + 4 on no lookup answer carries a stale colour. The span keeps the
+  colour it was given, as a group that read the record before the write keeps the old record.
+* A group that was started before cycle W and issues its top level after it never fills the cache,
+  because the write clears its flat flag.
+* A group whose top level was issued in cycle W or earlier reaches the cache fill at most
+  19 + 15 * ``LANES`` cycles after that issue (49 with two lanes). That is 19 cycles through the
+  level pipeline, the lane, the finish queue and page compositing, and at most 15 groups of
+  ``LANES`` pixels ahead of it in the drain (seven lane groups, as the eight finish credits allow,
+  and one hit group before each lane group). Its fill therefore reaches the cache before the sweep,
+  which clears it again, or is dropped during the sweep.
+* After the sweep the cache holds only colours of groups that read their records after the write.
+
+A record write during a band costs up to 256 cycles in which every span goes to the lanes, so write
+records between bands where you can. There they cost nothing, because ``BAND_START`` restarts the
+sweep in any case.
