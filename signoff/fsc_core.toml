@@ -155,6 +155,8 @@ module = "fsc_host_parser"
 text = ["default: begin"]
 reason = "the command state is never given the codes 6 and 7"
 
-# The kit's extra DRC rules are left out over 10,000 cells, as at a release
+# The kit's extra DRC rules are left out over 10,000 cells, as at a release.
+# The core carries its own density fill, so its run judges the density rules.
 [decks]
 extra_rules = false
+density = true

@@ -11,8 +11,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--input", required=True)
 parser.add_argument("--output", required=True)
 parser.add_argument("--top", required=True)
-parser.add_argument("--core-cell", required=True, help="block filled round its own shapes")
-parser.add_argument("--layers", default="active,metal,fine,topmetal")
+parser.add_argument("--core-cell", required=True, help="hardened block that carries its own fill")
+parser.add_argument("--layers", default="active,metal,topmetal")
 parser.add_argument("--tile", type=float, default=480.0, help="tile edge in microns")
 args = parser.parse_args()
 
@@ -49,20 +49,25 @@ def keep_out(rules):
 
 
 # Cells of the top level that are not filled over: pads, corners, I/O
-# fillers and standard cells, known by their outlines (prBoundary boundary).
+# fillers and standard cells, known by their outlines (prBoundary boundary),
+# and the core, which is filled in its own layout and judged there.
 # Their contents are left out of the keep-out layers too, which saves
 # flattening millions of contacts in the pads.
 outline = layout.find_layer(189, 4)
 cells_out = db.Region()
 closed_cells = set()
+core_found = False
 for instance in top.each_inst():
     cell = instance.cell
-    if cell.name == args.core_cell or outline is None or cell.shapes(outline).is_empty():
+    core_found = core_found or cell.name == args.core_cell
+    if cell.name != args.core_cell and (outline is None or cell.shapes(outline).is_empty()):
         continue
     cells_out.insert(instance.bbox())
     closed_cells.add(cell.cell_index())
 cells_out.merge()
 closed_cells = list(closed_cells)
+if not core_found:
+    sys.exit(f"Fill: no instance of {args.core_cell} in {args.top}")
 
 # Fill only inside the seal ring
 seal = flat(39, 0)
@@ -74,10 +79,12 @@ print(f"Fill: seal ring encloses {inside.area() * dbu * dbu / 1e6:.3f} mm2")
 
 
 # Fill patterns: shapes in microns, pitch and the spaces kept to others.
-# Activ and GatPoly share one cell, as in the kit's own fill.
+# Activ and GatPoly share one cell, as in the kit's own fill. The GatPoly
+# square reaches 0.3 um past the Activ square at both ends, as a gate must
+# (0.18 um at least), and keeps 0.8 um from its neighbours.
 patterns = {
     "active": {
-        "shapes": [((1, 22), (0.0, 0.0, 3.4, 3.4)), ((5, 22), (0.0, 0.7, 3.4, 2.7))],
+        "shapes": [((1, 22), (0.0, 0.0, 3.4, 3.4)), ((5, 22), (-0.3, 0.7, 3.7, 2.7))],
         "pitch": (4.8, 4.8),
         "keep": [(1, 0, 1.1), (5, 0, 1.1), (6, 0, 1.1), (14, 0, 1.1), (7, 21, 1.1), (28, 0, 1.1),
                  (31, 0, 1.1), (32, 0, 1.1), (26, 0, 1.1), (46, 21, 1.5), (1, 23, 0.0), (5, 23, 0.0),
@@ -102,18 +109,7 @@ for layer, name in [(126, "TopMetal1"), (134, "TopMetal2")]:
         "keep": [(layer, 0, 3.05), (layer, 2, 3.05), (layer, 23, 0.0), (layer, 24, 3.05), (26, 0, 4.9), (160, 0, 0.0)],
         "margin": 3.05,
     }
-# A second pass of the kit's smallest fill squares reaches the gaps between the
-# core's wires, where the larger squares do not fit, and keeps clear of the first.
-for layer, name in [(10, "Metal2"), (30, "Metal3"), (50, "Metal4"), (67, "Metal5")]:
-    patterns[name + "_fine"] = {
-        "shapes": [((layer, 22), (0.0, 0.0, 1.0, 1.0))],
-        "pitch": (1.6, 1.6),
-        "keep": [(layer, 0, 0.6), (layer, 2, 0.6), (layer, 22, 0.42), (layer, 23, 0.0), (layer, 24, 0.6),
-                 (26, 0, 1.0), (160, 0, 0.0)],
-        "margin": 0.6,
-    }
 groups = {"active": ["active"], "metal": ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"],
-          "fine": ["Metal2_fine", "Metal3_fine", "Metal4_fine", "Metal5_fine"],
           "topmetal": ["TopMetal1", "TopMetal2"]}
 chosen = []
 for group in args.layers.split(","):

@@ -36,8 +36,10 @@ CORE_CTS_INPUTS = $(CORE_TOOL_FILES) $(addprefix $(CORE_DIR)/,cts_repair.tcl clo
 CORE_GRT_INPUTS = $(CORE_TOOL_FILES) $(addprefix $(CORE_DIR)/,global_route.tcl antennas.tcl timing.tcl)
 CORE_ROUTE_INPUTS = $(CORE_TOOL_FILES) $(CORE_DIR)/route_ready.tcl
 CORE_FINAL_INPUTS = $(CORE_TOOL_FILES) $(CORE_SHIFT_SDC) \
-  $(addprefix $(CORE_DIR)/,views.tcl report_final.tcl timing.tcl)
+  $(addprefix $(CORE_DIR)/,views.tcl report_final.tcl timing.tcl fill.py)
 CORE_ECO_INPUTS = $(CORE_TOOL_FILES) $(addprefix $(CORE_DIR)/,eco.tcl timing.tcl report_final.tcl)
+CORE_LATE_INPUTS = $(CORE_TOOL_FILES) $(CORE_SHIFT_SDC) \
+  $(addprefix $(CORE_DIR)/,late_eco.tcl timing.tcl report_final.tcl views.tcl fill.py)
 
 # Stamp a stage with the hash of its inputs
 # The stamp is rewritten only when the hash changes, so make redoes a stage
@@ -51,7 +53,7 @@ define core_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "Inputs of $(basename $(notdir $@)) changed"; fi
 endef
 
-.PHONY: core-synth core-floorplan core-place core-cts core-grt core-route core-final core-eco \
+.PHONY: core-synth core-floorplan core-place core-cts core-grt core-route core-final core-eco core-late-eco core-late-synth \
         core-size core-report core-pictures core-clean FORCE
 FORCE:
 
@@ -78,6 +80,9 @@ $(CORE_STAMPS)/final.sum: $(CORE_STAMPS)/route.sum FORCE
 
 $(CORE_STAMPS)/eco.sum: $(CORE_STAMPS)/final.sum FORCE
 	$(call core_stamp,$(CORE_ECO_INPUTS),$(CORE_STAMPS)/final.sum)
+
+$(CORE_STAMPS)/late.sum: $(CORE_STAMPS)/final.sum FORCE
+	$(call core_stamp,$(CORE_LATE_INPUTS),$(CORE_STAMPS)/final.sum)
 
 # Synthesize and read the netlist into a database
 $(CORE_RESULTS)/1_synth.odb: $(CORE_STAMPS)/synth.sum
@@ -121,6 +126,36 @@ $(CORE_RESULTS)/5_route.odb: $(CORE_STAMPS)/route.sum | $(CORE_RESULTS)/5_1_grt.
 	rm -f $(CORE_RESULTS)/5_2_* $(CORE_RESULTS)/5_3_* $(CORE_RESULTS)/5_route.*
 	$(CORE_TIME) route $(CORE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Fill the streamed layout for density, in the core's own top cell
+# The chip's TopMetal2 straps cross the core in eight pairs, each pair 50 um
+# from the lower edge of one strap to the upper edge of the other, every 116 um
+# from 23.76 um above the core's lower edge. The fill keeps clear of them.
+CORE_FILL_RESERVE = 134:23.76:73.76:116:8
+define core_fill
+	$(CORE_TIME) fill python3 $(CORE_DIR)/fill.py --input $(1)/6_1_merged.gds --def $(1)/6_final.def \
+	  --top fsc_core --reserve $(CORE_FILL_RESERVE) --cell-prefix fsc_core_ --output $(1)/6_final.gds \
+	  > $(1)/6_fill.log 2>&1 || { tail -20 $(1)/6_fill.log; exit 1; }
+	@grep "^Fill:" $(1)/6_fill.log
+	cp $(1)/6_final.gds $(1)/fsc_core.gds
+endef
+
+# Write the timing views of a variant, each corner in a session of its own
+define core_views
+	mkdir -p $(dir $(CORE_VIEWS_SDC))
+	grep -v '^ *set_driving_cell' $(CORE_SDC) > $(CORE_VIEWS_SDC)
+	grep -v '^ *set_driving_cell' $(CORE_SHIFT_SDC) > $(CORE_VIEWS_SHIFT_SDC)
+	for corner in fast typ slow; do \
+	  $(CORE_TIME) view_$$corner $(CORE_FLOW) run RUN_SCRIPT=$(CORE_DIR)/views.tcl FLOW_VARIANT=$(1) \
+	    RUN_LOG_NAME_STEM=6_view_$$corner CORNERS=$$corner CORE_VIEW_CORNER=$$corner \
+	    CORE_VIEW_NAME=fsc_core_$$corner CORE_VIEWS_SDC=$(CORE_VIEWS_SDC) || exit 1; \
+	done
+	for corner in fast slow; do \
+	  $(CORE_TIME) view_shift_$$corner $(CORE_FLOW) run RUN_SCRIPT=$(CORE_DIR)/views.tcl FLOW_VARIANT=$(1) \
+	    RUN_LOG_NAME_STEM=6_view_shift_$$corner CORNERS=$$corner CORE_VIEW_CORNER=$$corner \
+	    CORE_VIEW_NAME=fsc_core_shift_$$corner CORE_VIEWS_SDC=$(CORE_VIEWS_SHIFT_SDC) || exit 1; \
+	done
+endef
+
 # Write the final database, DEF, netlist, GDS, parasitics and hand-off views
 # Each timing view is written in a session with its own corner alone.
 CORE_VIEWS_SDC = $(CORE_BUILD)/views/fsc_core_views.sdc
@@ -130,24 +165,12 @@ $(CORE_RESULTS)/fsc_core.lef: $(CORE_STAMPS)/final.sum | $(CORE_RESULTS)/5_route
 	rm -f $(CORE_RESULTS)/6_* $(CORE_RESULTS)/fsc_core*
 	$(CORE_TIME) final $(CORE_FLOW) do-finish
 	$(CORE_TIME) gds $(CORE_FLOW) do-gds
-	cp $(CORE_RESULTS)/6_final.gds $(CORE_RESULTS)/fsc_core.gds
+	$(call core_fill,$(CORE_RESULTS))
 	$(CORE_FLOW) run RUN_SCRIPT=$(CORE_DIR)/report_final.tcl RUN_LOG_NAME_STEM=6_report_func \
 	  CORE_REPORT_MODE=func CORE_REPORT_SDC=$(CORE_SDC)
 	$(CORE_FLOW) run RUN_SCRIPT=$(CORE_DIR)/report_final.tcl RUN_LOG_NAME_STEM=6_report_shift \
 	  CORE_REPORT_MODE=shift CORE_REPORT_SDC=$(CORE_SHIFT_SDC)
-	mkdir -p $(dir $(CORE_VIEWS_SDC))
-	grep -v '^ *set_driving_cell' $(CORE_SDC) > $(CORE_VIEWS_SDC)
-	grep -v '^ *set_driving_cell' $(CORE_SHIFT_SDC) > $(CORE_VIEWS_SHIFT_SDC)
-	for corner in fast typ slow; do \
-	  $(CORE_TIME) view_$$corner $(CORE_FLOW) run RUN_SCRIPT=$(CORE_DIR)/views.tcl \
-	    RUN_LOG_NAME_STEM=6_view_$$corner CORNERS=$$corner CORE_VIEW_CORNER=$$corner \
-	    CORE_VIEW_NAME=fsc_core_$$corner CORE_VIEWS_SDC=$(CORE_VIEWS_SDC) || exit 1; \
-	done
-	for corner in fast slow; do \
-	  $(CORE_TIME) view_shift_$$corner $(CORE_FLOW) run RUN_SCRIPT=$(CORE_DIR)/views.tcl \
-	    RUN_LOG_NAME_STEM=6_view_shift_$$corner CORNERS=$$corner CORE_VIEW_CORNER=$$corner \
-	    CORE_VIEW_NAME=fsc_core_shift_$$corner CORE_VIEWS_SDC=$(CORE_VIEWS_SHIFT_SDC) || exit 1; \
-	done
+	$(call core_views,base)
 
 # Repair the last violations on the routed database
 CORE_ECO_RESULTS = $(CORE_BUILD)/results/ihp-sg13g2/fsc_core/eco
@@ -163,6 +186,33 @@ $(CORE_ECO_RESULTS)/6_final.gds: $(CORE_STAMPS)/eco.sum | $(CORE_RESULTS)/fsc_co
 	  FLOW_VARIANT=eco CORE_REPORTS=$(CORE_ECO_REPORTS) CORE_REPORT_MODE=func CORE_REPORT_SDC=$(CORE_SDC)
 	$(CORE_FLOW) run RUN_SCRIPT=$(CORE_DIR)/report_final.tcl RUN_LOG_NAME_STEM=7_report_shift \
 	  FLOW_VARIANT=eco CORE_REPORTS=$(CORE_ECO_REPORTS) CORE_REPORT_MODE=shift CORE_REPORT_SDC=$(CORE_SHIFT_SDC)
+
+# Make the late change on the frozen routed database
+# Its cells go beside the registers they feed, the others stay where they
+# are, and only the touched nets are routed again.
+CORE_LATE_RESULTS = $(CORE_BUILD)/results/ihp-sg13g2/fsc_core/late_eco
+CORE_LATE_REPORTS = $(CORE_BUILD)/reports/ihp-sg13g2/fsc_core/late_eco
+$(CORE_LATE_RESULTS)/fsc_core.lef: $(CORE_STAMPS)/late.sum | $(CORE_RESULTS)/fsc_core.lef
+	@echo "Core late change"
+	rm -rf $(CORE_LATE_RESULTS) $(CORE_LATE_REPORTS)
+	mkdir -p $(CORE_LATE_RESULTS) $(CORE_LATE_REPORTS)
+	$(CORE_TIME) late_eco $(CORE_FLOW) run RUN_SCRIPT=$(CORE_DIR)/late_eco.tcl RUN_LOG_NAME_STEM=7_late \
+	  FLOW_VARIANT=late_eco CORE_ECO_SOURCE=$(CORE_RESULTS)/6_final.odb CORE_REPORTS=$(CORE_LATE_REPORTS)
+	$(CORE_TIME) late_final $(CORE_FLOW) FLOW_VARIANT=late_eco do-6_report do-gds
+	$(call core_fill,$(CORE_LATE_RESULTS))
+	$(CORE_FLOW) run RUN_SCRIPT=$(CORE_DIR)/report_final.tcl RUN_LOG_NAME_STEM=7_report_func \
+	  FLOW_VARIANT=late_eco CORE_REPORTS=$(CORE_LATE_REPORTS) CORE_REPORT_MODE=func CORE_REPORT_SDC=$(CORE_SDC)
+	$(CORE_FLOW) run RUN_SCRIPT=$(CORE_DIR)/report_final.tcl RUN_LOG_NAME_STEM=7_report_shift \
+	  FLOW_VARIANT=late_eco CORE_REPORTS=$(CORE_LATE_REPORTS) CORE_REPORT_MODE=shift CORE_REPORT_SDC=$(CORE_SHIFT_SDC)
+	$(call core_views,late_eco)
+
+core-late-eco: $(CORE_LATE_RESULTS)/fsc_core.lef
+
+# Synthesize the patched RTL alone, for the equivalence proof of the change
+CORE_LATE_SYNTH_BUILD = $(CORE_HOME)/build/core_late_synth
+core-late-synth: eco-src
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory core-synth CORE_BUILD=$(CORE_LATE_SYNTH_BUILD) \
+	  CORE_RTL="$$(ls $(ECO_SRC)/rtl/*.v | grep -v '/fsc_chip\.v$$' | tr '\n' ' ')"
 
 core-synth: $(CORE_RESULTS)/1_synth.odb
 core-floorplan: $(CORE_RESULTS)/2_floorplan.odb
