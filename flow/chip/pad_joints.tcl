@@ -145,6 +145,23 @@ proc free_spans { low high blocked } {
   return $spans
 }
 
+# Split a span into joints no wider than the top metals' slit limit
+# TopMetal1 and TopMetal2 wider than 30 um need slits, so each pad gets
+# joints of at most 28 um with 5 um between them.
+set joint_max [expr { round(28.0 * $dbu) }]
+set joint_gap [expr { round(5.0 * $dbu) }]
+proc split_span { low high } {
+  global joint_max joint_gap
+  set count [expr { int(ceil(double($high - $low + $joint_gap) / ($joint_max + $joint_gap))) }]
+  set width [expr { ($high - $low - ($count - 1) * $joint_gap) / $count }]
+  set pieces {}
+  for { set index 0 } { $index < $count } { incr index } {
+    set start [expr { $low + $index * ($width + $joint_gap) }]
+    lappend pieces [list $start [expr { $start + $width }]]
+  }
+  return $pieces
+}
+
 set joints 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -196,9 +213,14 @@ foreach inst [$block getInsts] {
     set spans [free_spans {*}$along [strap_spans $other $x_low $x_high]]
   }
 
+  set pieces {}
+  foreach span $spans {
+    lappend pieces {*}[split_span {*}$span]
+  }
+
   set swire [odb::dbSWire_create $net ROUTED]
   set made 0
-  foreach span $spans {
+  foreach span $pieces {
     lassign $span low high
     if { $high - $low < 8 * $dbu } {
       continue

@@ -6,7 +6,10 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block findInst u_core]
-set halo [expr { round(1.0 * $dbu) }]
+# The core's edge cells and memories bring n-wells and buried n-layer to its
+# outline, and the kit wants 1.8 um of p-well between n-wells and 3.2 um
+# between buried n-layers, so the rows stop 4 um short of the core.
+set halo [expr { round(4.0 * $dbu) }]
 set min_width [expr { round(5.0 * $dbu) }]
 set box [$core getBBox]
 set keep_out [list [expr { [$box xMin] - $halo }] [expr { [$box yMin] - $halo }] \
