@@ -11,7 +11,7 @@ CI_FLOORPLAN_CASE_CONFIG = tests/cases/floorplan_flipped_macro.config.mk
 
 # Each step runs on its own; a step that needs an earlier one's output fails
 # when that output is missing, so a failed flow is never run twice.
-CI_STEPS = ci-core-function ci-chip-function ci-floorplan-case ci-core-place ci-floorplan ci-fourstate \
+CI_STEPS = ci-core-function ci-chip-function ci-eco-function ci-floorplan-case ci-core-place ci-floorplan ci-fourstate \
            ci-core-equiv ci-scan-shift ci-core-early ci-chip-synth ci-chip-early
 
 .PHONY: ci $(CI_STEPS)
@@ -38,6 +38,11 @@ ci-core-function:
 
 ci-chip-function:
 	signoff run signoff/fsc_chip.toml --only lock,design,bench
+
+# Run the bench on the RTL with the late change, its cache_invalidate run included
+ci-eco-function:
+	$(MAKE) -f $(CI_MAKEFILE) --no-print-directory eco-src
+	signoff run signoff/fsc_core_eco.toml --only design,bench
 
 # Show that the floorplan check catches a flipped macro
 ci-floorplan-case:

@@ -2,6 +2,8 @@
 
 SIGNOFF_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 SIGNOFF_THREADS ?= 4
+# Each whole run writes its figures to runs/signoff.csv
+SIGNOFF_RECORD ?= --record
 SIGNOFF_LOGS ?= build/own/signoff
 SIGNOFF_CORE_RESULTS = build/core/results/ihp-sg13g2/fsc_core/base
 SIGNOFF_SRAM_LEFS = $(wildcard $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_*_c2_bm_bist.lef)
@@ -9,37 +11,57 @@ SIGNOFF_IO_LEF = $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg
 SIGNOFF_CELL_LEF = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 SIGNOFF_PAD_LEFS = $(addprefix $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lef/,sg13g2_io.lef bondpad_70x70.lef)
 
-# Steps in order, each run on whatever the steps before it left
-SIGNOFF_STEPS = signoff-core-build signoff-chip-build signoff-core-run signoff-chip-run \
+# Steps in order, each run on whatever the steps before it left. The frozen
+# core is built first; the frozen and the ECO chains then run side by side,
+# each with its own threads.
+SIGNOFF_ECO_THREADS ?= 4
+SIGNOFF_FIRST_STEPS = signoff-core-build
+SIGNOFF_FROZEN_STEPS = signoff-chip-build signoff-core-run signoff-chip-run \
                 signoff-scan-shift signoff-fourstate signoff-core-equiv \
                 signoff-die signoff-signal-layers signoff-ir-total signoff-em-core signoff-em-chip signoff-flat-timing
+SIGNOFF_ECO_STEPS = signoff-core-eco-build signoff-chip-eco-build signoff-core-eco-run signoff-chip-eco-run \
+                signoff-die-eco signoff-signal-layers-eco signoff-ir-total-eco signoff-em-core-eco signoff-em-chip-eco \
+                signoff-flat-timing-eco
+SIGNOFF_STEPS = $(SIGNOFF_FIRST_STEPS) $(SIGNOFF_FROZEN_STEPS) $(SIGNOFF_ECO_STEPS)
 
 .PHONY: signoff own-checks own-checks-cases $(SIGNOFF_STEPS)
 
-# Run every step, log each, and sum up their verdicts at the end
-signoff:
-	@mkdir -p $(SIGNOFF_LOGS)
-	@rm -f $(SIGNOFF_LOGS)/summary.txt
-	@begin=$$(date +%s); \
-	for step in $(SIGNOFF_STEPS); do \
+# Run a list of steps with a thread count, log each, and write one verdict
+# line a step to a summary file
+define signoff_chain
+	for step in $(1); do \
 	  log=$(SIGNOFF_LOGS)/$$step.log; \
 	  echo "=== $$step, log in $$log"; start=$$(date +%s); \
-	  if $(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory $$step > $$log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	  if $(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory $$step SIGNOFF_THREADS=$(2) > $$log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
 	  last=$$(grep -v '^make' $$log | grep . | tail -1 | cut -c1-150); \
-	  line=$$(printf '%-22s %-4s %6s s  %s' $$step $$verdict $$(( $$(date +%s) - start )) "$$last"); \
-	  echo "$$line" | tee -a $(SIGNOFF_LOGS)/summary.txt; \
-	done; \
+	  line=$$(printf '%-26s %-4s %6s s  %s' $$step $$verdict $$(( $$(date +%s) - start )) "$$last"); \
+	  echo "$$line" | tee -a $(3); \
+	done
+endef
+
+# Run every step and sum up their verdicts at the end
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/summary*.txt
+	@begin=$$(date +%s); \
+	$(call signoff_chain,$(SIGNOFF_FIRST_STEPS),$(SIGNOFF_THREADS),$(SIGNOFF_LOGS)/summary_first.txt); \
+	( $(call signoff_chain,$(SIGNOFF_ECO_STEPS),$(SIGNOFF_ECO_THREADS),$(SIGNOFF_LOGS)/summary_eco.txt) ) & eco=$$!; \
+	$(call signoff_chain,$(SIGNOFF_FROZEN_STEPS),$(SIGNOFF_THREADS),$(SIGNOFF_LOGS)/summary_frozen.txt); \
+	wait $$eco; \
+	cat $(SIGNOFF_LOGS)/summary_first.txt $(SIGNOFF_LOGS)/summary_frozen.txt $(SIGNOFF_LOGS)/summary_eco.txt \
+	  > $(SIGNOFF_LOGS)/summary.txt; \
 	echo "=== Sign-off took $$(( $$(date +%s) - begin )) s"; \
 	cat $(SIGNOFF_LOGS)/summary.txt; \
+	test $$(wc -l < $(SIGNOFF_LOGS)/summary.txt) -eq $(words $(SIGNOFF_STEPS)) || { \
+	  echo "SIGNOFF STEPS FAILED: $$(wc -l < $(SIGNOFF_LOGS)/summary.txt) verdicts for $(words $(SIGNOFF_STEPS)) steps"; exit 1; }; \
 	if grep -q '^[^ ]* *FAIL' $(SIGNOFF_LOGS)/summary.txt; then \
 	  echo "SIGNOFF STEPS FAILED: $$(grep '^[^ ]* *FAIL' $(SIGNOFF_LOGS)/summary.txt | cut -d' ' -f1 | tr '\n' ' ')"; exit 1; fi; \
 	echo "SIGNOFF STEPS PASSED"
 
-# Build the core to GDS, then its timing ECO
+# Build the core to GDS
 signoff-core-build:
 	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory core-final CORE_THREADS=$(SIGNOFF_THREADS)
-	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory core-eco CORE_THREADS=$(SIGNOFF_THREADS)
-	@echo "Core built to GDS and through its ECO"
+	@echo "Core built to GDS"
 
 # Build the chip to GDS around the routed core
 signoff-chip-build:
@@ -52,7 +74,7 @@ signoff-chip-build:
 define signoff_level
 	@mkdir -p $(SIGNOFF_LOGS)
 	@echo "signoff run signoff/$(1).toml, whole, log in $(SIGNOFF_LOGS)/$(1).run.log"
-	@signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) > $(SIGNOFF_LOGS)/$(1).run.log 2>&1; status=$$?; \
+	@signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) > $(SIGNOFF_LOGS)/$(1).run.log 2>&1; status=$$?; \
 	  grep -v '^PASS\|^N/A' $(SIGNOFF_LOGS)/$(1).run.log; echo "signoff exit $$status"; \
 	  verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_LOGS)/$(1).run.log | tail -1); \
 	  test -n "$$verdict" || { echo "$(1): the run gave no verdict"; exit 1; }; \
@@ -65,6 +87,23 @@ signoff-core-run:
 
 signoff-chip-run:
 	$(call signoff_level,fsc_chip)
+
+# The late change: the patched core on the frozen database, its resynthesized
+# RTL for the equivalence proof, and the chip rebuilt around it
+SIGNOFF_ECO_CORE_RESULTS = build/core/results/ihp-sg13g2/fsc_core/late_eco
+signoff-core-eco-build:
+	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory core-late-eco core-late-synth CORE_THREADS=$(SIGNOFF_THREADS)
+	@echo "Core late change built to GDS"
+
+signoff-chip-eco-build:
+	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory chip-eco-gds CHIP_THREADS=$(SIGNOFF_THREADS)
+	@echo "Chip with the late change built to GDS"
+
+signoff-core-eco-run:
+	$(call signoff_level,fsc_core_eco)
+
+signoff-chip-eco-run:
+	$(call signoff_level,fsc_chip_eco)
 
 # Simulations and the equivalence proof
 signoff-scan-shift:
@@ -99,6 +138,27 @@ signoff-em-chip:
 signoff-flat-timing:
 	python3 scripts/flat_timing.py --core-run build/signoff/fsc_core --chip-run build/signoff/fsc_chip \
 	  --jobs $(SIGNOFF_THREADS) $(FLAT_TIMING_ARGS)
+
+signoff-die-eco:
+	python3 scripts/check_die.py build/chip_eco/fsc_chip_final.def --lef $(SIGNOFF_IO_LEF) \
+	  --lef $(SIGNOFF_ECO_CORE_RESULTS)/fsc_core.lef
+
+signoff-signal-layers-eco:
+	python3 scripts/check_signal_layers.py build/chip_eco/fsc_chip_final.def
+
+signoff-ir-total-eco:
+	python3 scripts/ir_total.py --core-run build/signoff/fsc_core_eco --chip-run build/signoff/fsc_chip_eco
+
+signoff-em-core-eco:
+	python3 scripts/em_check.py build/signoff/fsc_core_eco $(addprefix --lef ,$(SIGNOFF_CELL_LEF) $(SIGNOFF_SRAM_LEFS))
+
+signoff-em-chip-eco:
+	python3 scripts/em_check.py build/signoff/fsc_chip_eco $(addprefix --lef ,$(SIGNOFF_CELL_LEF) $(SIGNOFF_PAD_LEFS)) \
+	  --lef $(SIGNOFF_ECO_CORE_RESULTS)/fsc_core.lef
+
+signoff-flat-timing-eco:
+	python3 scripts/flat_timing.py --core-run build/signoff/fsc_core_eco --chip-run build/signoff/fsc_chip_eco \
+	  --out build/own/flat_timing_eco --jobs $(SIGNOFF_THREADS) $(FLAT_TIMING_ARGS)
 
 # The own checks alone, on the last runs
 own-checks:

@@ -41,7 +41,7 @@ CHIP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(CHIP_WORK) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(CHIP_THREADS) \
   OPENROAD_EXE=$(CHIP_PNR_EXE)
 
-.PHONY: chip-floorplan chip-place chip-route chip-gds chip-core-standin chip-clean chip-force
+.PHONY: chip-floorplan chip-place chip-route chip-gds chip-eco-gds chip-core-standin chip-clean chip-force
 chip-force:
 
 # Copy each input into the build folder only when its content changes, so
@@ -219,6 +219,11 @@ chip-route: $(CHIP_RESULTS)/5_2_route.odb $(CHIP_BUILD)/fsc_chip_final.def $(CHI
             $(CHIP_BUILD)/fsc_chip_5_2_route_south.png
 
 chip-gds: $(CHIP_BUILD)/fsc_chip.gds $(CHIP_DENSITY)/density.ok
+
+# The chip around the core with the late change, in a build folder of its own
+chip-eco-gds:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory chip-route chip-gds \
+	  CHIP_BUILD=$(CHIP_ROOT)/build/chip_eco CHIP_CORE_DIR=$(CHIP_ROOT)/build/core/results/ihp-sg13g2/fsc_core/late_eco
 
 chip-floorplan: $(CHIP_RESULTS)/2_floorplan.odb $(CHIP_BUILD)/fsc_chip_2_floorplan.def \
                 $(CHIP_BUILD)/fsc_chip_2_floorplan.png
