@@ -615,6 +615,13 @@ The core area follows from a utilization of 52% over cells and macros. The nine 
 711,782 um\ :sup:`2`. The die and the utilization were fixed at RTL freeze from the two-lane
 synthesis.
 
+The first plan counted about 32,000 cells for three lanes at 11,400 cells a lane. A lane needs 28
+rounded 8 x 8 multipliers and six reciprocal tables to retire one blend level a cycle, and a rounded
+multiplier is about 300 cells in this library, which has no full-adder cell, so a lane is about
+20,000 cells. Three lanes gave 83,753 cells at first synthesis. ``LANES`` is therefore 2, the
+count nearest the estimate, and the planned size of the core is about 60,000 synthesized cells
+(``runs/first_synthesis.rst``).
+
 .. list-table::
    :header-rows: 1
 
@@ -622,7 +629,7 @@ synthesis.
      - Plan
      - Two-lane synthesis, frozen
    * - standard cells
-     - about 32,000
+     - about 60,000 for two lanes (about 32,000 in the first plan)
      - 60,516 synthesized, 58,135 without buffers
    * - placed logic area, scan included
      - about 0.75 mm\ :sup:`2`
@@ -683,6 +690,8 @@ Timing budgets
 
 Every clock has 0.225 ns of setup and 0.05 ns of hold uncertainty, with 5% on-chip variation. Setup
 is timed at ``slow_1p08V_125C`` with maximum RC, hold also at ``fast_1p32V_m40C`` with minimum RC.
+The kit's only fast view of the SRAMs is characterized at -55 C (``fast_1p32V_m55C``), so the
+fast corner times the SRAMs at -55 C against the cells' and pads' -40 C.
 Every input is driven by ``sg13g2_buf_4`` and every output drives 10 pF.
 
 .. list-table:: Budgets at the chip pads, func mode

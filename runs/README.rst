@@ -19,7 +19,7 @@ corner (``fast_1p32V_m40C``, minimum RC), as the flow's own final report gives t
      - Router DRC
      - Area
    * - 1, three lanes
-     - 14:31 snapshot
+     - uncommitted three-lane RTL (two lanes from ``3032c25``)
      - detailed placement
      - -0.172
      - -3.546
