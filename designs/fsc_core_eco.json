@@ -66,7 +66,7 @@
       "+test=smoke",
       "+test=workload",
       "+test=operators",
-      "+test=cache",
+      "+test=cache_invalidate",
       "+test=deep_group",
       "+test=wide_images",
       "+test=short_spans",
@@ -74,8 +74,7 @@
       "+test=core_reset",
       "+test=host_reset",
       "+test=engine_reset",
-      "+test=stalls",
-      "+test=cache_invalidate"
+      "+test=stalls"
     ]
   },
   "spec": "doc/specification.rst",

@@ -105,7 +105,7 @@ Second reading
      - A record write invalidates only the entry of the written address, but stacks that start earlier and reach the record stay valid.
      - high
      - The late change restarts the whole clear sweep on each record write, and drops fills read before the write.
-     - ECO bench run ``cache_invalidate``, which rewrites record 12 of flat stack 10 while its colour is cached, behind stack 10 groups in the lanes, behind ``BAND_START`` and twice back to back. It fails on the frozen RTL with 870 to 950 pixels of a stale colour and passes with the ECO patch, seeds 1 to 20 on both.
+     - ECO bench run ``cache_invalidate``, which runs the ``cache`` scenario and then, after a second power-up, rewrites record 12 of flat stack 10 while its colour is cached, behind stack 10 groups in the lanes, behind ``BAND_START`` and twice back to back. It fails on the frozen RTL with 870 to 950 pixels of a stale colour and passes with the ECO patch, seeds 1 to 20 on both.
    * - 16
      - After a reset an odd number of beats is dropped, so the packer joins half-words, and an image word can look like a band start.
      - high

@@ -149,7 +149,7 @@
    // Clocks at their own periods and random phases
    initial begin
      real phase;
-@@ -1237,6 +1246,249 @@
+@@ -1237,6 +1246,271 @@
      final_checks();
    endtask
  
@@ -264,7 +264,7 @@
 +  endtask
 +
 +  // Late change: record writes in mid-band against the result cache
-+  task automatic test_cache_invalidate();
++  task automatic test_record_writes();
 +    int        lengths[$];
 +    int        stacks[$];
 +    int        edges;
@@ -321,7 +321,7 @@
 +    send_rows(6, 11);
 +    host.push_word({4'h5, 28'h0000000});
 +    bands_completed++;
-+    wait_output(200000.0, "band 0 of the cache invalidate test");
++    wait_output(200000.0, "band 0 of the record writes");
 +    report_writes(band_id, strict_pixels, stale_before);
 +
 +    // Bands 1 to 6: record 12 rewritten as the last groups of stack 10 spans that missed are in the
@@ -352,7 +352,7 @@
 +      send_rows(1, 5);
 +      host.push_word({4'h5, 28'h0000000});
 +      bands_completed++;
-+      wait_output(100000.0, $sformatf("band %0d of the cache invalidate test", band_id));
++      wait_output(100000.0, $sformatf("band %0d of the record writes", band_id));
 +      report_writes(band_id, strict_pixels, stale_before);
 +    end
 +
@@ -389,17 +389,39 @@
 +    send_rows(5, 9);
 +    host.push_word({4'h5, 28'h0000000});
 +    bands_completed++;
-+    wait_output(200000.0, "last band of the cache invalidate test");
++    wait_output(200000.0, "last band of the record writes");
 +    report_writes(band_id, strict_pixels, stale_before);
 +    if (engine.stale_pixels != 0)
 +      fail($sformatf("%0d pixels showed a colour from before a record write past the margin", engine.stale_pixels));
 +    final_checks();
 +  endtask
 +
++  // Cache scenario, then the record writes after a second power-up
++  task automatic test_cache_invalidate();
++    int cache_errors;
++    int lost_lines;
++    int lost_pixels;
++    bit was_in_line;
++    test_cache();
++    cache_errors = errors + engine.errors;
++    note($sformatf("cache scenario ended with %0d errors, powering up again for the record writes", cache_errors));
++
++    // Drop what a failing cache scenario left queued, so that the record writes start from an empty
++    // monitor and host queue and are judged on their own
++    lost_lines = engine.discard_pending(was_in_line, lost_pixels);
++    if (lost_lines != 0 || was_in_line) note($sformatf("dropped %0d expected lines of the cache scenario", lost_lines));
++    if (host.pending_words() != 0) host.flush();
++
++    // rst_n clears STATUS.band_count
++    bands_completed = 0;
++    test_record_writes();
++    note($sformatf("record writes ended with %0d errors", errors + engine.errors - cache_errors));
++  endtask
++
    // Test selection
    initial begin
      $timeformat(-9, 1, " ns", 12);
-@@ -1259,6 +1511,7 @@
+@@ -1259,6 +1533,7 @@
        "host_reset": soft_reset_test(CTRL_HOST_RESET, "host soft reset");
        "engine_reset": soft_reset_test(CTRL_ENG_RESET, "engine soft reset");
        "stalls": test_stalls();
