@@ -20,7 +20,7 @@ args = parser.parse_args()
 # Layer, drawn and fill datatypes, and the kit's limits: global min and max, window min and max
 LAYERS = [
     ("Activ", 1, 35, 55, 25, 65),
-    ("GatPoly", 5, 15, 100, 15, 100),
+    ("GatPoly", 5, 15, 100, 0, 100),
     ("Metal1", 8, 35, 60, 25, 75),
     ("Metal2", 10, 35, 60, 25, 75),
     ("Metal3", 30, 35, 60, 25, 75),

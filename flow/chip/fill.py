@@ -28,22 +28,23 @@ def um(value):
     return int(round(value / dbu))
 
 
-def flat(layer, datatype):
+def flat(layer, datatype, closed=None):
     index = layout.find_layer(layer, datatype)
     if index is None:
         return db.Region()
     shapes = top.begin_shapes_rec(index)
-    if closed_cells:
-        shapes.unselect_cells(closed_cells)
+    closed = closed_cells if closed is None else closed
+    if closed:
+        shapes.unselect_cells(closed)
     region = db.Region(shapes)
     region.merge()
     return region
 
 
-def keep_out(rules):
+def keep_out(rules, closed=None):
     region = db.Region()
     for layer, datatype, space in rules:
-        shapes = flat(layer, datatype)
+        shapes = flat(layer, datatype, closed)
         region += shapes.sized(um(space)) if space > 0 else shapes
     return region
 
@@ -66,6 +67,17 @@ for instance in top.each_inst():
     closed_cells.add(cell.cell_index())
 cells_out.merge()
 closed_cells = list(closed_cells)
+
+# The I/O cells carry Metal2 on 0 to 13% of their area against 70 to 80% on
+# the other metals, which held the chip's global Metal2 under the kit's 35%.
+# Metal2 is therefore filled inside them too, round their own shapes.
+io_cells = set(index for index in closed_cells if layout.cell(index).name.startswith(
+    ("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner")))
+open_io = {"closed": [index for index in closed_cells if index not in io_cells], "out": db.Region()}
+for instance in top.each_inst():
+    if instance.cell_index in open_io["closed"]:
+        open_io["out"].insert(instance.bbox())
+open_io["out"].merge()
 if not core_found:
     sys.exit(f"Fill: no instance of {args.core_cell} in {args.top}")
 
@@ -101,6 +113,7 @@ for layer, name, size in [(8, "Metal1", 3.0), (10, "Metal2", 3.0), (30, "Metal3"
         "pitch": (4.2, 4.2),
         "keep": [(layer, 0, 0.6), (layer, 2, 0.6), (layer, 23, 0.0), (layer, 24, 0.6), (26, 0, 1.0), (160, 0, 0.0)],
         "margin": 0.6,
+        "inside_io": name == "Metal2",
     }
 for layer, name in [(126, "TopMetal1"), (134, "TopMetal2")]:
     patterns[name] = {
@@ -131,7 +144,10 @@ for name in chosen:
         box = db.Box(um(x1), um(y1), um(x2), um(y2))
         fill_cell.shapes(layout.layer(layer, datatype)).insert(box)
         footprint += box
-    allowed = inside - keep_out(pattern["keep"]) - cells_out.sized(um(pattern["margin"]))
+    if pattern.get("inside_io"):
+        allowed = inside - keep_out(pattern["keep"], open_io["closed"]) - open_io["out"].sized(um(pattern["margin"]))
+    else:
+        allowed = inside - keep_out(pattern["keep"]) - cells_out.sized(um(pattern["margin"]))
     tile_x = max(1, tile // step_x) * step_x
     tile_y = max(1, tile // step_y) * step_y
     origin = db.Point(die.left, die.bottom)
