@@ -9,7 +9,7 @@ gds = "build/core/results/ihp-sg13g2/fsc_core/late_eco/6_final.gds"
 
 # Everything but the patched logic stays where the frozen database has it
 [frozen]
-start = "build/core/results/ihp-sg13g2/fsc_core/base/6_final.odb"
+start = "build/core/results/ihp-sg13g2/fsc_core/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = ["FILLER*"]
 reason = "filler cells are taken out to make room for the new cells and placed again around them"

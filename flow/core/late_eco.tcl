@@ -84,45 +84,56 @@ remove_fillers
 global_route -start_incremental
 
 # Form the record write from the enables of the two level memories
-# A level word is written in a cycle with its macro's A_MEN and A_WEN both high.
-set rams {u_stack_fetch.u_level_ram0.u_macro u_stack_fetch.u_level_ram1.u_macro}
-set ram0 [find_inst [lindex $rams 0]]
-set ram1 [find_inst [lindex $rams 1]]
+# A level word is written in a cycle with its macro's A_MEN and A_WEN both
+# high. Each pair is decoded beside its macro's pins, so that the enables,
+# which must keep the macro's slew limit, carry no long branch.
 set anchor [[find_inst {u_stack_fetch.slot_busy[0]$_DFFE_PN0P_}] getLocation]
-set write_n [add_net late_change_record_write_n]
 set write [add_net late_change_record_write]
-set write_n_far [add_net late_change_record_write_n_far]
-set decode [add_cell late_change_decode sg13g2_a22oi_1 {*}$anchor]
-connect $decode A1 [[$ram0 findITerm A_MEN] getNet]
-connect $decode A2 [[$ram0 findITerm A_WEN] getNet]
-connect $decode B1 [[$ram1 findITerm A_MEN] getNet]
-connect $decode B2 [[$ram1 findITerm A_WEN] getNet]
-connect $decode Y $write_n
+set write_n [add_net late_change_record_write_n]
+set decode [add_cell late_change_decode sg13g2_nand2_2 {*}$anchor]
+foreach bank {0 1} pin {A B} {
+  set ram [find_inst "u_stack_fetch.u_level_ram$bank.u_macro"]
+  set enable [$ram findITerm A_MEN]
+  set pin_box [$enable getBBox]
+  set bank_n [add_net late_change_write_bank${bank}_n]
+  set gate [add_cell late_change_write_bank$bank sg13g2_nand2_2 [$pin_box xMin] [$pin_box yMin]]
+  connect $gate A [$enable getNet]
+  connect $gate B [[$ram findITerm A_WEN] getNet]
+  connect $gate Y $bank_n
+  connect $decode $pin $bank_n
+}
+connect $decode Y $write
 set invert [add_cell late_change_invert sg13g2_inv_2 {*}$anchor]
-connect $invert A $write_n
-connect $invert Y $write
+connect $invert A $write
+connect $invert Y $write_n
 
-# Carry the inverted write to the output unit's sweep registers
+# Carry the inverted write to the output unit's sweep registers, in two
+# branches that keep the fanout limit of 8
 set sweep_anchor [[find_inst {u_output.sweep_active$_DFFE_PN1P_}] getLocation]
+set write_n_far [add_net late_change_record_write_n_far]
 set repeat [add_cell late_change_repeat sg13g2_buf_2 {*}$sweep_anchor]
 connect $repeat A $write_n
 connect $repeat X $write_n_far
+set write_n_near [add_net late_change_record_write_n_near]
+set repeat_near [add_cell late_change_repeat_near sg13g2_buf_2 {*}$sweep_anchor]
+connect $repeat_near A $write_n
+connect $repeat_near X $write_n_near
 set write_far [add_net late_change_record_write_far]
-set invert_far [add_cell late_change_invert_far sg13g2_inv_2 {*}$sweep_anchor]
-connect $invert_far A $write_n_far
+set invert_far [add_cell late_change_invert_far sg13g2_inv_1 {*}$sweep_anchor]
+connect $invert_far A $write_n_near
 connect $invert_far Y $write_far
 
 # Restart the cache clear sweep and force a miss on a record write
 # The sweep's active flag resets to 1, so synthesis keeps it inverted in a
 # flop that resets to 0: a write clears that flop.
-gate_d_pin {u_output.sweep_active$_DFFE_PN1P_} sg13g2_and2_1 $write_n_far
+gate_d_pin {u_output.sweep_active$_DFFE_PN1P_} sg13g2_and2_1 $write_n_near
 gate_d_pin {u_output.lookup_stage_forced[0]$_DFF_P_} sg13g2_or2_1 $write_far
 for {set bit 0} {$bit < 8} {incr bit} {
   gate_d_pin "u_output.sweep_index\[$bit\]\$_DFFE_PN0P_" sg13g2_and2_1 $write_n_far
 }
 
 # Drop the pending fill
-gate_d_pin {u_output.fill_pending$_DFFE_PN0P_} sg13g2_and2_1 $write_n_far
+gate_d_pin {u_output.fill_pending$_DFFE_PN0P_} sg13g2_and2_1 $write_n_near
 
 # Clear the flat flag of every busy slot
 for {set slot 0} {$slot < 6} {incr slot} {
