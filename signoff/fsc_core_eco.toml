@@ -11,8 +11,6 @@ gds = "build/core/results/ihp-sg13g2/fsc_core/late_eco/6_final.gds"
 [frozen]
 start = "build/core/results/ihp-sg13g2/fsc_core/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER*"]
-reason = "filler cells are taken out to make room for the new cells and placed again around them"
 
 # Instance difference against the frozen netlist, in percent: added, removed
 # and resized cells over the frozen count, which is the final count less the
