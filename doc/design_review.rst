@@ -22,12 +22,12 @@ Plan review
      - A depth-7 group followed by three-pixel depth-1 spans: a buffer taken at finish fills with younger groups and the old group never retires.
      - high
      - Output positions reserved in issue order; issue stops when the window is full; the output FIFO is the reorder store with a commit pointer over written pixels.
-     - bench run ``deep_first``
+     - bench run ``deep_group``
    * - 2
      - One image window for two image levels on a 4,800-pixel line: groups wait for image B while the window is full of image A.
      - high
      - One 512-pixel ring for each image level; the host alternates chunks of at most 256 pixels over the same x range; pixels freed behind the commit position.
-     - bench run ``images_wide`` (half and full resolution, line over 1,024 pixels)
+     - bench run ``wide_images`` (half and full resolution, line over 1,024 pixels)
    * - 3
      - Two RGBA half-resolution images use the whole link, and a figure taken over lane time hides it.
      - high
@@ -52,12 +52,12 @@ Plan review
      - A core soft reset clears its own handshake, so the acknowledge is cut short.
      - high
      - Shadows and handshakes reset by ``rst_n`` only; soft reset enters the domain's synchronizer asynchronously; 16 ``ring_clk`` cycles of wait stated.
-     - bench runs ``reset_core``, ``reset_host``, ``reset_eng``
+     - bench runs ``core_reset``, ``host_reset``, ``engine_reset``
    * - 8
      - A core reset resets the host FIFO on one side only; words are lost or repeated and payload is decoded as commands.
      - high
      - Each FIFO side is reset by its own domain and cleared synchronously while the other side's domain is held; ``host_ready`` held low; receiver held until resume; ``STATUS.resync``.
-     - bench runs ``reset_all``, ``reset_core``, ``reset_host``, ``reset_eng``
+     - bench runs ``pin_reset``, ``core_reset``, ``host_reset``, ``engine_reset``
    * - 9
      - A chain through a reset synchronizer resets the core in mid-shift.
      - high
@@ -110,7 +110,7 @@ Second reading
      - After a reset an odd number of beats is dropped, so the packer joins half-words, and an image word can look like a band start.
      - high
      - After a reset the receiver drops every beat and clears the packer until the host writes resume through the ring; the parser decodes every command after that, with no search for a band start.
-     - bench runs ``reset_all``, ``reset_host``
+     - bench runs ``pin_reset``, ``host_reset``
    * - 17
      - Edges that cross inside a band give a span of negative length.
      - high
