@@ -149,7 +149,7 @@
    // Clocks at their own periods and random phases
    initial begin
      real phase;
-@@ -1237,6 +1246,271 @@
+@@ -1318,6 +1327,271 @@
      final_checks();
    endtask
  
@@ -421,7 +421,7 @@
    // Test selection
    initial begin
      $timeformat(-9, 1, " ns", 12);
-@@ -1259,6 +1533,7 @@
+@@ -1340,6 +1614,7 @@
        "host_reset": soft_reset_test(CTRL_HOST_RESET, "host soft reset");
        "engine_reset": soft_reset_test(CTRL_ENG_RESET, "engine soft reset");
        "stalls": test_stalls();

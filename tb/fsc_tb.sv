@@ -12,7 +12,6 @@ module fsc_tb;
   localparam bit [7:0] CTRL_CLEAR = 8'h10;
 
   localparam real HOST_PERIOD = 10.0;
-  localparam real ENG_PERIOD = 20.0;
   localparam real RING_PERIOD = 40.0;
 
   // Clocks and pins
@@ -35,6 +34,7 @@ module fsc_tb;
   logic        ring_out;
 
   real clk_period = 7.518;
+  real eng_period = 20.0;
   bit  eng_paused = 0;
 
   fsc_chip dut (
@@ -138,10 +138,10 @@ module fsc_tb;
   // eng_clk stops low while eng_paused is set
   initial begin
     real phase;
-    phase = $urandom_range(983) / 1000.0 * ENG_PERIOD;
+    phase = $urandom_range(983) / 1000.0 * eng_period;
     #(phase);
     forever begin
-      #(ENG_PERIOD / 2.0);
+      #(eng_period / 2.0);
       if (!eng_paused || eng_clk) eng_clk = ~eng_clk;
     end
   end
@@ -482,7 +482,7 @@ module fsc_tb;
     realtime total_expected;
     realtime total_interval;
     lines = band_lines_of[band_id];
-    tolerance = 6 * band_depth[band_id] * clk_period + 2 * ENG_PERIOD + 2 * clk_period;
+    tolerance = 6 * band_depth[band_id] * clk_period + 2 * eng_period + 2 * clk_period;
     total_expected = 0;
     first = log_index(band_id, 1);
     for (int y = 2; y < lines; y++) begin
@@ -492,7 +492,7 @@ module fsc_tb;
         fail($sformatf("band %0d line %0d has no timing record", band_id, y));
         return;
       end
-      if (engine.log_visible[index] <= engine.log_last[previous] + ENG_PERIOD / 2)
+      if (engine.log_visible[index] <= engine.log_last[previous] + eng_period / 2)
         fail($sformatf("band %0d line %0d was engine-bound, so its line time is not visible", band_id, y));
       interval = engine.log_visible[index] - engine.log_visible[previous];
       expected = line_cycles[band_id * 4096 + y] * clk_period;
@@ -508,6 +508,40 @@ module fsc_tb;
     if (total_interval > total_expected + tolerance || total_interval < total_expected - tolerance)
       fail($sformatf("band %0d: %0d lines took %0.1f ns, d*ceil(L/lanes) schedule gives %0.1f ns",
                      band_id, lines - 2, total_interval, total_expected));
+  endtask
+
+  // Line time at the engine for lines whose spans all hit the cache. A hit takes no lane slot and
+  // the output FIFO takes one pixel a cycle, so with the engine faster than the core each line
+  // takes its width in core cycles, give or take the crossing into eng_clk.
+  task automatic check_hit_line_times(int band_id);
+    int      lines;
+    int      width;
+    int      index;
+    int      previous;
+    realtime interval;
+    realtime expected;
+    realtime tolerance;
+    realtime longest;
+    lines = band_lines_of[band_id];
+    width = band_width[band_id];
+    expected = width * clk_period;
+    tolerance = 2 * eng_period + 4 * clk_period;
+    longest = 0;
+    for (int y = 2; y < lines; y++) begin
+      index = log_index(band_id, y);
+      previous = log_index(band_id, y - 1);
+      if (index < 0 || previous < 0) begin
+        fail($sformatf("band %0d line %0d has no timing record", band_id, y));
+        return;
+      end
+      interval = engine.log_visible[index] - engine.log_visible[previous];
+      if (interval > longest) longest = interval;
+      if (interval > expected + tolerance || interval < expected - tolerance)
+        fail($sformatf("band %0d line %0d took %0.1f ns from cached colours, %0d pixels at one a cycle give %0.1f ns",
+                       band_id, y, interval, width, expected));
+    end
+    note($sformatf("band %0d lines 2 to %0d from the cache: longest %0.1f ns a line, %0d cycles at one pixel a cycle, tolerance %0.1f ns",
+                   band_id, lines - 1, longest, width, tolerance));
   endtask
 
   // Per-line engine times, printed with +lines
@@ -650,7 +684,7 @@ module fsc_tb;
     for (int y = 1; y < lines; y++) begin
       a = log_index(band_id, y - 1);
       b = log_index(band_id, y);
-      if (a >= 0 && b >= 0 && engine.log_first[b] - engine.log_last[a] > ENG_PERIOD * 1.5) gaps_between++;
+      if (a >= 0 && b >= 0 && engine.log_first[b] - engine.log_last[a] > eng_period * 1.5) gaps_between++;
     end
     first_index = log_index(band_id, 0);
     last_index = log_index(band_id, lines - 1);
@@ -717,7 +751,7 @@ module fsc_tb;
     print_line_log(band_id);
     rate = engine_rate(band_id, gaps_between);
     note($sformatf("engine held to %0.1f Mpx/s: %0.3f Mpx/s from the first pixel of line 0 to that of line %0d, %0d cycles with eng_valid low inside a line",
-                   1000.0 * 2.0 / (3.0 * ENG_PERIOD), rate, band_lines_of[band_id] - 1, engine.gaps - gaps_before));
+                   1000.0 * 2.0 / (3.0 * eng_period), rate, band_lines_of[band_id] - 1, engine.gaps - gaps_before));
     if (engine.transfers - transfers_before != band_pixels[band_id])
       fail($sformatf("band held to the bar: %0d pixels out, %0d expected", engine.transfers - transfers_before, band_pixels[band_id]));
     if (engine.gaps != gaps_before)
@@ -815,11 +849,12 @@ module fsc_tb;
     final_checks();
   endtask
 
-  // Result cache: hits, misses, tag aliasing, and stack reuse with new colours
+  // Result cache: hits, misses, tag aliasing, stack reuse with new colours, and the hit rate
   task automatic test_cache();
     int lengths[$];
     int stacks[$];
     int edges;
+    int band_id;
     power_up(150, 24'h8090a0);
     stage_stack(10, 3, -1, -1, -1);
     stage_stack(266, 2, -1, -1, -1);
@@ -858,6 +893,28 @@ module fsc_tb;
     send_band(2, edges, 1, 0, 1, 0, 0, 0, 150);
     bands_completed++;
     wait_output(100000.0, "cache band 2");
+
+    // Deep flat stacks on every line: from the second line on each span hits, and the lanes would
+    // need eight times as long. The engine runs faster than the core so that the core sets the
+    // line time.
+    stage_stack(160, 16, -1, -1, -1);
+    stage_stack(180, 16, -1, -1, -1);
+    stage_stack(200, 16, -1, -1, -1);
+    send_records(160, 16);
+    send_records(180, 16);
+    send_records(200, 16);
+    lengths = '{50, 60, 40};
+    stacks = '{160, 180, 200};
+    edges = stage_layout(0, lengths, stacks, 0);
+    send_edges(0, edges);
+    eng_period = 6.0;
+    band_id = band_count;
+    send_band(8, edges, 0, 0, 0, 0, 0, 0);
+    bands_completed++;
+    wait_output(150000.0, "cached deep band");
+    print_line_log(band_id);
+    check_hit_line_times(band_id);
+    eng_period = 20.0;
     final_checks();
   endtask
 
@@ -1117,6 +1174,7 @@ module fsc_tb;
     int stacks[$];
     int edges;
     int band_id;
+    int padding;
     longint transfers_before;
     longint beats_before;
     bit [7:0] status;
@@ -1195,7 +1253,8 @@ module fsc_tb;
     note($sformatf("%0d cycles with eng_valid low inside a line", engine.gaps));
     expect_status(0, 0, 1, 0, bands_completed, "after the underrun band");
 
-    // Host ignores host_ready while the band waits for the engine: NOP words beyond the FIFO are dropped
+    // Host fills the FIFO behind a held BAND_END, then ignores host_ready: NOP words beyond the FIFO
+    // are dropped
     cfg_width = 120;
     ring_set();
     lengths = '{120};
@@ -1203,16 +1262,38 @@ module fsc_tb;
     edges = stage_layout(0, lengths, stacks, 0);
     send_edges(0, edges);
     engine.stall_force = 1;
+
+    // Pad the stream so that the words up to BAND_END end at 44 of a 64-word block. The read pointer
+    // then stops a few words on in the block's upper half, where a wrong decode of its upper Gray
+    // bits changes the fill level; on a block boundary it may not.
+    host.wait_idle();
+    padding = 44 - int'((host.words_sent + 2) % 64);
+    if (padding < 0) padding += 64;
+    for (int i = 0; i < padding; i++) host.push_word({4'h0, 28'($urandom)});
     send_band(6, edges, 0, 0, 0, 0, 0, 0);
     bands_completed++;
     host.wait_idle();
     #(2000);
+    note($sformatf("BAND_END held after %0d words (%0d of padding)", host.words_sent, padding));
+
+    // Check host_ready against the words held. Of the words sent behind BAND_END the receiver may
+    // have read a few ahead, so 240 sent leave 16 or more free and 248 sent leave fewer.
     stage_stack(160, 3, -1, -1, -1);
     stage_stack(163, 2, -1, -1, -1);
     host.ignore_ready = 1;
-    send_records(160, 5);
-    for (int i = 0; i < 400; i++) host.push_word({4'h0, 28'($urandom)});
     beats_before = host.beats_sent;
+    send_records(160, 5);
+    for (int i = 11; i < 240; i++) host.push_word({4'h0, 28'($urandom)});
+    host.wait_idle();
+    repeat (10) @(posedge host_clk);
+    note($sformatf("240 words sent behind the held BAND_END, host_ready %b", host_ready));
+    if (host_ready !== 1'b1) fail($sformatf("host_ready is %b with at most 240 words in the host FIFO", host_ready));
+    for (int i = 0; i < 8; i++) host.push_word({4'h0, 28'($urandom)});
+    host.wait_idle();
+    repeat (10) @(posedge host_clk);
+    note($sformatf("248 words sent behind the held BAND_END, host_ready %b", host_ready));
+    if (host_ready !== 1'b0) fail($sformatf("host_ready is %b with fewer than 16 words free in the host FIFO", host_ready));
+    for (int i = 0; i < 160; i++) host.push_word({4'h0, 28'($urandom)});
     host.wait_idle();
     host.ignore_ready = 0;
     note($sformatf("sent %0d beats with host_ready ignored", host.beats_sent - beats_before));
