@@ -20,8 +20,8 @@ SIGNOFF_FROZEN_STEPS = signoff-chip-build signoff-core-run signoff-chip-run \
                 signoff-scan-shift signoff-fourstate signoff-core-equiv \
                 signoff-die signoff-signal-layers signoff-ir-total signoff-em-core signoff-em-chip signoff-flat-timing
 SIGNOFF_ECO_STEPS = signoff-core-eco-build signoff-chip-eco-build signoff-core-eco-run signoff-chip-eco-run \
-                signoff-die-eco signoff-signal-layers-eco signoff-ir-total-eco signoff-em-core-eco signoff-em-chip-eco \
-                signoff-flat-timing-eco
+                signoff-die-eco signoff-chip-eco-unchanged signoff-signal-layers-eco signoff-ir-total-eco \
+                signoff-em-core-eco signoff-em-chip-eco signoff-flat-timing-eco
 SIGNOFF_STEPS = $(SIGNOFF_FIRST_STEPS) $(SIGNOFF_FROZEN_STEPS) $(SIGNOFF_ECO_STEPS)
 
 .PHONY: signoff own-checks own-checks-cases $(SIGNOFF_STEPS)
@@ -143,6 +143,9 @@ signoff-die-eco:
 	python3 scripts/check_die.py build/chip_eco/fsc_chip_final.def --lef $(SIGNOFF_IO_LEF) \
 	  --lef $(SIGNOFF_ECO_CORE_RESULTS)/fsc_core.lef
 
+signoff-chip-eco-unchanged:
+	python3 scripts/check_unchanged.py build/chip/fsc_chip_final.def build/chip_eco/fsc_chip_final.def
+
 signoff-signal-layers-eco:
 	python3 scripts/check_signal_layers.py build/chip_eco/fsc_chip_final.def
 
@@ -193,6 +196,10 @@ own-checks-cases:
 	$(call own_case,em_check_unplaced_segment,\
 	  python3 scripts/em_check.py tests/cases/em_check_unplaced_segment $(addprefix --lef ,$(SIGNOFF_PAD_LEFS)),\
 	  em_check: FAIL VSS: 1 segments lie on no shape of the layout)
+	$(call own_case,check_unchanged_cell_moved,\
+	  python3 scripts/check_unchanged.py tests/cases/check_unchanged_frozen.def.gz \
+	    tests/cases/check_unchanged_cell_moved.def.gz,\
+	  check_unchanged: FAIL 1 cells added)
 	$(call own_case,check_die_wide_die,\
 	  python3 scripts/check_die.py tests/cases/check_die_wide_die.def.gz --lef $(SIGNOFF_IO_LEF) \
 	    --lef $(SIGNOFF_CORE_RESULTS)/fsc_core.lef,\

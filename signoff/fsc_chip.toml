@@ -3,9 +3,10 @@ include = "signoff/fsc_chip.limits.toml"
 design = "designs/fsc_chip.json"
 
 # The DRC of the whole die, with the kit's main and extra rules, is the
-# longest check: its slowest deck took 74 minutes against a time-out of 180
-# (run of 20 December 2026, four cores). Twice the time-outs leave room for a
-# loaded machine.
+# longest check. It took 23 minutes on six cores with the core judged in its
+# own run, and up to 74 minutes a deck on four cores when it had to look
+# inside the core, against a time-out of 180. Twice the time-outs leave room
+# for a loaded machine.
 patience = 2
 
 [platform]

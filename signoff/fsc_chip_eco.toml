@@ -3,9 +3,10 @@ include = "signoff/fsc_chip.limits.toml"
 design = "designs/fsc_chip_eco.json"
 
 # The DRC of the whole die, with the kit's main and extra rules, is the
-# longest check: its slowest deck took 74 minutes against a time-out of 180
-# (run of 20 December 2026, four cores). Twice the time-outs leave room for a
-# loaded machine.
+# longest check. It took 23 minutes on six cores with the core judged in its
+# own run, and up to 74 minutes a deck on four cores when it had to look
+# inside the core, against a time-out of 180. Twice the time-outs leave room
+# for a loaded machine.
 patience = 2
 
 [platform]
@@ -16,16 +17,11 @@ synth = "rtl/fsc_chip.v"
 def = "build/chip_eco/fsc_chip_final.def"
 gds = "build/chip_eco/fsc_chip.gds"
 
-# Die, pads, pins and the core's place stay as the frozen chip has them
-[frozen]
-start = "build/chip/fsc_chip_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-
-# Instance difference against the frozen chip, in percent, as at the core
-[[goal]]
-figure = "instance_difference_pct"
-value = "(cells_added + cells_removed + cells_resized) * 100.0 / (placed_cells - cells_added + cells_removed)"
-max = 2.0
+# The late change lies inside the core, and the chip's DEF comes out the same
+# as the frozen chip's, so the frozen check, which refuses a start equal to
+# the final layout, has nothing to compare here. scripts/check_unchanged.py
+# holds the die, pins and placement to the frozen chip in make signoff, and
+# the core's ECO configuration bounds the instance difference.
 
 # Pad views at each corner
 [[corner]]
