@@ -103,7 +103,7 @@ corner loaded, from an SDC without the slow library's driving cells, so the fast
 clock-to-output times. The flow writes its own parasitics once and stores the same file under the
 three corner names, so every Liberty view rests on that single extraction. The views carry timing
 arcs and checks but no power. Anything you time at the chip level on the abstract is therefore an
-estimate, and a power or IR analysis on it sees the core draw no current.
+estimate, and a power analysis on the abstract alone sees the core draw no current.
 
 The SPEF files come from the sign-off runs, which extract with the kit's RC rules and scale each
 corner. Their names match the hand-off netlists. The flow's own ``6_final_CORNER.spef`` files are not
@@ -116,10 +116,9 @@ colder than the rest of the die, and the figures of paths into or out of an SRAM
 the frozen database the worst fast-corner hold path ends at an SRAM data input.
 
 The IR drop of both levels is computed at the typical corner, with the SRAMs' typical Liberty for
-their power, so every IR figure is an estimate. The chip's figure also rests on the core's
-abstract, which carries no power, so the chip's run draws no core current through the pads and the
-chip's grid. Its drop from the pads to the core's pins is understated until the core's current is
-added to that run.
+their power, so every IR figure is an estimate. The core's abstract carries no power, so the chip's
+run counts the core with the power of the core's own sign-off run (118 mW), as the chip run's
+notes say.
 
 Pad list
 --------

@@ -63,6 +63,24 @@ corner (``fast_1p32V_m40C``, minimum RC), as the flow's own final report gives t
      - 1 track over the reserve, none short
      - 0
      - 70,031 cells, 56.3%
+   * - 5, filled core, ``make signoff``
+     - ``02a3fc2``, flow ``257b5a4``
+     - GDS with fill, views by corner and mode, SIGNOFF PASS of both levels
+     - +0.477 (sign-off +0.384)
+     - 0
+     - +0.063 (sign-off +0.037)
+     - 1 track over the reserve, none short
+     - 0
+     - 70,031 cells, 56.3%
+   * - 6, late change ECO on run 5
+     - ``02a3fc2`` with ``eco/rtl.patch``, flow ``257b5a4``
+     - ECO, GDS with fill, views, SIGNOFF PASS of both levels
+     - +0.477 (sign-off +0.385)
+     - 0
+     - +0.064 (sign-off +0.038)
+     - 57 nets routed again
+     - 0
+     - 70,061 cells (30 added), 56.3%
 
 Run 3 passed through placement at +0.199 ns, after the clock tree at +0.402 ns and after global
 routing at +0.519 ns, all at the slow corner, and shift mode met setup by 18.5 ns.
@@ -74,8 +92,12 @@ Records
 * :doc:`lane_loop`: the routed miss in the lanes' second loop stage and the rebalanced loop.
 * :doc:`core_signoff`: the core's whole sign-off runs, the N-well spacing at the SRAMs' edges, and
   the passing run.
-* :doc:`chip_signoff`: the chip's whole sign-off run and the fixes to its configuration.
+* :doc:`chip_signoff`: the chip's whole sign-off runs and the fixes to its configuration and layout.
+* :doc:`density_fill`: the density fill of both levels, by layer, region and window.
+* :doc:`late_change_eco`: the late change, its test, the ECO on the frozen core and its figures.
+* :doc:`signoff_run`: the ``make signoff`` run from a clean checkout, with the verdicts of all four
+  configurations.
 
-``signoff.csv`` holds the main figures of the core's passing run, written by the sign-off
-command's ``--record``. ``fsc_chip.png`` and ``fsc_core.png`` are drawn from the final GDS by
+``signoff.csv`` holds the main figures of the four configurations' whole runs in the ``make
+signoff`` run, written by the sign-off command's ``--record``. ``fsc_chip.png`` and ``fsc_core.png`` are drawn from the final GDS by
 ``make pictures``.

@@ -92,3 +92,56 @@ on the chip GDS above, it cleared Metal4 and Metal5 and left 14 markers.
    * - M4Fil.h, M5Fil.h
      - 13
      - 0
+
+Second round
+------------
+
+A sign-off DRC run of the chip (``--only drc``, eight cores, 23 minutes) on the chip GDS then in the
+build folder counted 36 density markers, the same as the coarse fill alone above, so the 14 of the
+fine pass could not be reproduced. That run judged every other rule of the kit's main and extra
+decks, with the core as a black box, and found three more faults.
+
+.. code-block:: text
+
+   fail rule/GFil.j: 115960 of 'Min. GatPoly:filler extension over Activ:filler (end cap) = 0.18'
+   fail rule/NW.b1: 230 of 'Min. PWell width between NWell regions (different net) is 1.8 um'
+        at (3783.37, 1179.91) ...; NBL.c 163 and NBL.d 164 at the same place
+   fail rule/Slt.c.TM1: 2 of 'Max. TopMetal1 width without requiring a slit = 30.00'
+   fail rule/Slt.c.TM2: 6, at the joints from the ring to the supply pads
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cause
+     - Fix
+   * - GFil.j
+     - The chip's GatPoly fill squares ended flush with their Activ squares.
+     - They reach 0.3 um past the Activ square at both ends.
+   * - NW.b1, NBL.c, NBL.d
+     - The chip's rows stopped 1 um from the core, whose edge cells and memories bring n-well and
+       buried n-layer to its outline.
+     - The rows stop 4 um from the core.
+   * - Slt.c.TM1, Slt.c.TM2
+     - Each joint from the ring to a supply pad was 60 um wide.
+     - Each joint is split into pieces of at most 28 um, 5 um apart.
+   * - density
+     - The core's logic band and the I/O cells held too little Metal2 to Metal5.
+     - The core fills its own layout and the chip fills Metal2 inside the I/O cells
+       (``runs/density_fill.rst``).
+   * - clocks, shift
+     - The core's views were written in func mode only.
+     - The core's flow writes shift-mode views at the slow and fast corners, and the chip's
+       configuration gives the shift mode corners of its own that load them.
+   * - mutants
+     - The chip's draw left five of 30 mutants alive (25 caught, 83.3% against 26 of 30). Two of
+       them changed only the cache's speed and one the host FIFO's ready threshold.
+     - The cache run checks the time of lines served from the cache, and the stalls run checks
+       ``host_ready`` at 240 and 248 words in the host FIFO: 27 of 30 and 20 of 20 caught
+       (``--only mutants``).
+
+The whole run of the chip on those fixes (six cores) passed every DRC rule with the core judged in
+its own passing run. Its DRC took 23 minutes, and ``patience = 2`` in ``signoff/fsc_chip.toml``
+allows for twice the command's time-outs. The chip's IR drop there is 0.85% on VDD and 1.11% on
+VSS, against 0.42% in the first round, because the chip's run now counts the core with the power
+of its own run. The record of the ``make signoff`` run gives the final figures.
