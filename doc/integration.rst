@@ -186,10 +186,10 @@ whole runs, not early ones.
 Status of the views
 -------------------
 
-``make handoff-frozen`` was run on the frozen database. It wrote every view except
-``ir/ir_total.rpt`` and ``SHA256SUMS``, because the chip's sign-off run folder had no
-``report.json``. The chip's rail reports were there and are handed off. The ECO database is not
-built yet, so ``make handoff-eco`` stops on its first missing source.
+``make handoff`` was run on the build of the ``make signoff`` run recorded in
+``runs/signoff_run.rst``. ``build/handoff/frozen`` and ``build/handoff/eco`` each hold 38 views and
+their ``SHA256SUMS``. The ECO's chip views come from the chip rebuilt around the patched core, whose
+DEF is the frozen chip's.
 
 Board
 -----

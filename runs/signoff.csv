@@ -1,4 +1,32 @@
 name,figure,value
+fsc_chip,bench_mpx_per_s,37.795
+fsc_chip,cell_area_um2,346.55
+fsc_chip,core_area_um2,3.29409e+06
+fsc_chip,die_area_um2,6.87241e+06
+fsc_chip,excepted_endpoints,18
+fsc_chip,exceptions,9
+fsc_chip,hold_slack_ns,0.285171
+fsc_chip,max_delays_ns,9.5
+fsc_chip,period_ns,7.518
+fsc_chip,power_mw,126.295
+fsc_chip,setup_slack_ns,0.488101
+fsc_chip,synth_cells,55
+fsc_chip,timed_endpoints,98
+fsc_chip,wire_length_um,45922.7
+fsc_chip_eco,bench_mpx_per_s,37.795
+fsc_chip_eco,cell_area_um2,346.55
+fsc_chip_eco,core_area_um2,3.29409e+06
+fsc_chip_eco,die_area_um2,6.87241e+06
+fsc_chip_eco,excepted_endpoints,18
+fsc_chip_eco,exceptions,9
+fsc_chip_eco,hold_slack_ns,0.285041
+fsc_chip_eco,max_delays_ns,9.5
+fsc_chip_eco,period_ns,7.518
+fsc_chip_eco,power_mw,126.322
+fsc_chip_eco,setup_slack_ns,0.488081
+fsc_chip_eco,synth_cells,55
+fsc_chip_eco,timed_endpoints,98
+fsc_chip_eco,wire_length_um,45922.7
 fsc_core,bench_mpx_per_s,37.795
 fsc_core,cell_area_um2,1.09402e+06
 fsc_core,core_area_um2,3.20739e+06
@@ -13,3 +41,18 @@ fsc_core,setup_slack_ns,0.384361
 fsc_core,synth_cells,60507
 fsc_core,timed_endpoints,34181
 fsc_core,wire_length_um,3.10352e+06
+fsc_core_eco,bench_mpx_per_s,37.795
+fsc_core_eco,cell_area_um2,1.09428e+06
+fsc_core_eco,core_area_um2,3.20739e+06
+fsc_core_eco,die_area_um2,3.20739e+06
+fsc_core_eco,excepted_endpoints,278
+fsc_core_eco,exceptions,28
+fsc_core_eco,hold_slack_ns,0.037535
+fsc_core_eco,instance_difference_pct,0.0428382
+fsc_core_eco,max_delays_ns,37.5
+fsc_core_eco,period_ns,7.518
+fsc_core_eco,power_mw,118.268
+fsc_core_eco,setup_slack_ns,0.384748
+fsc_core_eco,synth_cells,60426
+fsc_core_eco,timed_endpoints,34181
+fsc_core_eco,wire_length_um,3.10845e+06
