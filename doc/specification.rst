@@ -739,7 +739,9 @@ The ECO design makes a host write to a level record invalidate every cached colo
 can make stale. Because a stack is a run of records, one write can change the colour of every stack
 that starts at or before the written record and reaches it, so the whole cache is cleared rather
 than one entry. The ECO design is the frozen RTL with the patch in ``eco/`` applied, and it is
-placed as an ECO on the frozen routed database, in the spare region beside ``u_cache_ram``.
+placed as an ECO on the frozen routed database, with each new gate beside the register that it
+feeds. Those registers sit about 1,000 um from ``u_cache_ram``, so the spare region beside the
+macro is not used.
 
 A record write is a ``clk`` cycle in which the parser's record write is accepted by the stack fetch
 (``rec_wr_valid`` and ``rec_wr_ready`` both high), so exactly one level SRAM word is written. Record
@@ -760,10 +762,10 @@ adds no crossing latency. The patch adds the following.
      - A record write clears the flat flag of every busy slot, so that a group in flight at the write
        finishes without a cache fill.
 
-The change adds about 20 gates and no flip-flop, and it leaves the ports of ``fsc_core``, the
-macros, the clocks and the scan chains as they are. Bits 31:26 of the cache word stay 0. No colour from
-before a write is left in the cache once the sweep has ended, so a write generation stored with the
-entry would have nothing to catch.
+The change adds no flip-flop (the ECO places 30 cells, ``runs/late_change_eco.rst``), and it leaves
+the ports of ``fsc_core``, the macros, the clocks and the scan chains as they are. Bits 31:26 of the
+cache word stay 0. No colour from before a write is left in the cache once the sweep has ended, so a
+write generation stored with the entry would have nothing to catch.
 
 Take cycle W as the cycle of the write. The outcome is then as follows.
 
