@@ -6,8 +6,11 @@ include flow/core/core.mk
 include flow/chip/chip.mk
 include ci.mk
 include tools/equiv.mk tools/fourstate.mk tools/scan_shift.mk
+include tools/lane_equiv.mk
 include signoff.mk
 include eco/eco.mk
+include fsc3/fsc3.mk
+include tools/fsc3_seeds.mk
 include handoff.mk
 
 .PHONY: help
