@@ -41,6 +41,13 @@ CORE_ECO_INPUTS = $(CORE_TOOL_FILES) $(addprefix $(CORE_DIR)/,eco.tcl timing.tcl
 CORE_LATE_INPUTS = $(CORE_TOOL_FILES) $(CORE_SHIFT_SDC) \
   $(addprefix $(CORE_DIR)/,late_eco.tcl timing.tcl report_final.tcl views.tcl fill.py)
 
+# A variant's own scripts join the inputs of the stage that runs them
+CORE_FLOORPLAN_INPUTS += $(CORE_FLOORPLAN_EXTRA)
+CORE_PLACE_INPUTS += $(CORE_PLACE_EXTRA)
+CORE_CTS_INPUTS += $(CORE_CTS_EXTRA)
+CORE_GRT_INPUTS += $(CORE_GRT_EXTRA)
+CORE_FINAL_INPUTS += $(CORE_FINAL_EXTRA)
+
 # Stamp a stage with the hash of its inputs
 # The stamp is rewritten only when the hash changes, so make redoes a stage
 # on a change of content and never on a date alone. The third argument is
@@ -130,13 +137,26 @@ $(CORE_RESULTS)/5_route.odb: $(CORE_STAMPS)/route.sum | $(CORE_RESULTS)/5_1_grt.
 # The chip's TopMetal2 straps cross the core in eight pairs, each pair 50 um
 # from the lower edge of one strap to the upper edge of the other, every 116 um
 # from 23.76 um above the core's lower edge. The fill keeps clear of them.
-CORE_FILL_RESERVE = 134:23.76:73.76:116:8
+CORE_FILL_RESERVE ?= 134:23.76:73.76:116:8
 define core_fill
 	$(CORE_TIME) fill python3 $(CORE_DIR)/fill.py --input $(1)/6_1_merged.gds --def $(1)/6_final.def \
 	  --top fsc_core --reserve $(CORE_FILL_RESERVE) --cell-prefix fsc_core_ --output $(1)/6_final.gds \
 	  > $(1)/6_fill.log 2>&1 || { tail -20 $(1)/6_fill.log; exit 1; }
 	@grep "^Fill:" $(1)/6_fill.log
 	cp $(1)/6_final.gds $(1)/fsc_core.gds
+endef
+
+# Extraction rules of each corner
+# CORE_RC_SCALES lists corner:factor pairs; each corner's rules are the
+# platform's with every capacitance and resistance scaled by its factor.
+# Without it, one extraction serves every corner.
+CORE_RC_SCALES ?=
+CORE_RC_DIR = $(CORE_BUILD)/rc
+CORE_RC_RULES = $(foreach pair,$(CORE_RC_SCALES),$(word 1,$(subst :, ,$(pair))) $(CORE_RC_DIR)/$(word 1,$(subst :, ,$(pair))).rules)
+define core_rc_rules
+	$(if $(CORE_RC_SCALES),mkdir -p $(CORE_RC_DIR))
+	$(foreach pair,$(CORE_RC_SCALES),python3 $(CORE_HOME)/scripts/rc_rules.py $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+	  $(CORE_RC_DIR)/$(word 1,$(subst :, ,$(pair))).rules --scale $(word 2,$(subst :, ,$(pair))) &&) true
 endef
 
 # Write the timing views of a variant, each corner in a session of its own
@@ -166,8 +186,9 @@ $(CORE_RESULTS)/fsc_core.lef: $(CORE_STAMPS)/final.sum | $(CORE_RESULTS)/5_route
 	$(CORE_TIME) final $(CORE_FLOW) do-finish
 	$(CORE_TIME) gds $(CORE_FLOW) do-gds
 	$(call core_fill,$(CORE_RESULTS))
+	$(call core_rc_rules)
 	$(CORE_FLOW) run RUN_SCRIPT=$(CORE_DIR)/report_final.tcl RUN_LOG_NAME_STEM=6_report_func \
-	  CORE_REPORT_MODE=func CORE_REPORT_SDC=$(CORE_SDC)
+	  CORE_REPORT_MODE=func CORE_REPORT_SDC=$(CORE_SDC) CORE_RC_RULES="$(CORE_RC_RULES)"
 	$(CORE_FLOW) run RUN_SCRIPT=$(CORE_DIR)/report_final.tcl RUN_LOG_NAME_STEM=6_report_shift \
 	  CORE_REPORT_MODE=shift CORE_REPORT_SDC=$(CORE_SHIFT_SDC)
 	$(call core_views,base)

@@ -23,12 +23,20 @@ if { $mode == "func" } {
   close $channel
   utl::info FLW 930 "Final: $antennas antenna violations, $markers router DRC markers."
 
-  # Extract once and write the parasitics of each corner
-  # The platform's rules hold one model, so every corner gets the same
-  # extraction.
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  foreach corner {slow typ fast} {
-    write_spef $::env(RESULTS_DIR)/6_final_$corner.spef
+  # Extract and write the parasitics of each corner
+  # The platform's rules hold one model. Without rules of each corner, every
+  # corner gets that one extraction.
+  if { [info exists ::env(CORE_RC_RULES)] && $::env(CORE_RC_RULES) != "" } {
+    foreach {corner rules} $::env(CORE_RC_RULES) {
+      extract_parasitics -ext_model_file $rules
+      write_spef $::env(RESULTS_DIR)/6_final_$corner.spef
+      utl::info FLW 932 "Final: $corner parasitics extracted with [file tail $rules]."
+    }
+  } else {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    foreach corner {slow typ fast} {
+      write_spef $::env(RESULTS_DIR)/6_final_$corner.spef
+    }
   }
 }
 foreach corner {slow fast} {

@@ -23,6 +23,8 @@ puts [format "core %.2f x %.2f um, %.0f um2" [um [$core dx]] [um [$core dy]] $co
 set macro_area 0.0
 set cell_area 0.0
 set units [dict create]
+set unit_x [dict create]
+set unit_y [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr { [um [$master getWidth]] * [um [$master getHeight]] }]
@@ -35,11 +37,13 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr { $cell_area + $area }]
   set name [$inst getName]
-  if { [regexp {^([^.]+)\.} [string map {\\ {}} $name] -> unit] } {
-    dict incr units $unit
-  } else {
-    dict incr units "(top level)"
+  if { ![regexp {^([^.]+)\.} [string map {\\ {}} $name] -> unit] } {
+    set unit "(top level)"
   }
+  dict incr units $unit
+  set box [$inst getBBox]
+  dict lappend unit_x $unit [um [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+  dict lappend unit_y $unit [um [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
 # Sum the free row area
@@ -53,9 +57,17 @@ puts [format "macros %.0f um2, standard cells %.0f um2" $macro_area $cell_area]
 puts [format "utilization %.1f%% (cells and macros over the core)" [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]]
 puts [format "placement density %.1f%% (cells over the rows left beside the macros)" [expr { 100.0 * $cell_area / $row_area }]]
 
-puts "\ncells by unit"
+# Report where each unit stands, as the median of its cells and the x
+# range that holds the middle 80% of them
+proc percentile { values fraction } {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr { int($fraction * ([llength $sorted] - 1)) }]]
+}
+puts "\ncells by unit, with their median x and y and the x range of the middle 80% in um"
 foreach unit [lsort [dict keys $units]] {
-  puts [format "  %-24s %6d" $unit [dict get $units $unit]]
+  set xs [dict get $unit_x $unit]
+  puts [format "  %-24s %6d  %7.1f %6.1f  %7.1f to %7.1f" $unit [dict get $units $unit] \
+    [percentile $xs 0.5] [percentile [dict get $unit_y $unit] 0.5] [percentile $xs 0.1] [percentile $xs 0.9]]
 }
 
 # Summarize both corners before the tree

@@ -8,18 +8,24 @@ set hold_floor $::env(CORE_ROUTE_HOLD_FLOOR)
 # The full route ends with a congestion table. An incremental route after
 # a repair that leaves overflow reroutes around it, and tells the tracks
 # still over the adjusted capacity only where some are, so the last of
-# these counts.
+# these counts. Edges over the adjusted capacity that all still have free
+# tracks only use some of the reserve kept for detailed routing, and count
+# as no overflow.
 set channel [open $::env(LOG_DIR)/5_1_grt.log]
 set log [read $channel]
 close $channel
 set overflow ""
+set reserve_used 0
 foreach line [split $log \n] {
   if { [regexp {^Total\s+\d+\s+\d+\s+\S+\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> horizontal vertical total] } {
     set overflow $total
-  } elseif { [regexp {GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks} $line -> edges tracks] } {
-    set overflow $tracks
+  } elseif { [regexp {GRT-9010\] (\d+) gcell edges exceed the adjusted capacity by (\d+) tracks(; all have free tracks)?} \
+                $line -> edges tracks free] } {
+    set overflow [expr { $free == "" ? $tracks : 0 }]
+    set reserve_used [expr { $free == "" ? 0 : $tracks }]
   } elseif { [regexp {GRT-0752\]} $line] } {
     set overflow 0
+    set reserve_used 0
   }
 }
 if { $overflow == "" } {
@@ -44,6 +50,9 @@ foreach corner {slow fast} {
   }
 }
 puts "Global route overflow: $overflow"
+if { $reserve_used > 0 } {
+  puts "Global route: $reserve_used tracks over the adjusted capacity, on edges that still have free tracks"
+}
 if { $overflow > 0 } {
   lappend failures "overflow $overflow"
 }
