@@ -5,9 +5,9 @@ FSC3_BUILD ?= $(FSC3_ROOT)/build/fsc3
 FSC3_SRC = $(FSC3_BUILD)/src
 
 # Release 1.0's sources take the late change first, then the derivative's own
-# patches. The RTL patches are required; the derivative's bench patch too.
+# patches, every one of them required.
 FSC3_PATCHES = $(FSC3_ROOT)/eco/rtl.patch $(FSC3_ROOT)/fsc3/rtl.patch \
-               $(FSC3_ROOT)/eco/tb.patch $(wildcard $(FSC3_ROOT)/fsc3/tb.patch)
+               $(FSC3_ROOT)/eco/tb.patch $(FSC3_ROOT)/fsc3/tb.patch
 
 # Hash the committed sources and the patches
 # The copy is redone only when this hash changes, never on a file date.
@@ -58,7 +58,7 @@ FSC3_CORE_ARGS = CORE_BUILD=$(FSC3_CORE_BUILD) CORE_CONFIG=$(FSC3_ROOT)/flow/fsc
   CORE_RTL="$(FSC3_CORE_RTL)" CORE_FILL_RESERVE=$(FSC3_FILL_RESERVE) \
   CORE_FLOORPLAN_EXTRA="$(addprefix $(FSC3_ROOT)/flow/fsc3/,macros.tcl)" \
   CORE_PLACE_EXTRA="$(addprefix $(FSC3_ROOT)/flow/fsc3/,spares.tcl place_stitch.tcl place_fences.tcl)" \
-  CORE_CTS_EXTRA="$(FSC3_ROOT)/flow/fsc3/repair.sdc" CORE_GRT_EXTRA="$(FSC3_ROOT)/flow/fsc3/global_route.tcl" \
+  CORE_CTS_EXTRA="$(addprefix $(FSC3_ROOT)/flow/fsc3/,repair.sdc repair_shift.sdc cts_repair.tcl)" CORE_GRT_EXTRA="$(FSC3_ROOT)/flow/fsc3/global_route.tcl" \
   CORE_FINAL_EXTRA="$(FSC3_ROOT)/scripts/rc_rules.py" CORE_RC_SCALES="$(FSC3_RC_SCALES)"
 
 FSC3_CORE_TARGETS = synth floorplan place cts grt route final size report pictures
