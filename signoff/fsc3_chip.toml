@@ -1,0 +1,133 @@
+# Humenne-FSC three-lane derivative, chip: implementation
+include = "signoff/fsc3_chip.limits.toml"
+design = "designs/fsc3_chip.json"
+
+# The DRC of the whole die, with the kit's main and extra rules, is the
+# longest check. It took 23 minutes on six cores with the core judged in its
+# own run, and up to 74 minutes a deck on four cores when it had to look
+# inside the core, against a time-out of 180. Twice the time-outs leave room
+# for a loaded machine.
+patience = 2
+
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
+[files]
+synth = "build/fsc3/src/rtl/fsc_chip.v"
+def = "build/fsc3_chip/fsc_chip_final.def"
+gds = "build/fsc3_chip/fsc_chip.gds"
+
+# Pad views at each corner
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# The slow and fast corners again, with the core's shift-mode views
+[[corner]]
+name = "slow_1p08V_125C_shift"
+role = "slow"
+rc = "max"
+lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C_shift"
+role = "fast"
+rc = "min"
+lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Core partition and its memories
+[[macro]]
+name = "fsc_core"
+lef = "build/fsc3_core/results/ihp-sg13g2/fsc_core/base/fsc_core.lef"
+gds = "build/fsc3_core/results/ihp-sg13g2/fsc_core/base/6_final.gds"
+lib = { slow = "build/fsc3_core/results/ihp-sg13g2/fsc_core/base/fsc_core_slow.lib", typical = "build/fsc3_core/results/ihp-sg13g2/fsc_core/base/fsc_core_typ.lib", fast = "build/fsc3_core/results/ihp-sg13g2/fsc_core/base/fsc_core_fast.lib", slow_1p08V_125C_shift = "build/fsc3_core/results/ihp-sg13g2/fsc_core/base/fsc_core_shift_slow.lib", fast_1p32V_m40C_shift = "build/fsc3_core/results/ihp-sg13g2/fsc_core/base/fsc_core_shift_fast.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Modes
+# The core's views are written in each mode, so each mode has corners of its own
+[[mode]]
+name = "func"
+sdc = ["sdc/fsc_chip_func.sdc"]
+corners = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/fsc_chip_shift.sdc"]
+corners = ["slow_1p08V_125C_shift", "fast_1p32V_m40C_shift"]
+
+# Board load on the output pads
+[[timing.macro_pin]]
+name = ["u_pad_host_ready/pad", "u_pad_eng_data_*/pad", "u_pad_eng_valid/pad", "u_pad_eng_sol/pad", "u_pad_ring_out/pad"]
+reason = "the board loads every output with 10 pF, above the pad's 2.1 pF limit at the slow corner but inside its delay tables, which reach 15 pF"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "the core's flow swaps every flop for a scan flop and stitches eight chains after placement, so the netlist is compared in functional mode"
+
+# Resets and test pins
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode every domain reset inside the core is rst_n itself, and the shift simulation holds it high"
+
+[[crossing]]
+scheme = "other"
+from = ["host_data"]
+to = ["u_core.host_data"]
+modes = ["func"]
+reason = "host_data[7:0] are also the scan chain inputs, so inside the core they reach the first flop of each chain on clk besides the link capture flops on host_clk; scan_en holds that path idle in func mode, and the core's own whole run checks its crossings"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the die reset passes its pad straight to the core partition and meets no flip-flop at this level; the core's own whole run holds it to its reset synchronizers (crossings reset/rst_n passes there)"
+
+# Bench runs beyond the design's twelve: the cache run, and the line start on
+# 240- and 1,200-pixel lines with the engine never stalled
+[[extra_bench]]
+top = "fsc_tb"
+files = ["build/fsc3/src/tb/fsc_model.sv", "build/fsc3/src/tb/fsc_host_driver.sv", "build/fsc3/src/tb/fsc_ring_driver.sv", "build/fsc3/src/tb/fsc_engine_monitor.sv", "build/fsc3/src/tb/fsc_tb.sv"]
+plusargs = ["+test=cache +lanes=3", "+test=line_start +width=240 +lanes=3", "+test=line_start +width=1200 +lanes=3"]
+
+# Power from the workload's bands at the engine's own clock
+# With three lanes the workload ends with a band at a 6 ns engine clock,
+# which measures the core-side figure and would inflate the activity.
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+# Coverage
+[[coverage.exclude]]
+module = "fsc_host_parser"
+text = ["else if (discard & cfg_resume)"]
+reason = "the receiver is held from the cycle after the parser starts to discard, so the parser has emptied the host FIFO long before a resume can arrive through a later ring update, and a resume in the update that causes the abort comes while the abort still holds; the parser therefore leaves discard in the cycle of every resume"
+
+[[coverage.exclude]]
+module = "fsc_host_parser"
+text = ["default: begin"]
+reason = "the command state is never given the codes 6 and 7"
