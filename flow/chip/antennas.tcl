@@ -71,10 +71,21 @@ foreach iterm [$core getITerms] {
 }
 
 # Place a diode at the nearest row site to each target
+# A target with no row site within reach gets no diode, since one far away
+# would only lengthen its net. The derivative's die leaves no row in the
+# gap north of its core, where the engine's two inputs enter.
+set reach [expr { round(100.0 * $dbu) }]
 set count 0
+set skipped 0
 foreach target $targets {
   lassign $target net point where
   lassign [nearest_site {*}$point] x y orient
+  if { abs($x - [lindex $point 0]) + abs($y - [lindex $point 1]) > $reach } {
+    puts [format "Antennas: no row site within %.0f um of %s, so %s gets no diode" \
+      [expr { $reach / double($dbu) }] $where [$net getName]]
+    incr skipped
+    continue
+  }
   set name "ANTENNA_u_core_[incr count]"
   set diode [odb::dbInst_create $block $diode_master $name]
   $diode setOrient $orient
@@ -84,7 +95,7 @@ foreach target $targets {
   set distance [expr { (abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])) / double($dbu) }]
   puts [format "Antennas: %s on %s, %.1f um from %s" $name [$net getName] $distance $where]
 }
-puts "Antennas: $count diodes for [llength [$core getITerms]] core pins"
+puts "Antennas: $count diodes for [llength [$core getITerms]] core pins, $skipped targets without a diode"
 
 # Join the supplies and legalize
 global_connect

@@ -121,26 +121,38 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   incr start $length
 }
 
-# Move a synchronizer's first stage away from a chain's end
+# Move a synchronizer's first stage away from the end of each clock's run
+# in a chain. A run ends at the chain's end or at a lockup latch, and a
+# first stage may feed neither.
 set first_stages 0
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set members [lindex $chains $chain]
-  set last [expr { [llength $members] - 1 }]
-  for { set i $last } { $i >= 0 } { incr i -1 } {
-    if { ![first_stage [lindex $members $i] $domain_of] } {
-      break
+  set reordered {}
+  set run {}
+  foreach inst [concat $members [list ""]] {
+    if { $run != {} && ($inst == "" || [dict get $domain_of [$inst getName]] != [dict get $domain_of [[lindex $run 0] getName]]) } {
+      set last [expr { [llength $run] - 1 }]
+      for { set i $last } { $i >= 0 } { incr i -1 } {
+        if { ![first_stage [lindex $run $i] $domain_of] } {
+          break
+        }
+      }
+      if { $i < 0 } {
+        utl::warn FLW 916 "A run of chain $chain holds only synchronizer first stages."
+      } elseif { $i != $last } {
+        set keep [lindex $run $i]
+        set run [lreplace $run $i $i]
+        lappend run $keep
+        incr first_stages
+      }
+      set reordered [concat $reordered $run]
+      set run {}
+    }
+    if { $inst != "" } {
+      lappend run $inst
     }
   }
-  if { $i < 0 } {
-    error "chain $chain holds only synchronizer first stages"
-  }
-  if { $i != $last } {
-    set keep [lindex $members $i]
-    set members [lreplace $members $i $i]
-    lappend members $keep
-    incr first_stages
-  }
-  lset chains $chain $members
+  lset chains $chain $reordered
 }
 
 # Find the chain heads and tails
@@ -236,4 +248,4 @@ foreach members $chains {
   lappend lengths [llength $members]
 }
 utl::info FLW 906 "Scan stitch: $total flops in $chain_count chains of [join $lengths {, }] over clocks [join $domain_order {, }]."
-utl::info FLW 907 "Scan stitch: $lockups lockup latches, $first_stages chain ends moved off synchronizer first stages."
+utl::info FLW 907 "Scan stitch: $lockups lockup latches, $first_stages run ends moved off synchronizer first stages."
