@@ -12,7 +12,8 @@ CI_FLOORPLAN_CASE_CONFIG = tests/cases/floorplan_flipped_macro.config.mk
 # Each step runs on its own; a step that needs an earlier one's output fails
 # when that output is missing, so a failed flow is never run twice.
 CI_STEPS = ci-core-function ci-chip-function ci-eco-function ci-floorplan-case ci-core-place ci-floorplan ci-fourstate \
-           ci-core-equiv ci-scan-shift ci-core-early ci-chip-synth ci-chip-early
+           ci-core-equiv ci-scan-shift ci-core-early ci-chip-synth ci-chip-early \
+           ci-fsc3-function ci-fsc3-chip-function ci-fsc3-place ci-fsc3-floorplan ci-fsc3-scan-shift ci-own-cases
 
 .PHONY: ci $(CI_STEPS)
 
@@ -84,3 +85,39 @@ ci-chip-synth:
 # Check the chip's constraints on its synthesized netlist
 ci-chip-early:
 	signoff run signoff/fsc_chip.toml --early $(CI_CHIP_NETLIST)
+
+# The three-lane derivative: its sources, the lock, the design files, the
+# bench with the derivative's patch, mutants and coverage on its RTL
+ci-fsc3-function:
+	$(MAKE) -f $(CI_MAKEFILE) --no-print-directory fsc3-src
+	signoff run signoff/fsc3_core.toml --only lock,design,bench,mutants,coverage
+
+ci-fsc3-chip-function:
+	signoff run signoff/fsc3_chip.toml --only design,bench
+
+# Run the derivative's core flow through placement and hold it to its
+# floorplan, scan chains and spare flops
+ci-fsc3-place:
+	$(MAKE) -f $(CI_MAKEFILE) --no-print-directory fsc3-core-place CORE_THREADS=$(CI_THREADS)
+
+ci-fsc3-floorplan:
+	python3 scripts/check_floorplan.py build/fsc3_core/results/ihp-sg13g2/fsc_core/base/3_place.def \
+	  --config flow/fsc3/config.mk
+
+# Shift through every scan chain of the derivative's placed netlist, spare
+# flops included
+ci-fsc3-scan-shift:
+	$(MAKE) -f $(CI_MAKEFILE) --no-print-directory scan-shift SCAN_BUILD=$(CURDIR)/build/verify/fsc3_scan \
+	  SCAN_RESULTS=$(CURDIR)/build/fsc3_core/results/ihp-sg13g2/fsc_core/base \
+	  SCAN_REPORTS=$(CURDIR)/build/fsc3_core/reports/ihp-sg13g2/fsc_core/base
+
+# Show that each own check fails on its bad input
+ci-own-cases:
+	@mkdir -p build/ci
+	@if python3 scripts/rc_rules.py tests/cases/rc_rules_no_tables.rules build/ci/rc_rules_case.rules --scale 1.11 \
+	     > build/ci/rc_rules_case.log 2>&1; then \
+	  cat build/ci/rc_rules_case.log; echo "the rules scaler passed a file without tables"; exit 1; fi
+	@grep "rc_rules: FAIL" build/ci/rc_rules_case.log
+	@echo "The rules scaler failed on a file without tables, as it should"
+	$(MAKE) -f $(CI_MAKEFILE) --no-print-directory fsc3-seeds-case
+

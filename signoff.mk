@@ -22,9 +22,17 @@ SIGNOFF_FROZEN_STEPS = signoff-chip-build signoff-core-run signoff-chip-run \
 SIGNOFF_ECO_STEPS = signoff-core-eco-build signoff-chip-eco-build signoff-core-eco-run signoff-chip-eco-run \
                 signoff-die-eco signoff-chip-eco-unchanged signoff-signal-layers-eco signoff-ir-total-eco \
                 signoff-em-core-eco signoff-em-chip-eco signoff-flat-timing-eco
-SIGNOFF_STEPS = $(SIGNOFF_FIRST_STEPS) $(SIGNOFF_FROZEN_STEPS) $(SIGNOFF_ECO_STEPS)
+SIGNOFF_FSC3_THREADS ?= 4
+SIGNOFF_FSC3_BUILD_STEPS = signoff-fsc3-core-build signoff-fsc3-chip-build
+SIGNOFF_FSC3_CORE_STEPS = signoff-fsc3-core-run signoff-fsc3-scan-shift signoff-fsc3-fourstate signoff-fsc3-em-core
+SIGNOFF_FSC3_CHIP_STEPS = signoff-fsc3-chip-run signoff-fsc3-die signoff-fsc3-signal-layers signoff-fsc3-em-chip
+SIGNOFF_FSC3_LAST_STEPS = signoff-fsc3-ir-total signoff-fsc3-flat-timing
+SIGNOFF_FSC3_STEPS = $(SIGNOFF_FSC3_BUILD_STEPS) $(SIGNOFF_FSC3_CORE_STEPS) $(SIGNOFF_FSC3_CHIP_STEPS) \
+                     $(SIGNOFF_FSC3_LAST_STEPS)
+SIGNOFF_RELEASE1_STEPS = $(SIGNOFF_FIRST_STEPS) $(SIGNOFF_FROZEN_STEPS) $(SIGNOFF_ECO_STEPS)
+SIGNOFF_STEPS = $(SIGNOFF_RELEASE1_STEPS) $(SIGNOFF_FSC3_STEPS)
 
-.PHONY: signoff own-checks own-checks-cases $(SIGNOFF_STEPS)
+.PHONY: signoff signoff-fsc3 own-checks own-checks-cases $(SIGNOFF_STEPS)
 
 # Run a list of steps with a thread count, log each, and write one verdict
 # line a step to a summary file
@@ -39,24 +47,59 @@ define signoff_chain
 	done
 endef
 
+# Check a summary: one verdict a step, and no step failed
+# Arguments: summary file, step list.
+define signoff_verdict
+	test $$(wc -l < $(1)) -eq $(words $(2)) || { \
+	  echo "SIGNOFF STEPS FAILED: $$(wc -l < $(1)) verdicts for $(words $(2)) steps"; exit 1; }; \
+	if grep -q '^[^ ]* *FAIL' $(1); then \
+	  echo "SIGNOFF STEPS FAILED: $$(grep '^[^ ]* *FAIL' $(1) | cut -d' ' -f1 | tr '\n' ' ')"; exit 1; fi; \
+	echo "SIGNOFF STEPS PASSED"
+endef
+
 # Run every step and sum up their verdicts at the end
+# The derivative's builds run beside release 1.0's chains from the start,
+# since they share no build folder. Its whole runs wait for release 1.0's:
+# with a whole run of each release at once, one run ran out of memory.
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/summary*.txt
 	@begin=$$(date +%s); \
+	( $(call signoff_chain,$(SIGNOFF_FSC3_BUILD_STEPS),$(SIGNOFF_FSC3_THREADS),$(SIGNOFF_LOGS)/summary_fsc3_build.txt) ) & fsc3=$$!; \
 	$(call signoff_chain,$(SIGNOFF_FIRST_STEPS),$(SIGNOFF_THREADS),$(SIGNOFF_LOGS)/summary_first.txt); \
 	( $(call signoff_chain,$(SIGNOFF_ECO_STEPS),$(SIGNOFF_ECO_THREADS),$(SIGNOFF_LOGS)/summary_eco.txt) ) & eco=$$!; \
 	$(call signoff_chain,$(SIGNOFF_FROZEN_STEPS),$(SIGNOFF_THREADS),$(SIGNOFF_LOGS)/summary_frozen.txt); \
-	wait $$eco; \
+	wait $$eco; wait $$fsc3; \
+	echo "=== Release 1.0's steps ended after $$(( $$(date +%s) - begin )) s"; \
+	$(call signoff_fsc3_runs); \
 	cat $(SIGNOFF_LOGS)/summary_first.txt $(SIGNOFF_LOGS)/summary_frozen.txt $(SIGNOFF_LOGS)/summary_eco.txt \
-	  > $(SIGNOFF_LOGS)/summary.txt; \
+	  $(SIGNOFF_LOGS)/summary_fsc3_build.txt $(SIGNOFF_LOGS)/summary_fsc3_core.txt \
+	  $(SIGNOFF_LOGS)/summary_fsc3_chip.txt $(SIGNOFF_LOGS)/summary_fsc3_last.txt > $(SIGNOFF_LOGS)/summary.txt; \
 	echo "=== Sign-off took $$(( $$(date +%s) - begin )) s"; \
 	cat $(SIGNOFF_LOGS)/summary.txt; \
-	test $$(wc -l < $(SIGNOFF_LOGS)/summary.txt) -eq $(words $(SIGNOFF_STEPS)) || { \
-	  echo "SIGNOFF STEPS FAILED: $$(wc -l < $(SIGNOFF_LOGS)/summary.txt) verdicts for $(words $(SIGNOFF_STEPS)) steps"; exit 1; }; \
-	if grep -q '^[^ ]* *FAIL' $(SIGNOFF_LOGS)/summary.txt; then \
-	  echo "SIGNOFF STEPS FAILED: $$(grep '^[^ ]* *FAIL' $(SIGNOFF_LOGS)/summary.txt | cut -d' ' -f1 | tr '\n' ' ')"; exit 1; fi; \
-	echo "SIGNOFF STEPS PASSED"
+	$(call signoff_verdict,$(SIGNOFF_LOGS)/summary.txt,$(SIGNOFF_STEPS))
+
+# The derivative's whole runs, the core first, so that the chip's run finds
+# the core's own DRC of the same layout and need not look inside it, then the
+# checks that need both
+define signoff_fsc3_runs
+	$(call signoff_chain,$(SIGNOFF_FSC3_CORE_STEPS),$(SIGNOFF_FSC3_THREADS),$(SIGNOFF_LOGS)/summary_fsc3_core.txt); \
+	$(call signoff_chain,$(SIGNOFF_FSC3_CHIP_STEPS),$(SIGNOFF_FSC3_THREADS),$(SIGNOFF_LOGS)/summary_fsc3_chip.txt); \
+	$(call signoff_chain,$(SIGNOFF_FSC3_LAST_STEPS),$(SIGNOFF_FSC3_THREADS),$(SIGNOFF_LOGS)/summary_fsc3_last.txt)
+endef
+
+# Run the derivative's chain alone
+signoff-fsc3:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/summary_fsc3*.txt
+	@begin=$$(date +%s); \
+	$(call signoff_chain,$(SIGNOFF_FSC3_BUILD_STEPS),$(SIGNOFF_FSC3_THREADS),$(SIGNOFF_LOGS)/summary_fsc3_build.txt); \
+	$(call signoff_fsc3_runs); \
+	cat $(SIGNOFF_LOGS)/summary_fsc3_build.txt $(SIGNOFF_LOGS)/summary_fsc3_core.txt \
+	  $(SIGNOFF_LOGS)/summary_fsc3_chip.txt $(SIGNOFF_LOGS)/summary_fsc3_last.txt > $(SIGNOFF_LOGS)/summary_fsc3.txt; \
+	echo "=== Sign-off of the derivative took $$(( $$(date +%s) - begin )) s"; \
+	cat $(SIGNOFF_LOGS)/summary_fsc3.txt; \
+	$(call signoff_verdict,$(SIGNOFF_LOGS)/summary_fsc3.txt,$(SIGNOFF_FSC3_STEPS))
 
 # Build the core to GDS
 signoff-core-build:
@@ -162,6 +205,54 @@ signoff-em-chip-eco:
 signoff-flat-timing-eco:
 	python3 scripts/flat_timing.py --core-run build/signoff/fsc_core_eco --chip-run build/signoff/fsc_chip_eco \
 	  --out build/own/flat_timing_eco --jobs $(SIGNOFF_THREADS) $(FLAT_TIMING_ARGS)
+
+# The three-lane derivative: core and chip built beside release 1.0, whole
+# runs of both levels and the own checks on them
+SIGNOFF_FSC3_CORE_RESULTS = build/fsc3_core/results/ihp-sg13g2/fsc_core/base
+signoff-fsc3-core-build:
+	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory fsc3-core-final CORE_THREADS=$(SIGNOFF_THREADS)
+	@echo "Derivative core built to GDS"
+
+signoff-fsc3-chip-build:
+	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory fsc3-chip-route fsc3-chip-gds CHIP_THREADS=$(SIGNOFF_THREADS)
+	@echo "Derivative chip built to GDS"
+
+signoff-fsc3-core-run:
+	$(call signoff_level,fsc3_core)
+
+signoff-fsc3-chip-run:
+	$(call signoff_level,fsc3_chip)
+
+signoff-fsc3-scan-shift:
+	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory scan-shift SCAN_THREADS=$(SIGNOFF_THREADS) \
+	  SCAN_BUILD=$(CURDIR)/build/verify/fsc3_scan SCAN_RESULTS=$(CURDIR)/$(SIGNOFF_FSC3_CORE_RESULTS) \
+	  SCAN_REPORTS=$(CURDIR)/build/fsc3_core/reports/ihp-sg13g2/fsc_core/base
+
+signoff-fsc3-fourstate:
+	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory fourstate VERIFY_THREADS=$(SIGNOFF_THREADS) \
+	  VERIFY_BUILD=$(CURDIR)/build/verify/fsc3 FOURSTATE_RTL="$(sort $(wildcard $(CURDIR)/build/fsc3/src/rtl/*.v))" \
+	  FOURSTATE_NETLIST=$(CURDIR)/$(SIGNOFF_FSC3_CORE_RESULTS)/1_2_yosys.v
+
+signoff-fsc3-die:
+	python3 scripts/check_die.py build/fsc3_chip/fsc_chip_final.def --lef $(SIGNOFF_IO_LEF) \
+	  --lef $(SIGNOFF_FSC3_CORE_RESULTS)/fsc_core.lef $(FSC3_DIE)
+
+signoff-fsc3-signal-layers:
+	python3 scripts/check_signal_layers.py build/fsc3_chip/fsc_chip_final.def
+
+signoff-fsc3-ir-total:
+	python3 scripts/ir_total.py --core-run build/signoff/fsc3_core --chip-run build/signoff/fsc3_chip
+
+signoff-fsc3-em-core:
+	python3 scripts/em_check.py build/signoff/fsc3_core $(addprefix --lef ,$(SIGNOFF_CELL_LEF) $(SIGNOFF_SRAM_LEFS))
+
+signoff-fsc3-em-chip:
+	python3 scripts/em_check.py build/signoff/fsc3_chip $(addprefix --lef ,$(SIGNOFF_CELL_LEF) $(SIGNOFF_PAD_LEFS)) \
+	  --lef $(SIGNOFF_FSC3_CORE_RESULTS)/fsc_core.lef
+
+signoff-fsc3-flat-timing:
+	python3 scripts/flat_timing.py --core-run build/signoff/fsc3_core --chip-run build/signoff/fsc3_chip \
+	  --out build/own/flat_timing_fsc3 --jobs $(SIGNOFF_THREADS) $(FLAT_TIMING_ARGS)
 
 # The own checks alone, on the last runs
 own-checks:
