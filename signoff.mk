@@ -23,6 +23,7 @@ SIGNOFF_ECO_STEPS = signoff-core-eco-build signoff-chip-eco-build signoff-core-e
                 signoff-die-eco signoff-chip-eco-unchanged signoff-signal-layers-eco signoff-ir-total-eco \
                 signoff-em-core-eco signoff-em-chip-eco signoff-flat-timing-eco
 SIGNOFF_FSC3_THREADS ?= 4
+SIGNOFF_FSC3_RUN_THREADS ?= $(SIGNOFF_FSC3_THREADS)
 SIGNOFF_FSC3_BUILD_STEPS = signoff-fsc3-core-build signoff-fsc3-chip-build
 SIGNOFF_FSC3_CORE_STEPS = signoff-fsc3-core-run signoff-fsc3-scan-shift signoff-fsc3-fourstate signoff-fsc3-em-core
 SIGNOFF_FSC3_CHIP_STEPS = signoff-fsc3-chip-run signoff-fsc3-die signoff-fsc3-signal-layers signoff-fsc3-em-chip
@@ -79,13 +80,14 @@ signoff:
 	cat $(SIGNOFF_LOGS)/summary.txt; \
 	$(call signoff_verdict,$(SIGNOFF_LOGS)/summary.txt,$(SIGNOFF_STEPS))
 
-# The derivative's whole runs, the core first, so that the chip's run finds
+# The derivative's whole runs, alone on the machine and with their own
+# thread count, the core first, so that the chip's run finds
 # the core's own DRC of the same layout and need not look inside it, then the
 # checks that need both
 define signoff_fsc3_runs
-	$(call signoff_chain,$(SIGNOFF_FSC3_CORE_STEPS),$(SIGNOFF_FSC3_THREADS),$(SIGNOFF_LOGS)/summary_fsc3_core.txt); \
-	$(call signoff_chain,$(SIGNOFF_FSC3_CHIP_STEPS),$(SIGNOFF_FSC3_THREADS),$(SIGNOFF_LOGS)/summary_fsc3_chip.txt); \
-	$(call signoff_chain,$(SIGNOFF_FSC3_LAST_STEPS),$(SIGNOFF_FSC3_THREADS),$(SIGNOFF_LOGS)/summary_fsc3_last.txt)
+	$(call signoff_chain,$(SIGNOFF_FSC3_CORE_STEPS),$(SIGNOFF_FSC3_RUN_THREADS),$(SIGNOFF_LOGS)/summary_fsc3_core.txt); \
+	$(call signoff_chain,$(SIGNOFF_FSC3_CHIP_STEPS),$(SIGNOFF_FSC3_RUN_THREADS),$(SIGNOFF_LOGS)/summary_fsc3_chip.txt); \
+	$(call signoff_chain,$(SIGNOFF_FSC3_LAST_STEPS),$(SIGNOFF_FSC3_RUN_THREADS),$(SIGNOFF_LOGS)/summary_fsc3_last.txt)
 endef
 
 # Run the derivative's chain alone
