@@ -123,3 +123,9 @@ reason = "the receiver is held from the cycle after the parser starts to discard
 module = "fsc_host_parser"
 text = ["default: begin"]
 reason = "the command state is never given the codes 6 and 7"
+
+# Test-mode capture bench
+[[extra_bench]]
+top = "fsc_test_mode_tb"
+files = ["build/eco/src/tb/fsc_model.sv", "tests/fsc_test_mode_tb.sv"]
+plusargs = ["+test=test_mode"]
