@@ -121,3 +121,40 @@ Second reading
      - medium
      - A running condition over every run of groups, a line starts only when the FIFO is full or holds the line's end, and an underrun status bit.
      - bench run ``short_spans``
+
+Three-lane derivative
+---------------------
+
+The derivative's plan was reviewed once against the requirements, the whole plan, the derivative's
+locked limits and the two-lane release's specification and bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The two-lane release's workload figure is the mean line period at the engine, whose clock is 20 ns, so a three-lane core can show at most 50.000 Mpx/s, and one engine wait fails a bar of 50.
+     - high
+     - The derivative's bench patch prints the figure on the core side, keeps the engine-side rate in the log and fails on any engine wait with three lanes.
+     - bench run ``workload`` with ``+lanes=3`` (56.176 core side, 50.000 at the engine, no wait), seeds 1 to 20 in ``runs/fsc3_workload_seeds.rst``, the gate simulation of the whole ``fsc3_core`` run, and the goal ``bench_mpx_per_s``
+   * - D2
+     - With three lanes about 22 FIFO positions are always reserved and not committed, so a line of 240 or 1,200 pixels starts 11 to 23 engine cycles late.
+     - high
+     - A line starts at its last pixel or at 200 committed words, derived from the group latency in the specification.
+     - bench runs ``line_start`` with ``+width=240`` and ``+width=1200`` and the workload's 240- and 1,200-pixel bands, engine never stalled: 143 and 112 waits between lines on the old rule, none on the new
+   * - D3
+     - A spare flip-flop in no chain breaks full scan and the chain count.
+     - medium
+     - Spare flip-flops are scan flip-flops with D tied, stitched into the eight chains and counted in their balance.
+     - the floorplan check's scan items on the derivative's placement (9,201 flip-flops, chains of 1,150 and 1,151), and the scan shift run through every chain of ``fsc3_core``
+   * - D4
+     - The ``cells`` limit of 168,000 is twice the planned 84,000, and the size check allows 1.5 times the setting.
+     - low
+     - Kept as the convention of both releases; the specification gives the planned size and the measured count.
+     - the ``size`` check of ``fsc3_core`` and the first synthesis of 82,217 cells (``runs/fsc3_first_pass.rst``)
+

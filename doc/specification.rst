@@ -465,7 +465,8 @@ and its last pixel flag in bit 25.
 A pixel transfers on a rising edge of ``eng_clk`` with ``eng_valid`` high and ``eng_stall`` low.
 While ``eng_stall`` is high, ``eng_valid``, ``eng_sol`` and ``eng_data`` hold. The engine side
 starts a line only when the FIFO holds the line's last pixel or is full to within one group
-(257 - ``LANES`` words), since groups are written whole and the FIFO may never hold exactly 256. Once started, ``eng_valid``
+(257 - ``LANES`` words), since groups are written whole and the FIFO may never hold exactly 256. The
+three-lane derivative starts a line at a lower level (see "Line start"). Once started, ``eng_valid``
 stays high until the line's last pixel has transferred. If the FIFO runs empty inside a line
 (the throughput conditions were not met), ``eng_valid`` falls until the next pixel arrives and
 ``STATUS.underrun`` is set.
@@ -563,8 +564,9 @@ the output FIFO as it is. The pixels of the abandoned band that the core committ
 still reach the engine, so the engine can receive a last line of that band that is shorter than
 ``LINE_WIDTH``, followed by the first line of the next band with ``eng_sol``. If the engine had not
 started that line, it waits until the next band's first line has been committed and the two go out
-back to back. If the engine had started it, because the line did not fit in the output FIFO,
-``eng_valid`` falls inside it and ``STATUS.underrun`` is set. A core or engine soft reset cuts the
+back to back. If the engine had started it, because the line did not fit in the output FIFO (in the
+derivative, because 200 of its words had been committed), ``eng_valid`` falls inside it and
+``STATUS.underrun`` is set. A core or engine soft reset cuts the
 line at the engine instead. ``eng_valid`` falls inside it without setting ``STATUS.underrun``, and
 the next pixel is the first of the next band.
 
@@ -599,7 +601,9 @@ The macros block Metal1 to Metal4 and Metal5 runs horizontally, so no signal cro
 except through a channel or past the row's end. The host pins therefore stand in a channel of about
 150 um in the middle of the south row, and the engine pins in the same kind of channel in the north
 row. Channels between macros are at least 40 um wide and carry soft placement blockages. A region
-of about 150 x 150 um beside ``u_cache_ram`` keeps spare cells and free sites for the late change.
+of 150 x 150 um, 30 um north of ``u_cache_ram`` and flush with its east edge, is held at 25%
+placement density so that most of its sites stay free for the late change. It holds no spare
+cells, and the late change placed its new cells beside the registers that they feed instead.
 
 The SRAM read clock-to-output at the slow corner is about 5.4 ns, which leaves about 1.5 ns of the
 period after uncertainty and derate, so every SRAM output goes straight into a register beside the
@@ -787,3 +791,195 @@ Take cycle W as the cycle of the write. The outcome is then as follows.
 A record write during a band costs up to 256 cycles in which every span goes to the lanes, so write
 records between bands where you can. There they cost nothing, because ``BAND_START`` restarts the
 sweep in any case.
+
+Three-lane derivative
+---------------------
+
+The derivative holds the engine's full 50 Mpx/s with three lanes. It is configured as ``fsc3_core``
+and ``fsc3_chip`` and keeps the package, the pinout, every clock, mode, port and port budget, and
+the nine memories of the two-lane release. It carries the late change from the start. Its RTL is the
+committed RTL with ``eco/rtl.patch`` and then ``fsc3/rtl.patch`` applied, so every unit exists once.
+``make fsc3-src`` writes the patched sources to ``build/fsc3/src``. The derivative's patch sets
+``LANES`` to 3 in ``fsc_core`` and sets the line-start level of the output unit. The top modules keep
+their names, and ``fsc_chip`` instantiates the core with no parameter override.
+
+The derivative's bench is the two-lane release's bench with ``eco/tb.patch`` and then
+``fsc3/tb.patch`` applied, run with ``+lanes=3``.
+
+Throughput
+~~~~~~~~~~
+
+With three lanes at 133 MHz a full group of depth 7 takes 7 cycles for 3 pixels, which is
+57.0 Mpx/s. The bar of 50 Mpx/s is met at depth 7 when at least 88% of a line's group positions hold
+a pixel (50 / 57.0), and when the second condition of "Schedule and throughput" holds with
+T = 20 ns and 164 words in place of 256, which is the start level below less the 36 words that cover
+the longest stall of the commit pointer.
+
+The bench measures the throughput on the core side. The figure is the pixels written into the output
+FIFO over the band's lines, divided by the core-clock time of those lines less the cycles in which the
+output FIFO was full. Link starvation therefore lowers the figure, and engine back-pressure does not.
+The ports do not show FIFO writes, so the bench takes the figure from a second run of the workload's
+band with ``eng_clk`` at 6 ns, where the FIFO never fills, as the time between the lines' arrivals at
+the engine. The engine-side rate, from the band at the engine's own 20 ns, stays in the log, and any
+engine wait between or inside lines fails the run.
+
+Line start
+~~~~~~~~~~
+
+With three lanes the core outruns the engine, so the output FIFO stays nearly full. About 23 of its
+positions are always reserved for groups in flight, and the committed level settles near 224 words,
+so it never reaches the 254 words at which the two-lane release starts a long line. The derivative's
+engine side therefore starts a line when the line's last pixel has been committed, or when 200
+committed words lie ahead of its read pointer, whichever comes first.
+
+The level follows from the group latency. A group of depth 7 takes 60 core cycles from taking its
+slot to its first committed pixel. That is 3 cycles of record read, 36 cycles for six more slot turns
+of 6 cycles, 6 cycles of broadcast, 4 cycles of lane input and pre-loop stages, the last level's 6 loop
+stages, 4 cycles through the finish queue, select, blend and FIFO write, and 1 cycle to commit. The
+commit pointer can stand still behind such a group for that time plus up to 6 cycles for its place in
+the output order and up to 5 for its slot's turn, which is 71 cycles or 534 ns. The crossing from a
+commit to the engine output adds about 170 ns (the Gray register, up to three ``eng_clk`` cycles
+through the synchronizer, the binary register, and four cycles for the macro read, prefetch and
+output register). The 704 ns are 36 pixels at 20 ns, so a start level of at least 36 words keeps a
+started line from running empty. A level above about 212 words would make the engine wait at every
+line boundary while the FIFO is at its steady level of about 224. A level of 200 lies between the two,
+leaving 164 words for a line's groups to fall behind the engine without an underrun.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The two-lane release's trial synthesis with three lanes gave 83,753 cells, so the derivative's planned
+size is about 84,000 synthesized cells, a lane being about 20,300. The ``cells`` limit of
+``fsc3_core`` is 168,000, twice the planned size, which is the convention of both releases (64,000
+for the 32,000 of the first plan). The size check allows 1.5 times that setting, so it bounds only a
+netlist that has run far off the plan, and the measured count below is what the outline rests on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Plan
+     - Derivative's first synthesis
+   * - standard cells
+     - about 84,000
+     - 82,217 synthesized, 79,894 without buffers (lanes 20,552, 19,736 and 19,736)
+   * - flip-flops
+     -
+     - 9,187
+   * - logic area, scan included
+     - about 1.2 mm\ :sup:`2`
+     - 1,245,246 um\ :sup:`2` (1,111,895 of cells and 133,351 that scan adds)
+   * - core
+     - near 3,700 x 1,040 um
+     - 3,654.72 x 1,031.94 um (7,614 sites by 273 rows)
+   * - die
+     - near 4,400 x 1,760 um
+     - 4,380 x 1,752 um
+
+The outline follows the same rule as the two-lane release's. The logic area and the 711,782
+um\ :sup:`2` of the nine macros at 52% give 3,763,517 um\ :sup:`2` of core, and the core's width and
+height are chosen so that the die, the core plus 360 um of pad ring and core ring on each side, is
+2.5 times as wide as it is tall. ``flow/core/size.tcl`` computes this from the synthesized netlist
+(``make fsc3-core-size``), and the core's utilization at floorplan is 51.9%. The die height is rounded
+up to a 2 um grid and its width set to 2.5 times the height. The 38 north pads need about 3,717 um,
+so the core sets the die.
+
+Floorplan
+~~~~~~~~~
+
+The macro rows, channels and pin channels are those of the two-lane release, spread over the longer
+core. The lanes stand side by side in the band in lane order, lane 1 at the middle of the band's
+length. For global placement each lane is fenced to one third of the band's length, 538 um tall, with
+110 um strips along both macro rows and 60 um gaps between the lanes kept for other logic. The SRAMs'
+own registers, the edge decoder, the parser, the output unit and the fetch units go there. The
+fences are taken away once global placement is done, so that repair and the clock trees can place
+cells anywhere. The fetch units are not fenced. The placer sets the stack fetch's record registers
+beside the level memories, its broadcast registers near x = 1,390 um between lanes 0 and 1, and its
+slot logic in the west of the band, and the image fetch beside the image memories, so the fetch
+units span the band rather than stand at its middle as the plan has them. A strip 50 um deep under
+the output FIFO's pin edge, where the three lanes' results meet the output unit, is placed at 50%
+density.
+
+.. list-table:: Derivative's macros and lane fences, lower left corners in um
+   :header-rows: 1
+
+   * - Row
+     - West to east
+   * - south, MX at y = 0
+     - ``u_edge_ram0`` 0, ``u_edge_ram1`` 794.88, host pin channel, ``u_host_fifo`` 1,541.28,
+       ``u_level_ram0`` 2,442.72, ``u_cache_ram`` 3,237.60
+   * - north, R0
+     - ``u_image_ram0`` 0, ``u_image_ram1`` 1,102.56, engine pin channel, ``u_out_fifo`` 2,037.12,
+       ``u_level_ram1`` 3,058.08
+   * - lane fences, y = 247.0 to 785.0
+     - lane 0 from 0 to 1,178.2, lane 1 from 1,238.2 to 2,416.5, lane 2 from 2,476.5 to 3,654.7
+
+Level records and image words are registered at their source and again at each lane's input, as in
+the two-lane release. At placement the lane input registers have 3.68 ns of setup slack or more at the
+slow corner, and the worst paths lie inside the lanes' nonseparable blend stages, so no lane gets a
+further pipeline stage and the cycle counts above stand.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative carries spare cells for fixes in metal alone, in seven clusters of 19 cells. Each
+cluster holds two ``sg13g2_inv_1``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two
+``sg13g2_mux2_1``, one ``sg13g2_a21o_1``, one ``sg13g2_a22oi_1``, two ``sg13g2_buf_1`` and two
+``sg13g2_sdfrbpq_1`` scan flip-flops, with every input tied by ``sg13g2_tielo`` cells and the
+flip-flops' reset inputs by a ``sg13g2_tiehi`` cell. The spare flip-flops are clocked by ``clk``, take
+``scan_en`` and a tied D input, and are stitched into the eight scan chains with the other flip-flops
+and counted in their balance, so the part stays full scan. The placement flow builds them after the
+first global placement (``flow/fsc3/spares.tcl``) and sets each cluster down at the centre of the
+unit that it serves, and again after the final global placement, which spreads cells that share no
+net with the design but the chains.
+
+.. list-table:: Spare clusters, as placed after global placement
+   :header-rows: 1
+
+   * - Cluster
+     - Serves
+     - Centre, um
+   * - ``tables``
+     - parser and edge decoder, beside the edge and level tables
+     - 913, 233
+   * - ``fetch``
+     - stack fetch and image fetch
+     - 1,135, 694
+   * - ``lane_0``, ``lane_1``, ``lane_2``
+     - each lane
+     - 576, 517; 1,827, 515; 3,057, 517
+   * - ``cache``
+     - result cache, 20 um north of ``u_cache_ram``
+     - 3,446, 139
+   * - ``output``
+     - output unit
+     - 2,583, 513
+
+Hold at the SRAM inputs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's fast SRAM view is characterized at -55 C against -40 C for the cells, so hold repair keeps
+an extra margin at the SRAM inputs. Hold repair keeps 0.1 ns of slack at every endpoint, and the
+flow's constraints after the clock tree (``flow/fsc3/repair.sdc``) add 0.1 ns of hold uncertainty at
+the macros' clock pins. Repair therefore aims at 0.2 ns of hold slack at every SRAM input under the
+sign-off constraints, against 0.1 ns elsewhere.
+
+Timing views
+~~~~~~~~~~~~
+
+Each corner's Liberty view of the derivative's core comes from that corner's own extraction. The
+platform's extraction rules hold one model, so the flow scales every capacitance of them by 1.12
+for the slow corner (maximum RC) and by 0.88 for the fast corner (minimum RC), as the sign-off
+command derives its own maximum and minimum RC from that model (``scripts/rc_rules.py``). It then
+extracts the final layout once for each corner. Each view is written
+in a session of its own with its corner's libraries alone.
+
+RTL freeze
+~~~~~~~~~~
+
+The derivative's RTL is frozen at commit ``8e3face``: the RTL of the two-lane release with
+``eco/rtl.patch`` and ``fsc3/rtl.patch`` as they stand there, ``LANES`` = 3 and a line-start level
+of 200 words. With it the die of 4,380 x 1,752 um (7,673,760 um\ :sup:`2`), the core of
+3,654.72 x 1,031.94 um (3,771,452 um\ :sup:`2`) and a utilization of 51.9% at floorplan over cells,
+scan and macros are frozen. A later RTL change needs a reason from a report, a review or a failing
+test, and is recorded under ``runs/``.
