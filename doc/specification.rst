@@ -971,8 +971,12 @@ Each corner's Liberty view of the derivative's core comes from that corner's own
 platform's extraction rules hold one model, so the flow scales every capacitance of them by 1.12
 for the slow corner (maximum RC) and by 0.88 for the fast corner (minimum RC), as the sign-off
 command derives its own maximum and minimum RC from that model (``scripts/rc_rules.py``). It then
-extracts the final layout once for each corner. Each view is written
-in a session of its own with its corner's libraries alone.
+extracts the final layout once for each corner. Each view is written in a session of its own with
+its corner's libraries alone.
+
+After the functional repair the flow repairs hold of the tester inputs in shift mode, with their
+arrival as the chip delivers them (``flow/fsc3/repair_shift.sdc``), because the derivative's clock tree
+is deeper than the core's shift-mode port budgets allow for.
 
 RTL freeze
 ~~~~~~~~~~
