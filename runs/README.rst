@@ -85,6 +85,52 @@ corner (``fast_1p32V_m40C``, minimum RC), as the flow's own final report gives t
 Run 3 passed through placement at +0.199 ns, after the clock tree at +0.402 ns and after global
 routing at +0.519 ns, all at the slow corner, and shift mode met setup by 18.5 ns.
 
+Three-lane derivative
+---------------------
+
+The derivative's runs, on release 1.0's RTL with ``eco/rtl.patch`` and ``fsc3/rtl.patch`` (frozen at
+``8e3face``), figures as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Flow
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - Router DRC
+     - Area
+   * - D1, free placement
+     - uncommitted
+     - placement
+     - +0.114 (ideal clocks)
+     - 0
+     - not repaired
+     -
+     -
+     - lanes out of order
+   * - D2, lanes fenced
+     - ``d647d5a`` without the spare gathering
+     - GDS and views, first whole runs
+     - +0.148
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 95,755 cells, 55.5%
+   * - D3, spares gathered, shift-mode hold
+     - ``9e7a838``
+     - GDS and views, the whole runs of ``make signoff``
+     - +0.241
+     - 0
+     - +0.096
+     - 2 tracks over the reserve, none short
+     - 0
+     - 94,825 cells, 55.5%
+
 Records
 -------
 
@@ -95,8 +141,10 @@ Records
 * :doc:`chip_signoff`: the chip's whole sign-off runs and the fixes to its configuration and layout.
 * :doc:`density_fill`: the density fill of both levels, by layer, region and window.
 * :doc:`late_change_eco`: the late change, its test, the ECO on the frozen core and its figures.
-* :doc:`signoff_run`: the ``make signoff`` run from a clean checkout, with the verdicts of all four
-  configurations.
+* :doc:`signoff_run`: the ``make signoff`` runs from a clean checkout, with the verdicts of every
+  configuration.
+* :doc:`fsc3_first_pass`: the derivative's first synthesis, floorplan and first full pass.
+* :doc:`fsc3_workload_seeds`: the derivative's workload for seeds 1 to 20 (generated).
 
 ``signoff.csv`` holds the main figures of the four configurations' whole runs in the ``make
 signoff`` run, written by the sign-off command's ``--record``. ``fsc_chip.png`` and ``fsc_core.png`` are drawn from the final GDS by
