@@ -54,7 +54,8 @@ lists as a fault of the command: it counts each chip's 55 signal ports, its bond
 as signal nets above Metal5. ``scripts/check_signal_layers.py`` stands in and passed on both chips.
 ``make signoff`` counts an OPEN verdict as a failed step.
 
-The figures equal those that the README gives for release 1.0.
+The figures equal those that the README gives for release 1.0, and the final DEFs of the frozen core,
+the ECO core and the chip are byte for byte those of the ``make signoff`` run on ``257b5a4``.
 
 .. list-table::
    :header-rows: 1
