@@ -36,10 +36,16 @@ CHIP_SCRIPTS := pad_order.tcl die_size.tcl tracks.tcl pad_ring.tcl core_place.tc
 CHIP_LOGS := $(CHIP_BUILD)/logs
 CHIP_REPORTS := $(CHIP_BUILD)/reports
 
+# Joints from the ring to the supply pads: cut pitch in um, and whether an
+# east or west joint gets cuts to the ring. The defaults are release 1.0's.
+CHIP_JOINT_VIA_PITCH ?= 2.5
+CHIP_JOINT_RING_VIAS ?= 0
+
 CHIP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CHIP_INPUTS)/config.mk CHIP_INPUTS=$(CHIP_INPUTS) \
   WORK_HOME=$(CHIP_WORK) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(CHIP_THREADS) \
-  OPENROAD_EXE=$(CHIP_PNR_EXE)
+  OPENROAD_EXE=$(CHIP_PNR_EXE) \
+  CHIP_JOINT_VIA_PITCH=$(CHIP_JOINT_VIA_PITCH) CHIP_JOINT_RING_VIAS=$(CHIP_JOINT_RING_VIAS)
 
 .PHONY: chip-floorplan chip-place chip-route chip-gds chip-eco-gds chip-core-standin chip-clean chip-force
 chip-force:
@@ -60,6 +66,14 @@ $(eval $(call chip_input,fsc_core.lef,$(CHIP_CORE_LEF_SOURCE)))
 $(eval $(call chip_input,fsc_core.gds,$(CHIP_CORE_GDS_SOURCE)))
 $(eval $(call chip_input,config.mk,$(CHIP_FLOW_DIR)/config.mk))
 $(foreach script,$(CHIP_SCRIPTS),$(eval $(call chip_input,$(script),$(CHIP_FLOW_DIR)/$(script))))
+
+# Write the joint settings as an input of the power grid step, so that a
+# new value redoes it as new script content does
+$(CHIP_INPUTS)/joints.txt: chip-force
+	@mkdir -p $(@D)
+	@echo "$(CHIP_JOINT_VIA_PITCH) $(CHIP_JOINT_RING_VIAS)" > $@.new
+	@cmp -s $@.new $@ && rm $@.new || { mv $@.new $@; echo "Chip: new joints.txt"; }
+
 $(foreach corner,slow fast typ,\
   $(if $(wildcard $(CHIP_CORE_LIB_DIR)/fsc_core_$(corner).lib),\
     $(eval $(call chip_input,fsc_core_$(corner).lib,$(CHIP_CORE_LIB_DIR)/fsc_core_$(corner).lib))))
@@ -104,7 +118,7 @@ $(eval $(call chip_step,2_2_floorplan_macro,$(CHIP_RESULTS)/2_1_floorplan.odb \
 $(eval $(call chip_step,2_3_floorplan_tapcell,$(CHIP_RESULTS)/2_2_floorplan_macro.odb \
   $(CHIP_INPUTS)/rows.tcl,do-2_3_floorplan_tapcell))
 $(eval $(call chip_step,2_4_floorplan_pdn,$(CHIP_RESULTS)/2_3_floorplan_tapcell.odb \
-  $(CHIP_INPUTS)/pdn.tcl $(CHIP_INPUTS)/pad_joints.tcl,do-2_4_floorplan_pdn))
+  $(CHIP_INPUTS)/pdn.tcl $(CHIP_INPUTS)/pad_joints.tcl $(CHIP_INPUTS)/joints.txt,do-2_4_floorplan_pdn))
 $(eval $(call chip_step,2_floorplan,$(CHIP_RESULTS)/2_4_floorplan_pdn.odb,do-2_floorplan do-2_floorplan.sdc))
 $(eval $(call chip_step,3_1_place_gp_skip_io,$(CHIP_RESULTS)/2_floorplan.odb,do-3_1_place_gp_skip_io))
 $(eval $(call chip_step,3_2_place_iop,$(CHIP_RESULTS)/3_1_place_gp_skip_io.odb,do-3_2_place_iop))

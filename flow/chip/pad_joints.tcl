@@ -11,7 +11,9 @@ set pad_depth [expr { round(320.0 * $dbu) }]
 set inset [expr { round(10.0 * $dbu) }]
 set clearance [expr { round(2.0 * $dbu) }]
 set margin [expr { round(4.0 * $dbu) }]
-set via_pitch [expr { round(2.5 * $dbu) }]
+# The cut pitch comes from the chip flow, 2.5 um in release 1.0. The kit's
+# 0.9 um cut and 1.06 um space (TV2.a, TV2.b) allow down to 1.96 um.
+set via_pitch [expr { round($::env(CHIP_JOINT_VIA_PITCH) * $dbu) }]
 set via_edge [expr { round(1.5 * $dbu) }]
 
 # Return the depth range {near far} of a pad pin's rail on TopMetal1,
@@ -218,6 +220,15 @@ foreach inst [$block getInsts] {
     lappend pieces {*}[split_span {*}$span]
   }
 
+  # Look up the grid's straps across an east or west ring wire before this
+  # pad's joints exist, so that a joint's own TopMetal2 is not taken for a
+  # strap. Release 1.0 (CHIP_JOINT_RING_VIAS 0) looks them up afterwards,
+  # which leaves its east and west joints with no cuts to the ring.
+  set ring_straps {}
+  if { $side == "east" || $side == "west" } {
+    set ring_straps [strap_spans $net $rx1 $rx2]
+  }
+
   set swire [odb::dbSWire_create $net ROUTED]
   set made 0
   foreach span $pieces {
@@ -245,7 +256,11 @@ foreach inst [$block getInsts] {
       set cuts [overlap $joint $ring]
       if { $side == "east" || $side == "west" } {
         lassign $cuts cut_x1 cut_y1 cut_x2 cut_y2
-        foreach free [free_spans $cut_y1 $cut_y2 [strap_spans $net $cut_x1 $cut_x2]] {
+        set crossings $ring_straps
+        if { !$::env(CHIP_JOINT_RING_VIAS) } {
+          set crossings [strap_spans $net $cut_x1 $cut_x2]
+        }
+        foreach free [free_spans $cut_y1 $cut_y2 $crossings] {
           add_vias $swire [list $cut_x1 [lindex $free 0] $cut_x2 [lindex $free 1]]
         }
       } else {
