@@ -114,6 +114,12 @@ top = "fsc_tb"
 files = ["build/fsc3/src/tb/fsc_model.sv", "build/fsc3/src/tb/fsc_host_driver.sv", "build/fsc3/src/tb/fsc_ring_driver.sv", "build/fsc3/src/tb/fsc_engine_monitor.sv", "build/fsc3/src/tb/fsc_tb.sv"]
 plusargs = ["+test=cache +lanes=3", "+test=line_start +width=240 +lanes=3", "+test=line_start +width=1200 +lanes=3"]
 
+# Test-mode capture bench, with every domain on clk through its clock mux
+[[extra_bench]]
+top = "fsc_test_mode_tb"
+files = ["build/fsc3/src/tb/fsc_model.sv", "tests/fsc_test_mode_tb.sv"]
+plusargs = ["+test=test_mode"]
+
 # Power from the workload's bands at the engine's own clock
 # With three lanes the workload ends with a band at a 6 ns engine clock,
 # which measures the core-side figure and would inflate the activity.
