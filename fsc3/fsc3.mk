@@ -49,14 +49,18 @@ FSC3_CORE_RTL = $(patsubst $(FSC3_ROOT)/rtl/%,$(FSC3_SRC)/rtl/%,$(filter-out %/f
 # every 128 um from 29.76 um above the core's lower edge, and the core's fill
 # keeps clear of them.
 FSC3_FILL_RESERVE = 134:29.76:79.76:128:8
+# The derivative's core needs Activ fill and a denser Metal2 fill. Filled as
+# release 1.0's, it came out at 34.99% Activ and 34.13% Metal2 (12.84% drawn,
+# 21.29% fill) against the kit's 35% (AFil.g, M2.j, make signoff on 6a20eea).
+FSC3_FILL_ARGS = --activ --dense Metal2
 # Each corner's views come from that corner's own extraction: maximum RC at
 # the slow corner and minimum at the fast, with the capacitance of the
 # platform's one model taken 12% either side, as the sign-off parasitics
 # take it.
 FSC3_RC_SCALES = slow:1.12 typ:1.0 fast:0.88
 FSC3_CORE_ARGS = CORE_BUILD=$(FSC3_CORE_BUILD) CORE_CONFIG=$(FSC3_ROOT)/flow/fsc3/config.mk \
-  CORE_RTL="$(FSC3_CORE_RTL)" CORE_FILL_RESERVE=$(FSC3_FILL_RESERVE) \
-  CORE_FLOORPLAN_EXTRA="$(addprefix $(FSC3_ROOT)/flow/fsc3/,macros.tcl)" \
+  CORE_RTL="$(FSC3_CORE_RTL)" CORE_FILL_RESERVE=$(FSC3_FILL_RESERVE) CORE_FILL_ARGS="$(FSC3_FILL_ARGS)" \
+  CORE_FLOORPLAN_EXTRA="$(addprefix $(FSC3_ROOT)/flow/fsc3/,macros.tcl rows.tcl)" \
   CORE_PLACE_EXTRA="$(addprefix $(FSC3_ROOT)/flow/fsc3/,spares.tcl place_stitch.tcl place_fences.tcl)" \
   CORE_CTS_EXTRA="$(addprefix $(FSC3_ROOT)/flow/fsc3/,repair.sdc repair_shift.sdc cts_repair.tcl)" CORE_GRT_EXTRA="$(FSC3_ROOT)/flow/fsc3/global_route.tcl" \
   CORE_FINAL_EXTRA="$(FSC3_ROOT)/scripts/rc_rules.py" CORE_RC_SCALES="$(FSC3_RC_SCALES)"

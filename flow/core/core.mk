@@ -48,6 +48,17 @@ CORE_CTS_INPUTS += $(CORE_CTS_EXTRA)
 CORE_GRT_INPUTS += $(CORE_GRT_EXTRA)
 CORE_FINAL_INPUTS += $(CORE_FINAL_EXTRA)
 
+# Write the fill and extraction settings to a file that the final stages
+# hash, so that a new value redoes them as new script content does
+CORE_FINAL_SETTINGS = $(CORE_STAMPS)/final_settings.txt
+CORE_FINAL_INPUTS += $(CORE_FINAL_SETTINGS)
+CORE_ECO_INPUTS += $(CORE_FINAL_SETTINGS)
+CORE_LATE_INPUTS += $(CORE_FINAL_SETTINGS)
+$(CORE_FINAL_SETTINGS): FORCE
+	@mkdir -p $(@D)
+	@echo "fill $(CORE_FILL_RESERVE) $(CORE_FILL_ARGS) rc $(CORE_RC_SCALES)" > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
 # Stamp a stage with the hash of its inputs
 # The stamp is rewritten only when the hash changes, so make redoes a stage
 # on a change of content and never on a date alone. The third argument is
@@ -138,9 +149,11 @@ $(CORE_RESULTS)/5_route.odb: $(CORE_STAMPS)/route.sum | $(CORE_RESULTS)/5_1_grt.
 # from the lower edge of one strap to the upper edge of the other, every 116 um
 # from 23.76 um above the core's lower edge. The fill keeps clear of them.
 CORE_FILL_RESERVE ?= 134:23.76:73.76:116:8
+# A variant's own fill passes (fill.py --activ, --dense), none by default
+CORE_FILL_ARGS ?=
 define core_fill
 	$(CORE_TIME) fill python3 $(CORE_DIR)/fill.py --input $(1)/6_1_merged.gds --def $(1)/6_final.def \
-	  --top fsc_core --reserve $(CORE_FILL_RESERVE) --cell-prefix fsc_core_ --output $(1)/6_final.gds \
+	  --top fsc_core --reserve $(CORE_FILL_RESERVE) $(CORE_FILL_ARGS) --cell-prefix fsc_core_ --output $(1)/6_final.gds \
 	  > $(1)/6_fill.log 2>&1 || { tail -20 $(1)/6_fill.log; exit 1; }
 	@grep "^Fill:" $(1)/6_fill.log
 	cp $(1)/6_final.gds $(1)/fsc_core.gds
