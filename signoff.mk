@@ -210,9 +210,10 @@ signoff-flat-timing-eco:
 
 # The three-lane derivative: core and chip built beside release 1.0, whole
 # runs of both levels and the own checks on them
-SIGNOFF_FSC3_CORE_RESULTS = build/fsc3_core/results/ihp-sg13g2/fsc_core/base
+SIGNOFF_FSC3_CORE_BASE = build/fsc3_core/results/ihp-sg13g2/fsc_core/base
+SIGNOFF_FSC3_CORE_RESULTS = build/fsc3_core/results/ihp-sg13g2/fsc_core/eco
 signoff-fsc3-core-build:
-	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory fsc3-core-final CORE_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory fsc3-core-eco CORE_THREADS=$(SIGNOFF_THREADS)
 	@echo "Derivative core built to GDS"
 
 signoff-fsc3-chip-build:
@@ -227,13 +228,13 @@ signoff-fsc3-chip-run:
 
 signoff-fsc3-scan-shift:
 	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory scan-shift SCAN_THREADS=$(SIGNOFF_THREADS) \
-	  SCAN_BUILD=$(CURDIR)/build/verify/fsc3_scan SCAN_RESULTS=$(CURDIR)/$(SIGNOFF_FSC3_CORE_RESULTS) \
+	  SCAN_BUILD=$(CURDIR)/build/verify/fsc3_scan SCAN_RESULTS=$(CURDIR)/$(SIGNOFF_FSC3_CORE_BASE) \
 	  SCAN_REPORTS=$(CURDIR)/build/fsc3_core/reports/ihp-sg13g2/fsc_core/base
 
 signoff-fsc3-fourstate:
 	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory fourstate VERIFY_THREADS=$(SIGNOFF_THREADS) \
 	  VERIFY_BUILD=$(CURDIR)/build/verify/fsc3 FOURSTATE_RTL="$(sort $(wildcard $(CURDIR)/build/fsc3/src/rtl/*.v))" \
-	  FOURSTATE_NETLIST=$(CURDIR)/$(SIGNOFF_FSC3_CORE_RESULTS)/1_2_yosys.v
+	  FOURSTATE_NETLIST=$(CURDIR)/$(SIGNOFF_FSC3_CORE_BASE)/1_2_yosys.v
 
 signoff-fsc3-die:
 	python3 scripts/check_die.py build/fsc3_chip/fsc_chip_final.def --lef $(SIGNOFF_IO_LEF) \

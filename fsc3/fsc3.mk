@@ -43,7 +43,9 @@ fsc3-src:
 # The core flow of release 1.0 runs with the derivative's settings, sources
 # and build folder. Its own floorplan scripts count as that stage's inputs.
 FSC3_CORE_BUILD ?= $(FSC3_ROOT)/build/fsc3_core
-FSC3_CORE_RESULTS = $(FSC3_CORE_BUILD)/results/ihp-sg13g2/fsc_core/base
+FSC3_CORE_BASE = $(FSC3_CORE_BUILD)/results/ihp-sg13g2/fsc_core/base
+# The derivative's core is the timing ECO's result on its routed database.
+FSC3_CORE_RESULTS = $(FSC3_CORE_BUILD)/results/ihp-sg13g2/fsc_core/eco
 FSC3_CORE_RTL = $(patsubst $(FSC3_ROOT)/rtl/%,$(FSC3_SRC)/rtl/%,$(filter-out %/fsc_chip.v,$(sort $(wildcard $(FSC3_ROOT)/rtl/*.v))))
 # The chip's TopMetal2 straps cross the derivative's core in eight pairs,
 # every 128 um from 29.76 um above the core's lower edge, and the core's fill
@@ -65,7 +67,7 @@ FSC3_CORE_ARGS = CORE_BUILD=$(FSC3_CORE_BUILD) CORE_CONFIG=$(FSC3_ROOT)/flow/fsc
   CORE_CTS_EXTRA="$(addprefix $(FSC3_ROOT)/flow/fsc3/,repair.sdc repair_shift.sdc cts_repair.tcl)" CORE_GRT_EXTRA="$(FSC3_ROOT)/flow/fsc3/global_route.tcl" \
   CORE_FINAL_EXTRA="$(FSC3_ROOT)/scripts/rc_rules.py" CORE_RC_SCALES="$(FSC3_RC_SCALES)"
 
-FSC3_CORE_TARGETS = synth floorplan place cts grt route final size report pictures
+FSC3_CORE_TARGETS = synth floorplan place cts grt route final eco size report pictures
 .PHONY: $(addprefix fsc3-core-,$(FSC3_CORE_TARGETS))
 $(addprefix fsc3-core-,$(FSC3_CORE_TARGETS)): fsc3-core-%: fsc3-src
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory core-$* $(FSC3_CORE_ARGS)
@@ -75,7 +77,7 @@ $(addprefix fsc3-core-,$(FSC3_CORE_TARGETS)): fsc3-core-%: fsc3-src
 # The same pad ring and chip flow around the derivative's core, in a build
 # folder of its own.
 FSC3_CHIP_BUILD ?= $(FSC3_ROOT)/build/fsc3_chip
-FSC3_DIE = --width 4380 --height 1752 --core-def $(FSC3_CORE_RESULTS)/2_floorplan.def
+FSC3_DIE = --width 4380 --height 1752 --core-def $(FSC3_CORE_BASE)/2_floorplan.def
 FSC3_CHIP_ARGS = CHIP_BUILD=$(FSC3_CHIP_BUILD) CHIP_CORE_DIR=$(FSC3_CORE_RESULTS) \
   CHIP_NETLIST_SOURCE=$(FSC3_SRC)/rtl/fsc_chip.v CHIP_CHECK_ARGS="$(FSC3_DIE)"
 

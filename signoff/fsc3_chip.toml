@@ -48,9 +48,9 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 # Core partition and its memories
 [[macro]]
 name = "fsc_core"
-lef = "build/fsc3_core/results/ihp-sg13g2/fsc_core/base/fsc_core.lef"
-gds = "build/fsc3_core/results/ihp-sg13g2/fsc_core/base/6_final.gds"
-lib = { slow = "build/fsc3_core/results/ihp-sg13g2/fsc_core/base/fsc_core_slow.lib", typical = "build/fsc3_core/results/ihp-sg13g2/fsc_core/base/fsc_core_typ.lib", fast = "build/fsc3_core/results/ihp-sg13g2/fsc_core/base/fsc_core_fast.lib", slow_1p08V_125C_shift = "build/fsc3_core/results/ihp-sg13g2/fsc_core/base/fsc_core_shift_slow.lib", fast_1p32V_m40C_shift = "build/fsc3_core/results/ihp-sg13g2/fsc_core/base/fsc_core_shift_fast.lib" }
+lef = "build/fsc3_core/results/ihp-sg13g2/fsc_core/eco/fsc_core.lef"
+gds = "build/fsc3_core/results/ihp-sg13g2/fsc_core/eco/6_final.gds"
+lib = { slow = "build/fsc3_core/results/ihp-sg13g2/fsc_core/eco/fsc_core_slow.lib", typical = "build/fsc3_core/results/ihp-sg13g2/fsc_core/eco/fsc_core_typ.lib", fast = "build/fsc3_core/results/ihp-sg13g2/fsc_core/eco/fsc_core_fast.lib", slow_1p08V_125C_shift = "build/fsc3_core/results/ihp-sg13g2/fsc_core/eco/fsc_core_shift_slow.lib", fast_1p32V_m40C_shift = "build/fsc3_core/results/ihp-sg13g2/fsc_core/eco/fsc_core_shift_fast.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

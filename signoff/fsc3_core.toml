@@ -4,8 +4,8 @@ design = "designs/fsc3_core.json"
 
 [files]
 synth = "build/fsc3_core/results/ihp-sg13g2/fsc_core/base/1_2_yosys.v"
-def = "build/fsc3_core/results/ihp-sg13g2/fsc_core/base/6_final.def"
-gds = "build/fsc3_core/results/ihp-sg13g2/fsc_core/base/6_final.gds"
+def = "build/fsc3_core/results/ihp-sg13g2/fsc_core/eco/6_final.def"
+gds = "build/fsc3_core/results/ihp-sg13g2/fsc_core/eco/6_final.gds"
 
 # Pad views, for the chip around the core in the bench
 [[corner]]

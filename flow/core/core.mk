@@ -37,7 +37,8 @@ CORE_GRT_INPUTS = $(CORE_TOOL_FILES) $(addprefix $(CORE_DIR)/,global_route.tcl a
 CORE_ROUTE_INPUTS = $(CORE_TOOL_FILES) $(CORE_DIR)/route_ready.tcl
 CORE_FINAL_INPUTS = $(CORE_TOOL_FILES) $(CORE_SHIFT_SDC) \
   $(addprefix $(CORE_DIR)/,views.tcl report_final.tcl timing.tcl fill.py)
-CORE_ECO_INPUTS = $(CORE_TOOL_FILES) $(addprefix $(CORE_DIR)/,eco.tcl timing.tcl report_final.tcl)
+CORE_ECO_INPUTS = $(CORE_TOOL_FILES) $(CORE_SHIFT_SDC) \
+  $(addprefix $(CORE_DIR)/,eco.tcl timing.tcl report_final.tcl views.tcl fill.py)
 CORE_LATE_INPUTS = $(CORE_TOOL_FILES) $(CORE_SHIFT_SDC) \
   $(addprefix $(CORE_DIR)/,late_eco.tcl timing.tcl report_final.tcl views.tcl fill.py)
 
@@ -47,6 +48,7 @@ CORE_PLACE_INPUTS += $(CORE_PLACE_EXTRA)
 CORE_CTS_INPUTS += $(CORE_CTS_EXTRA)
 CORE_GRT_INPUTS += $(CORE_GRT_EXTRA)
 CORE_FINAL_INPUTS += $(CORE_FINAL_EXTRA)
+CORE_ECO_INPUTS += $(CORE_FINAL_EXTRA)
 
 # Write the fill and extraction settings to a file that the final stages
 # hash, so that a new value redoes them as new script content does
@@ -209,17 +211,21 @@ $(CORE_RESULTS)/fsc_core.lef: $(CORE_STAMPS)/final.sum | $(CORE_RESULTS)/5_route
 # Repair the last violations on the routed database
 CORE_ECO_RESULTS = $(CORE_BUILD)/results/ihp-sg13g2/fsc_core/eco
 CORE_ECO_REPORTS = $(CORE_BUILD)/reports/ihp-sg13g2/fsc_core/eco
-$(CORE_ECO_RESULTS)/6_final.gds: $(CORE_STAMPS)/eco.sum | $(CORE_RESULTS)/fsc_core.lef
+$(CORE_ECO_RESULTS)/fsc_core.lef: $(CORE_STAMPS)/eco.sum | $(CORE_RESULTS)/fsc_core.lef
 	@echo "Core timing ECO"
 	rm -rf $(CORE_ECO_RESULTS)
 	mkdir -p $(CORE_ECO_RESULTS)
+	$(call core_rc_rules)
 	$(CORE_TIME) eco $(CORE_FLOW) run RUN_SCRIPT=$(CORE_DIR)/eco.tcl RUN_LOG_NAME_STEM=7_eco \
-	  FLOW_VARIANT=eco CORE_ECO_SOURCE=$(CORE_RESULTS)/6_final.odb
+	  FLOW_VARIANT=eco CORE_ECO_SOURCE=$(CORE_RESULTS)/6_final.odb CORE_RC_RULES="$(CORE_RC_RULES)"
 	$(CORE_TIME) eco_final $(CORE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	$(call core_fill,$(CORE_ECO_RESULTS))
 	$(CORE_FLOW) run RUN_SCRIPT=$(CORE_DIR)/report_final.tcl RUN_LOG_NAME_STEM=7_report_func \
-	  FLOW_VARIANT=eco CORE_REPORTS=$(CORE_ECO_REPORTS) CORE_REPORT_MODE=func CORE_REPORT_SDC=$(CORE_SDC)
+	  FLOW_VARIANT=eco CORE_REPORTS=$(CORE_ECO_REPORTS) CORE_REPORT_MODE=func CORE_REPORT_SDC=$(CORE_SDC) \
+	  CORE_RC_RULES="$(CORE_RC_RULES)"
 	$(CORE_FLOW) run RUN_SCRIPT=$(CORE_DIR)/report_final.tcl RUN_LOG_NAME_STEM=7_report_shift \
 	  FLOW_VARIANT=eco CORE_REPORTS=$(CORE_ECO_REPORTS) CORE_REPORT_MODE=shift CORE_REPORT_SDC=$(CORE_SHIFT_SDC)
+	$(call core_views,eco)
 
 # Make the late change on the frozen routed database
 # Its cells go beside the registers they feed, the others stay where they
@@ -255,7 +261,7 @@ core-cts: $(CORE_RESULTS)/4_cts.odb
 core-grt: $(CORE_RESULTS)/5_1_grt.odb
 core-route: $(CORE_RESULTS)/5_route.odb
 core-final: $(CORE_RESULTS)/fsc_core.lef
-core-eco: $(CORE_ECO_RESULTS)/6_final.gds
+core-eco: $(CORE_ECO_RESULTS)/fsc_core.lef
 
 # Derive the core size from the synthesized area
 core-size: $(CORE_RESULTS)/1_synth.odb

@@ -6,11 +6,24 @@ set reports $::env(CORE_REPORTS)
 
 # Load the routed layout with its extracted parasitics
 core_load $::env(CORE_ECO_SOURCE) $::env(CORE_CTS_SDC)
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/7_eco_before.spef
-write_spef $spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+# Extract each corner with its own rules where the variant gives them
+if { [info exists ::env(CORE_RC_RULES)] && $::env(CORE_RC_RULES) != "" } {
+  foreach {corner rules} $::env(CORE_RC_RULES) {
+    if { $corner == "typ" } {
+      continue
+    }
+    extract_parasitics -ext_model_file $rules
+    set spef $::env(RESULTS_DIR)/7_eco_before_$corner.spef
+    write_spef $spef
+    read_spef -corner $corner $spef
+  }
+} else {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/7_eco_before.spef
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
 }
 core_timing_report 7_eco_before $reports/7_eco_before_timing.rpt
 

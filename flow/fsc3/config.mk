@@ -89,7 +89,11 @@ export CORE_CTS_SDC = $(CORE_FLOW_DIR)/repair.sdc
 export CORE_FUNC_SDC = $(CORE_HOME)/sdc/fsc_core_func.sdc
 export CORE_SHIFT_REPAIR_SDC = $(CORE_FLOW_DIR)/repair_shift.sdc
 export CORE_SHIFT_SDC_FILE = $(CORE_HOME)/sdc/fsc_core_shift.sdc
-export SETUP_SLACK_MARGIN = 0.0
+# Keep 0.1 ns of setup in hand at the slow corner. With none, a rerun of the
+# same flow after a floorplan change ended at +0.010 ns on a lane's distance
+# path, and sign-off's extraction read 40 ps below the flow's own in the
+# first pass (+0.201 against +0.241 ns).
+export SETUP_SLACK_MARGIN = 0.1
 
 # Keep 0.1 ns of hold in hand everywhere, and 0.1 ns more at the SRAM
 # inputs, which repair.sdc sets as hold uncertainty on the macros' clock
