@@ -78,8 +78,13 @@ $(addprefix fsc3-core-,$(FSC3_CORE_TARGETS)): fsc3-core-%: fsc3-src
 # folder of its own.
 FSC3_CHIP_BUILD ?= $(FSC3_ROOT)/build/fsc3_chip
 FSC3_DIE = --width 4380 --height 1752 --core-def $(FSC3_CORE_BASE)/2_floorplan.def
+# The derivative's core draws 133 mW against release 1.0's 118 mW, and close
+# to nine tenths of its current comes in through the east and west supply
+# pads. Their joints therefore get cuts to the ring, and every joint's cuts
+# stand 2.0 um apart.
 FSC3_CHIP_ARGS = CHIP_BUILD=$(FSC3_CHIP_BUILD) CHIP_CORE_DIR=$(FSC3_CORE_RESULTS) \
-  CHIP_NETLIST_SOURCE=$(FSC3_SRC)/rtl/fsc_chip.v CHIP_CHECK_ARGS="$(FSC3_DIE)"
+  CHIP_NETLIST_SOURCE=$(FSC3_SRC)/rtl/fsc_chip.v CHIP_CHECK_ARGS="$(FSC3_DIE)" \
+  CHIP_JOINT_VIA_PITCH=2.0 CHIP_JOINT_RING_VIAS=1
 
 .PHONY: fsc3-chip-floorplan fsc3-chip-route fsc3-chip-gds
 fsc3-chip-floorplan fsc3-chip-route fsc3-chip-gds: fsc3-chip-%: fsc3-src
