@@ -60,6 +60,7 @@ $(CORE_FINAL_SETTINGS): FORCE
 	@mkdir -p $(@D)
 	@echo "fill $(CORE_FILL_RESERVE) $(CORE_FILL_ARGS) rc $(CORE_RC_SCALES)" > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+$(addprefix $(CORE_STAMPS)/,final.sum eco.sum late.sum): $(CORE_FINAL_SETTINGS)
 
 # Stamp a stage with the hash of its inputs
 # The stamp is rewritten only when the hash changes, so make redoes a stage
