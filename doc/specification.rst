@@ -900,6 +900,11 @@ units span the band rather than stand at its middle as the plan has them. A stri
 the output FIFO's pin edge, where the three lanes' results meet the output unit, is placed at 50%
 density.
 
+The rows end 4 um short of a macro's sides, as in the two-lane release, and 2.5 um short of its
+ends. The north macros stand 2.18 um above the last full row, whose N-well reaches 0.39 um past the
+row while the macros' reaches 0.23 um below their edge. Without the cut the wells stood 1.57 um
+apart, against the kit's 1.8 um (NW.b1).
+
 .. list-table:: Derivative's macros and lane fences, lower left corners in um
    :header-rows: 1
 
@@ -976,7 +981,42 @@ its corner's libraries alone.
 
 After the functional repair the flow repairs hold of the tester inputs in shift mode, with their
 arrival as the chip delivers them (``flow/fsc3/repair_shift.sdc``), because the derivative's clock tree
-is deeper than the core's shift-mode port budgets allow for.
+is deeper than the core's shift-mode port budgets allow for. The tester inputs reach the core pins
+1.85 ns after ``clk`` at the slow corner, except ``host_data[3:0]``. Those cross the chip on long
+wires with a repeater each and arrive 2.86 to 3.27 ns after ``clk``, so the repair takes them at
+2.6 ns. They carry the scan inputs of chains 0 to 3 as well, and a hold delay on them would count
+against their functional bound to the first flop of each chain (7.5 ns from ``host_clk``).
+
+Timing ECO
+~~~~~~~~~~
+
+The derivative's core is the result of a timing ECO on its routed database (``make fsc3-core-eco``,
+``flow/core/eco.tcl``). The ECO extracts the routed layout with each corner's rules, repairs setup
+and hold in the functional mode with the margins of the clock tree stage (0.1 ns of setup and 0.1 ns
+of hold, plus the SRAM inputs' 0.1 ns), legalizes the new and resized cells, and routes again only
+the nets whose pins changed. Fill, the final report and the timing views then follow as for the
+routed database. The chip, the sign-off runs and the derivative's own checks read this result,
+while scan shift, the four-state run and the die check read the placed database, the synthesized
+netlist and the floorplan, which the ECO does not change.
+
+Fill
+~~~~
+
+The derivative's cells and macros cover less of its core than the two-lane release's, so its fill
+adds Activ and fills Metal2 closer (``fill.py --activ --dense Metal2``). Activ fill squares and strips
+of 1 to 4.5 um go where no cell or macro stands, clear of GatPoly, contacts, N-well and the
+other layers that the kit's AFil rules name. The Metal2 passes keep 0.43 um between fill shapes,
+go down to 1 um squares, and drop any shape that ends up closer than that to another. The kit's
+global minimum is 35% on both layers.
+
+Chip supply joints
+~~~~~~~~~~~~~~~~~~
+
+The derivative's core draws more current than the two-lane release's, and close to nine tenths of
+it enters through the east and west supply pads. The joints from those pads to the power ring
+therefore also have TopVia2 cuts to the ring itself, and every joint's cuts stand 2.0 um apart,
+against 2.5 um in the two-lane chip (``CHIP_JOINT_RING_VIAS``, ``CHIP_JOINT_VIA_PITCH``). The kit's
+TopVia2 cuts are 0.9 um with 1.06 um between them.
 
 RTL freeze
 ~~~~~~~~~~

@@ -130,6 +130,24 @@ The derivative's runs, on release 1.0's RTL with ``eco/rtl.patch`` and ``fsc3/rt
      - 2 tracks over the reserve, none short
      - 0
      - 94,825 cells, 55.5%
+   * - D4, rows cut 2.0 um, shift-mode arrival 2.6 ns for ``host_data[3:0]``
+     - ``c71a9be`` with the rows cut 2.0 um clear of the macros' ends
+     - timing ECO on the routed database
+     - +0.010 routed, +0.105 after the ECO
+     - 0
+     - +0.067 routed, +0.114 after the ECO
+     - none short
+     - 0
+     - not kept: the cut left the N-well gap of the north macros as it was
+   * - D5, rows cut 2.5 um, timing ECO, Activ and dense Metal2 fill
+     - ``262d77b``
+     - GDS and views after the ECO, whole runs of ``make signoff-fsc3``
+     - -0.011 routed, +0.108 after the ECO
+     - 0
+     - +0.087 routed, +0.139 after the ECO
+     - none short
+     - 0
+     - 99,861 cells, 56.4%
 
 Records
 -------
@@ -145,6 +163,8 @@ Records
   configuration.
 * :doc:`fsc3_first_pass`: the derivative's first synthesis, floorplan and first full pass.
 * :doc:`fsc3_workload_seeds`: the derivative's workload for seeds 1 to 20 (generated).
+* :doc:`fsc3_closure`: the causes and fixes of the first pass's misses, the derivative's timing
+  ECO, and the whole runs of ``make signoff-fsc3`` that judged them.
 
 ``signoff.csv`` holds the main figures of the four configurations' whole runs in the ``make
 signoff`` run, written by the sign-off command's ``--record``. ``fsc_chip.png`` and ``fsc_core.png`` are drawn from the final GDS by

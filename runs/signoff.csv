@@ -1,20 +1,36 @@
 name,figure,value
+fsc3_chip,bench_mpx_per_s,56.176
+fsc3_chip,bench_workload_end_ns,259348
+fsc3_chip,bench_workload_start_ns,6211
+fsc3_chip,cell_area_um2,197.77
+fsc3_chip,core_area_um2,3.85234e+06
+fsc3_chip,die_area_um2,7.67376e+06
+fsc3_chip,excepted_endpoints,18
+fsc3_chip,exceptions,9
+fsc3_chip,hold_slack_ns,0.335388
+fsc3_chip,max_delays_ns,9.5
+fsc3_chip,period_ns,7.518
+fsc3_chip,power_mw,143.734
+fsc3_chip,setup_slack_ns,0.372863
+fsc3_chip,synth_cells,55
+fsc3_chip,timed_endpoints,98
+fsc3_chip,wire_length_um,50169.3
 fsc3_core,bench_mpx_per_s,56.176
 fsc3_core,bench_workload_end_ns,259348
 fsc3_core,bench_workload_start_ns,6211
-fsc3_core,cell_area_um2,1.38184e+06
+fsc3_core,cell_area_um2,1.41362e+06
 fsc3_core,core_area_um2,3.77145e+06
 fsc3_core,die_area_um2,3.77145e+06
 fsc3_core,excepted_endpoints,278
 fsc3_core,exceptions,28
-fsc3_core,hold_slack_ns,0.086512
+fsc3_core,hold_slack_ns,0.109166
 fsc3_core,max_delays_ns,37.5
 fsc3_core,period_ns,7.518
-fsc3_core,power_mw,133.11
-fsc3_core,setup_slack_ns,0.200623
+fsc3_core,power_mw,134.135
+fsc3_core,setup_slack_ns,0.024058
 fsc3_core,synth_cells,82002
 fsc3_core,timed_endpoints,40535
-fsc3_core,wire_length_um,4.84411e+06
+fsc3_core,wire_length_um,4.89758e+06
 fsc_chip,bench_mpx_per_s,37.795
 fsc_chip,cell_area_um2,346.55
 fsc_chip,core_area_um2,3.29409e+06
