@@ -149,7 +149,7 @@ Sign-off
 --------
 
 ``make signoff-fsc3 SIGNOFF_FSC3_THREADS=8 SIGNOFF_FSC3_RUN_THREADS=12`` ran on commit ``c3123b7``
-on 21 December from 12:24 to 15:25, with ``build/`` linked to an empty folder. It built the
+on 21 December from 12:24 to 14:49, with ``build/`` linked to an empty folder. It built the
 derivative's core to GDS through the timing ECO (2,272 s) and its chip (1,166 s), then ran the whole
 sign-off runs of ``fsc3_core`` (2,781 s) and ``fsc3_chip`` (2,294 s) with ``--record``, 12 threads
 each, and the project's own checks. No check was left out with ``--only``.
