@@ -226,6 +226,16 @@ worst path has +0.280 ns. The flat figures come from ``scripts/flat_timing.py`` 
 netlists and parasitics; the three scan inputs in the table above were read from the same session
 with one path a port.
 
+Release 1.0 unchanged
+---------------------
+
+``make chip-gds`` and then ``make chip-eco-gds``, with ``CORE_THREADS=4 CHIP_THREADS=4``, ran in two
+fresh clones side by side, one at ``8b37827``, before this record's flow changes, and one at
+``f509678``, after them (3,451 and 3,456 s). The frozen core's and the late-change core's final
+DEFs and the slow and fast Liberty views of the frozen core, and both chips' final DEFs, came out
+byte for byte equal. Their GDS files differ only in the dates of the library and structure headers;
+with those blanked, every record is equal.
+
 Not run or still open
 ---------------------
 
@@ -239,7 +249,9 @@ Not run or still open
   of the kit's maximal deck, which the sign-off command does not run). Only Metal2's dense pass
   drops such shapes. The maximal deck was run on the three clips above, not on the whole core.
 * The chip's antenna step places no diode beside the core's two north inputs and the pad inputs
-  that the core's engine outputs drive; the kit's stricter antenna deck was not run.
+  that the core's engine outputs drive. The kit's antenna deck, changed at run time so that no
+  driver counts as a diode, ran once by hand on this run's chip GDS (61 minutes on one core) and
+  marked nothing; it was not seen to fail on a bad input, and ``make signoff`` does not run it.
 * Mutant survivors of the derivative's bench: at the core, the engine clock mux's select at the
   hard-reset bypass (timing only) and entry 250 of the clip reciprocal table (never read, since the
   index stays at or below 227); at the chip, the image memory's read enable stuck at its pending
