@@ -114,3 +114,8 @@ load_ff = 10000
 [[goal]]
 figure = "bench_mpx_per_s"
 min = 50.0
+
+# Die outline fixed at RTL freeze, 4,380 x 1,752 um
+[[goal]]
+figure = "die_area_um2"
+max = 7673760

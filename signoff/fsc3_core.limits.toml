@@ -59,3 +59,8 @@ uncertainty_ns = [0.05, 0.225]
 name = "*"
 uncertainty_ns = [0.05, 0.225]
 
+
+# Partition outline fixed at RTL freeze, 3,654.72 x 1,031.94 um
+[[goal]]
+figure = "die_area_um2"
+max = 3771452
