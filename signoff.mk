@@ -113,13 +113,17 @@ signoff-chip-build:
 	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory chip-gds CHIP_THREADS=$(SIGNOFF_THREADS)
 	@echo "Chip built to GDS"
 
+# Release 2.0 is judged by the release bars, so an open item fails its run
+SIGNOFF_BARS_fsc3_core ?= --release
+SIGNOFF_BARS_fsc3_chip ?= --release
+
 # Whole sign-off runs, one level at a time
 # Only SIGNOFF PASS passes here. OPEN leaves items on the pending list,
 # which still keep the design from sign-off.
 define signoff_level
 	@mkdir -p $(SIGNOFF_LOGS)
-	@echo "signoff run signoff/$(1).toml, whole, log in $(SIGNOFF_LOGS)/$(1).run.log"
-	@signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) > $(SIGNOFF_LOGS)/$(1).run.log 2>&1; status=$$?; \
+	@echo "signoff run signoff/$(1).toml $(SIGNOFF_RECORD) $(SIGNOFF_BARS_$(1)), whole, log in $(SIGNOFF_LOGS)/$(1).run.log"
+	@signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) $(SIGNOFF_BARS_$(1)) > $(SIGNOFF_LOGS)/$(1).run.log 2>&1; status=$$?; \
 	  grep -v '^PASS\|^N/A' $(SIGNOFF_LOGS)/$(1).run.log; echo "signoff exit $$status"; \
 	  verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_LOGS)/$(1).run.log | tail -1); \
 	  test -n "$$verdict" || { echo "$(1): the run gave no verdict"; exit 1; }; \
