@@ -1,4 +1,4 @@
-# Hand-off views of the frozen and ECO databases
+# Hand-off views of release 1.0 and the derivative
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
@@ -25,6 +25,16 @@ HANDOFF_ECO_SDC ?= sdc
 HANDOFF_ECO_CHIP_RTL ?= rtl/fsc_chip.v
 HANDOFF_ECO_PAD_ORDER ?= flow/chip/pad_order.txt
 
+# Derivative database, with the timing ECO's core and the patched chip RTL
+# Its sign-off runs take the constraints and pad order of release 1.0.
+HANDOFF_FSC3_CORE ?= build/fsc3_core/results/ihp-sg13g2/fsc_core/eco
+HANDOFF_FSC3_CHIP ?= build/fsc3_chip
+HANDOFF_FSC3_CORE_RUN ?= build/signoff/fsc3_core
+HANDOFF_FSC3_CHIP_RUN ?= build/signoff/fsc3_chip
+HANDOFF_FSC3_SDC ?= sdc
+HANDOFF_FSC3_CHIP_RTL ?= build/fsc3/src/rtl/fsc_chip.v
+HANDOFF_FSC3_PAD_ORDER ?= flow/chip/pad_order.txt
+
 # Corners: the sign-off and cell corner, the pads' and the SRAMs'
 # The kit's fast SRAM view is at -55 C, against -40 C for cells and pads.
 HANDOFF_CORNERS = slow typ fast
@@ -44,14 +54,15 @@ HANDOFF_CHIP_LEFS = $(addprefix $(HANDOFF_PLATFORM)/lef/,sg13g2_tech.lef sg13g2_
 HANDOFF_BONDPAD_LEF = $(HANDOFF_PLATFORM)/lef/bondpad_70x70.lef
 
 # Views copied from a database, each as view=source
-# The shift-mode Liberty views are taken where the core's flow wrote them.
+# The core's flow writes shift-mode Liberty at the slow and fast corners
+# only, the corners at which shift mode is signed off.
+HANDOFF_SHIFT_CORNERS = slow fast
 handoff_copies = \
   gds/fsc_chip.gds=$(HANDOFF_$(1)_CHIP)/fsc_chip.gds \
   gds/fsc_core.gds=$(HANDOFF_$(1)_CORE)/6_final.gds \
   lef/fsc_core.lef=$(HANDOFF_$(1)_CORE)/fsc_core.lef \
   $(foreach corner,$(HANDOFF_CORNERS),lib/fsc_core_$(corner).lib=$(HANDOFF_$(1)_CORE)/fsc_core_$(corner).lib) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(if $(wildcard $(HANDOFF_$(1)_CORE)/fsc_core_shift_$(corner).lib),\
-    lib/fsc_core_shift_$(corner).lib=$(HANDOFF_$(1)_CORE)/fsc_core_shift_$(corner).lib)) \
+  $(foreach corner,$(HANDOFF_SHIFT_CORNERS),lib/fsc_core_shift_$(corner).lib=$(HANDOFF_$(1)_CORE)/fsc_core_shift_$(corner).lib) \
   netlist/fsc_core.v=$(HANDOFF_$(1)_CORE)/6_final.v \
   $(foreach corner,$(HANDOFF_CORNERS),\
     spef/fsc_core_$(corner).spef=$(HANDOFF_$(1)_CORE_RUN)/parasitics/$(word 1,$(HANDOFF_CORNER_$(corner))).spef \
@@ -141,9 +152,12 @@ $(foreach pair,$(call handoff_copies,FROZEN),\
   $(eval $(call handoff_copy,frozen,$(word 1,$(subst =, ,$(pair))),$(word 2,$(subst =, ,$(pair))))))
 $(foreach pair,$(call handoff_copies,ECO),\
   $(eval $(call handoff_copy,eco,$(word 1,$(subst =, ,$(pair))),$(word 2,$(subst =, ,$(pair))))))
+$(foreach pair,$(call handoff_copies,FSC3),\
+  $(eval $(call handoff_copy,fsc3,$(word 1,$(subst =, ,$(pair))),$(word 2,$(subst =, ,$(pair))))))
 $(eval $(call handoff_level,frozen,FROZEN))
 $(eval $(call handoff_level,eco,ECO))
-$(foreach level,frozen eco,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_TIMING_CORNERS),\
+$(eval $(call handoff_level,fsc3,FSC3))
+$(foreach level,frozen eco fsc3,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_TIMING_CORNERS),\
   $(eval $(call handoff_timing,$(level),$(mode),$(corner))))))
 HANDOFF_SOURCES += $(HANDOFF_CHIP_LEFS) $(foreach corner,$(HANDOFF_TIMING_CORNERS),$(call handoff_libs,$(corner)))
 
@@ -153,9 +167,9 @@ $(sort $(HANDOFF_SOURCES)):
 	@echo "Hand-off: missing $@"
 	@exit 1
 
-.PHONY: handoff handoff-frozen handoff-eco handoff-clean handoff-pad-list-case
+.PHONY: handoff handoff-frozen handoff-eco handoff-fsc3 handoff-clean handoff-pad-list-case
 
-handoff: handoff-frozen handoff-eco
+handoff: handoff-frozen handoff-eco handoff-fsc3
 
 handoff-clean:
 	rm -rf $(HANDOFF_DIR)
