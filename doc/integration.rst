@@ -1,52 +1,88 @@
 Humenne-FSC integration notes
 =============================
 
-``fsc_chip`` is a 71-pad IHP SG13G2 die of 4,145 x 1,658 um around one hardened partition,
-``fsc_core``, which holds all of the logic and the nine SRAMs. These notes are for you if you place
-the die in a package and on a board, or reuse ``fsc_core`` in another die. The behaviour at the
-ports is in :doc:`interface` and the design itself in :doc:`specification`.
+``fsc_chip`` is a 71-pad IHP SG13G2 die around one hardened partition, ``fsc_core``, which holds all
+of the logic and the nine SRAMs. Two releases are built from this repository. Release 1.0 has two
+compositing lanes on a die of 4,145 x 1,658 um, and comes as the frozen design and the ECO design,
+which carries the late change (see the specification's "Late change" section). The three-lane
+derivative, which becomes release 2.0, carries the late change as well and places a three-lane core
+on a die of 4,380 x 1,752 um. It keeps release 1.0's package, pinout, pad order, clocks, modes and
+constraints. These notes are for you if you place either die in a package and on a board, or reuse
+its ``fsc_core`` in another die. The behaviour at the ports is in :doc:`interface` and the design
+itself in :doc:`specification`.
 
 Hand-off views
 --------------
 
-The views are built for two databases, the frozen design and the ECO design that carries the late
-change (see the specification's "Late change" section). Each database is a routed core, a routed
-chip and a whole sign-off run of each level. Build them first, then collect the views:
+The views are collected from three databases. Each database is a routed core, a routed chip and a
+whole sign-off run of each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Release
+     - Database
+     - Built by
+   * - ``build/handoff/frozen``
+     - 1.0
+     - the frozen design
+     - ``make core-final chip-gds signoff-core-run signoff-chip-run``
+   * - ``build/handoff/eco``
+     - 1.0
+     - the frozen design with the late change
+     - ``make core-late-eco chip-eco-gds signoff-core-eco-run signoff-chip-eco-run``
+   * - ``build/handoff/fsc3``
+     - 2.0
+     - the three-lane derivative, whose core is the timing ECO's result
+     - ``make fsc3-core-eco fsc3-chip-route fsc3-chip-gds signoff-fsc3-core-run signoff-fsc3-chip-run``
+
+``make signoff`` builds all three. Once they are built, collect the views:
 
 .. code-block:: sh
 
-   make core-final chip-gds signoff-core-run signoff-chip-run
    make -j 2 handoff
 
-``make handoff-frozen`` and ``make handoff-eco`` build one database's views alone. The views go to
-``build/handoff/frozen/`` and ``build/handoff/eco/``, the session logs to ``build/handoff/logs/``,
-and none of it is committed. Each view is copied or written from a named source. If a source is
-missing, the target stops with ``Hand-off: missing PATH``, so an incomplete set is never handed
-off. The last step writes ``SHA256SUMS`` over every view of the database.
+``make handoff-frozen``, ``make handoff-eco`` and ``make handoff-fsc3`` build one database's views
+alone. ``HANDOFF_DIR`` moves the output from ``build/handoff``. The session logs go to
+``build/handoff/logs/``, and none of it is committed. Each view is copied or written from a named
+source, and nothing is rebuilt. If a source is missing, the target stops with ``Hand-off: missing
+PATH``, so an incomplete set is never handed off. The last step writes ``SHA256SUMS`` over every view
+of the database.
 
-.. list-table:: Sources of each database (make variables ``HANDOFF_FROZEN_*`` and ``HANDOFF_ECO_*``)
+.. list-table:: Sources of each database (make variables ``HANDOFF_FROZEN_*``, ``HANDOFF_ECO_*`` and ``HANDOFF_FSC3_*``)
    :header-rows: 1
 
    * - Source
      - Frozen
      - ECO
+     - Derivative
    * - core results (``_CORE``)
      - ``build/core/results/ihp-sg13g2/fsc_core/base``
      - ``build/core/results/ihp-sg13g2/fsc_core/late_eco``
+     - ``build/fsc3_core/results/ihp-sg13g2/fsc_core/eco``
    * - chip (``_CHIP``)
      - ``build/chip``
      - ``build/chip_eco``
+     - ``build/fsc3_chip``
    * - core sign-off run (``_CORE_RUN``)
      - ``build/signoff/fsc_core``
      - ``build/signoff/fsc_core_eco``
+     - ``build/signoff/fsc3_core``
    * - chip sign-off run (``_CHIP_RUN``)
      - ``build/signoff/fsc_chip``
      - ``build/signoff/fsc_chip_eco``
-   * - constraints, chip RTL, pad order
-     - ``sdc/``, ``rtl/fsc_chip.v``, ``flow/chip/pad_order.txt``
-     - the same, because the late change leaves die, pads and macros as they are
+     - ``build/signoff/fsc3_chip``
+   * - chip RTL (``_CHIP_RTL``)
+     - ``rtl/fsc_chip.v``
+     - ``rtl/fsc_chip.v``
+     - ``build/fsc3/src/rtl/fsc_chip.v`` (``make fsc3-src``)
+   * - constraints (``_SDC``), pad order (``_PAD_ORDER``)
+     - ``sdc/``, ``flow/chip/pad_order.txt``
+     - the same
+     - the same, as in the derivative's sign-off configurations
 
-Each database gives the views below. CORNER is ``slow``, ``typ`` or ``fast`` and MODE is ``func``
+Each database gives the same 38 views. CORNER is ``slow``, ``typ`` or ``fast`` and MODE is ``func``
 or ``shift``.
 
 .. list-table::
@@ -57,25 +93,25 @@ or ``shift``.
      - Where it comes from
    * - ``gds/fsc_chip.gds``
      - the die with seal ring and fill, top cell ``fsc_chip``, the core's layout merged in
-     - ``build/chip/fsc_chip.gds`` from the chip flow (``make chip-gds``)
+     - ``fsc_chip.gds`` of the chip
    * - ``gds/fsc_core.gds``
-     - the routed core with the SRAM layouts
-     - ``6_final.gds`` of the core's final stage (``make core-final``)
+     - the routed and filled core with the SRAM layouts
+     - ``6_final.gds`` of the core results
    * - ``lef/fsc_core.lef``
      - the core's abstract: outline, pins and the true shapes near its edge
-     - ``fsc_core.lef`` of the core's final stage
+     - ``fsc_core.lef`` of the core results
    * - ``lib/fsc_core_CORNER.lib``
-     - the core's timing model in func mode
+     - the core's timing model in func mode, at all three corners
      - the core's final stage, one session per corner
-   * - ``lib/fsc_core_shift_CORNER.lib``
-     - the core's timing model in shift mode, at the corners where the flow writes one
-     - the core's final stage, copied where present
+   * - ``lib/fsc_core_shift_slow.lib``, ``lib/fsc_core_shift_fast.lib``
+     - the core's timing model in shift mode, at the two corners where shift mode is signed off
+     - the core's final stage, one session per corner
    * - ``netlist/fsc_core.v``
      - the core's final netlist, with scan chains, clock trees and repair buffers
-     - ``6_final.v`` of the core's final stage
+     - ``6_final.v`` of the core results
    * - ``netlist/fsc_chip.v``
-     - the chip's final netlist: pads, ``u_core`` and the chip's own buffers and antenna diodes,
-       without fill, bond pads and corner cells
+     - the chip's final netlist: pads, bond pads, ``u_core`` and the chip's own buffers and antenna
+       diodes, without fill and corner cells
      - written from the routed chip DEF by ``scripts/def_netlist.tcl``
    * - ``spef/fsc_core_CORNER.spef``, ``spef/fsc_chip_CORNER.spef``
      - parasitics of each level at each corner
@@ -95,37 +131,92 @@ or ``shift``.
      - static IR drop of each rail (``VDD``, ``VSS``) at each level, and their sum
      - the sign-off runs' ``ir/NET.log``, and ``scripts/ir_total.py`` on both runs' ``report.json``
 
+Corners and modes
+-----------------
+
+Every corner takes the cells, pads and SRAMs of the kit at their own voltages and temperatures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - Pads
+     - SRAMs
+     - Views at this corner
+   * - ``slow``
+     - ``slow_1p08V_125C``
+     - ``slow_1p08V_3p0V_125C``
+     - ``slow_1p08V_125C``
+     - Liberty in both modes, SPEF, timing reports in both modes
+   * - ``typ``
+     - ``typ_1p20V_25C``
+     - ``typ_1p2V_3p3V_25C``
+     - ``typ_1p20V_25C``
+     - func-mode Liberty, SPEF, IR drop
+   * - ``fast``
+     - ``fast_1p32V_m40C``
+     - ``fast_1p32V_3p6V_m40C``
+     - ``fast_1p32V_m55C``
+     - Liberty in both modes, SPEF, timing reports in both modes
+
+In func mode ``test_mode`` and ``scan_en`` are held at 0 and the four clocks run at their own
+periods. In shift mode both are held at 1, every flip-flop is clocked from ``clk`` at 25 MHz as
+``scan_clk``, and the other clock pads are held at 0. Setup and hold are signed off at the slow and
+fast corners in both modes, with 5% on-chip variation.
+
 What the views rest on
 ----------------------
 
 The core's LEF and Liberty views are abstracts. Each Liberty view was written in a session with one
 corner loaded, from an SDC without the slow library's driving cells, so the fast view carries fast
-clock-to-output times. The flow writes its own parasitics once and stores the same file under the
-three corner names, so every Liberty view rests on that single extraction. The views carry timing
-arcs and checks but no power. Anything you time at the chip level on the abstract is therefore an
-estimate, and a power analysis on the abstract alone sees the core draw no current.
+clock-to-output times. Release 1.0's views rest on the flow's single extraction, which it stores
+under the three corner names. The derivative's core is extracted at each corner with the capacitance
+scaled by 1.12 at the slow corner and by 0.88 at the fast, and each of its views rests on its own
+corner's extraction. The views carry timing arcs and checks but no power. Anything you time at the
+chip level on the abstract is therefore an estimate, and a power analysis on the abstract alone sees
+the core draw no current.
 
 The SPEF files come from the sign-off runs, which extract with the kit's RC rules and scale each
 corner. Their names match the hand-off netlists. The flow's own ``6_final_CORNER.spef`` files are not
-handed off, because they are one extraction under three names.
+handed off.
 
 Every timing figure in ``timing/`` is measured on the full netlists of both levels, not on the
-abstract. The kit has slow, typical and fast Liberty for each SRAM, but its fast SRAM view is at
--55 C while the cells and pads are at -40 C. At the fast corner the SRAMs are therefore timed
-colder than the rest of the die, and the figures of paths into or out of an SRAM are estimates. On
-the frozen database the worst fast-corner hold path ends at an SRAM data input.
+abstract. The kit's fast SRAM view is at -55 C while the cells and pads are at -40 C. At the fast
+corner the SRAMs are therefore timed colder than the rest of the die, and the figures of paths into
+or out of an SRAM are estimates. On release 1.0's frozen database the worst fast-corner hold path
+ends at an SRAM data input.
 
-The IR drop of both levels is computed at the typical corner, with the SRAMs' typical Liberty for
-their power, so every IR figure is an estimate. The core's abstract carries no power, so the chip's
-run counts the core with the power of the core's own sign-off run (118 mW), as the chip run's
-notes say.
+Timing the chip on the core's views
+-----------------------------------
+
+You can time the chip with the core as an abstract, as the chip's sign-off run does. Use one session
+for each mode and corner, because with several corners loaded the views mix their delays. In that
+session:
+
+1. Read the cell and pad Liberty of the corner (the table above) and the core's view of the mode,
+   ``lib/fsc_core_CORNER.lib`` in func mode or ``lib/fsc_core_shift_CORNER.lib`` in shift mode. The
+   SRAMs are inside the core's view.
+2. Read ``netlist/fsc_chip.v`` and link ``fsc_chip``. The bond pads have no timing view and are kept
+   as empty boxes.
+3. Read ``spef/fsc_chip_CORNER.spef``.
+4. Set the Tcl variable ``clock_tree_built`` to 1, then read ``sdc/fsc_chip_MODE.sdc``. The SDC
+   propagates its clocks only when that variable is set.
+
+To time chip and core flat, as ``timing/`` does, read the SRAM Liberty of the corner as well,
+read ``netlist/fsc_core.v`` after the chip netlist, and read ``spef/fsc_core_CORNER.spef`` under the
+instance ``u_core`` after the chip's SPEF. Read the other way round, the nets that cross the core's
+pins keep only their chip part. Then take the core SDC's bounds between clocks, the
+``set_max_delay`` and ``set_false_path`` lines from one clock to another, after the chip's SDC.
+``scripts/flat_timing.tcl`` does exactly this.
 
 Pad list
 --------
 
-``pads/fsc_chip_pads.csv`` has one row for each of the 71 pads. The script reads each pad's cell
-and net from the chip RTL, its side and order from the pad order, and its position and net from the
-routed DEF. It fails if any of these disagree, or if a pad is placed out of its order.
+``pads/fsc_chip_pads.csv`` has one row for each of the 71 pads. Both releases have the same pads in
+the same order. The script reads each pad's cell and net from the chip RTL, its side and order from
+the pad order, and its position and net from the routed DEF. It fails if any of these disagree, or if
+a pad is placed out of its order.
 
 .. list-table::
    :header-rows: 1
@@ -153,11 +244,11 @@ routed DEF. It fails if any of these disagree, or if a pad is placed out of its 
 Timing reports
 --------------
 
-The reports are written from one ``sta`` session per mode and corner, because with several corners
-loaded the views mix their delays. Each session reads the cells, pads and SRAMs of its corner, the
-chip netlist with the core netlist below it, both levels' parasitics, the chip's SDC of the mode and
-the core's bounds between its clocks. The 5% on-chip variation and the clock uncertainties are in
-the SDC. A session stops if any loaded driver has no parasitics.
+The reports are written from one ``sta`` session per mode and corner. Each session reads the cells,
+pads and SRAMs of its corner, the chip netlist with the core netlist below it, both levels'
+parasitics, the chip's SDC of the mode and the core's bounds between its clocks. The 5% on-chip
+variation and the clock uncertainties are in the SDC. A session stops if any loaded driver has no
+parasitics.
 
 ``_setup.rpt`` and ``_hold.rpt`` give the worst slack, the total negative slack, the ten worst
 endpoints of each path group and the three worst paths in full. ``_ports.rpt`` gives, for every
@@ -165,6 +256,10 @@ pad, the clock at the pad, the arrival at the pad from the launching clock edge 
 hold slack. For an input the arrival is the external delay from the SDC, and for an output it is
 the chip's clock-to-out into the 10 pF load. The worst path of each clock at the pads follows in
 full.
+
+In func mode the setup slack of ``host_data[7:0]`` in ``_ports.rpt`` is usually that of the 7.5 ns
+bound to the first flop of a scan chain, not that of the host link. ``scan_en`` holds that path idle
+in func mode. The ``Clock`` column still names ``host_clk``, the clock of the input delay.
 
 Some ports show no timed path. The clock pads are clocks. In func mode ``test_mode`` and
 ``scan_en`` are held at 0 by case analysis. ``rst_n`` has no clock, and the chip's SDC bounds it
@@ -183,13 +278,74 @@ requirement, which the specification's "Power" section shares as 1.5% for each l
 ``ir_total.py`` reads each level's figure from its run's ``report.json``, so both runs must be
 whole runs, not early ones.
 
+The IR drop of both levels is computed at the typical corner, with the SRAMs' typical Liberty for
+their power, so every IR figure is an estimate. The core's abstract carries no power, so the chip's
+run counts the core with the power of the core's own sign-off run, as the chip run's notes say. That
+is 118 mW for release 1.0 and 134.1 mW for the derivative in the runs below.
+
 Status of the views
 -------------------
 
-``make handoff`` was run on the build of the ``make signoff`` run recorded in
-``runs/signoff_run.rst``. ``build/handoff/frozen`` and ``build/handoff/eco`` each hold 38 views and
+Release 1.0's views were made by ``make handoff`` on the build of the ``make signoff`` run recorded
+in ``runs/signoff_run.rst``. ``build/handoff/frozen`` and ``build/handoff/eco`` each hold 38 views and
 their ``SHA256SUMS``. The ECO's chip views come from the chip rebuilt around the patched core, whose
 DEF is the frozen chip's.
+
+The derivative's views were made by ``make -j 2 handoff-fsc3`` on commit ``aa03f08`` on 21 December
+2026, on the derivative's build and sign-off runs from the ``make signoff-fsc3`` run on commit
+``c3123b7`` (``runs/fsc3_closure.rst``). That run gives ``fsc3_core`` SIGNOFF PASS and ``fsc3_chip``
+SIGNOFF OPEN on the sign-off command's fault that ``signoff/pending`` lists. The target wrote 38
+views and their ``SHA256SUMS`` in 101 s. Its figures equal those of ``signoff-fsc3-flat-timing`` in
+that run.
+
+.. list-table:: Derivative, flat timing of both levels (``timing/``), ns
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup slack
+     - Hold slack
+   * - func
+     - slow
+     - +0.044
+     - +0.410
+   * - func
+     - fast
+     - +2.083
+     - +0.134
+   * - shift
+     - slow
+     - +17.151
+     - +0.184
+   * - shift
+     - fast
+     - +18.813
+     - +0.109
+
+The worst func-mode setup path runs from ``host_data[0]`` to the scan input of
+``u_image_fetch.fill0[7]`` under the 7.5 ns bound. The worst func-mode hold path ends in lane 2
+(``l3_result_alpha[5]``) and the worst shift-mode hold path at a reset synchronizer, so neither ends
+at an SRAM.
+
+.. list-table:: Derivative, static IR drop at the typical corner (``ir/``), percent of the supply
+   :header-rows: 1
+
+   * - Rail
+     - Core
+     - Chip
+     - Both levels (at most 3%)
+   * - ``VDD``
+     - 0.039
+     - 0.896
+     - 0.934
+   * - ``VSS``
+     - 0.029
+     - 1.159
+     - 1.188
+
+The four steps above were also run by hand on these views, one session per mode and corner, and gave
+the derivative chip's sign-off figures: +0.373 ns setup (func, slow) and +0.335 ns hold (shift,
+slow). That session is not part of ``make handoff``.
 
 Board
 -----
@@ -228,5 +384,7 @@ Scan test
 With ``test_mode`` and ``scan_en`` at 1, every flip-flop is in one of eight chains clocked by
 ``clk`` (the test clock muxes route ``clk`` to the host, engine and ring domains). Chain ``i``
 enters on ``host_data[i]`` and leaves on ``eng_data[i]``. Chain lengths and their lockup latches are
-listed by the flow in ``build/core/reports/ihp-sg13g2/fsc_core/base/scan_chains.rpt``. Shift at
+listed by the flow in ``scan_chains.rpt`` of the core's reports, under
+``build/core/reports/ihp-sg13g2/fsc_core/base`` for release 1.0 and
+``build/fsc3_core/reports/ihp-sg13g2/fsc_core/base`` for the derivative. Shift at
 25 MHz or slower with ``rst_n`` held high.
