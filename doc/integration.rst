@@ -27,17 +27,21 @@ whole sign-off run of each level.
    * - ``build/handoff/frozen``
      - 1.0
      - the frozen design
-     - ``make core-final chip-gds signoff-core-run signoff-chip-run``
+     - ``make signoff-core-build signoff-chip-build signoff-core-run signoff-chip-run``
    * - ``build/handoff/eco``
      - 1.0
      - the frozen design with the late change
-     - ``make core-late-eco chip-eco-gds signoff-core-eco-run signoff-chip-eco-run``
+     - ``make signoff-core-eco-build signoff-chip-eco-build signoff-core-eco-run signoff-chip-eco-run``
    * - ``build/handoff/fsc3``
      - 2.0
      - the three-lane derivative, whose core is the timing ECO's result
-     - ``make fsc3-core-eco fsc3-chip-route fsc3-chip-gds signoff-fsc3-core-run signoff-fsc3-chip-run``
+     - ``make signoff-fsc3-core-build signoff-fsc3-chip-build signoff-fsc3-core-run signoff-fsc3-chip-run``
 
-``make signoff`` builds all three. Once they are built, collect the views:
+The ECO is made on the frozen core's routed database, so build the frozen database first.
+``make signoff`` builds all three. Note that each chip's sign-off run ends the make call with an
+error, because the chips give SIGNOFF OPEN on the fault of the sign-off command that
+``signoff/pending`` lists. The run is whole all the same, and its reports are used. Once the
+databases are built, collect the views:
 
 .. code-block:: sh
 
