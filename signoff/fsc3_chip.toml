@@ -120,6 +120,13 @@ top = "fsc_test_mode_tb"
 files = ["build/fsc3/src/tb/fsc_model.sv", "tests/fsc_test_mode_tb.sv"]
 plusargs = ["+test=test_mode"]
 
+# Throughput at the edge of the running condition: a cluster of one- and two-pixel spans at depth
+# seven just inside it at a line's start and at its end, just beyond it, and past the design's own edge
+[[extra_bench]]
+top = "fsc3_edge_tb"
+files = ["build/fsc3/src/tb/fsc_model.sv", "build/fsc3/src/tb/fsc_host_driver.sv", "build/fsc3/src/tb/fsc_ring_driver.sv", "build/fsc3/src/tb/fsc_engine_monitor.sv", "tests/fsc3_edge_tb.sv"]
+plusargs = ["+test=edge_start", "+test=edge_end", "+test=edge_beyond", "+test=edge_underrun"]
+
 # Power from the workload's bands at the engine's own clock
 # With three lanes the workload ends with a band at a 6 ns engine clock,
 # which measures the core-side figure and would inflate the activity.
