@@ -76,3 +76,14 @@ fsc3-broadcast-paths-cases:
 	    openroad -no_init -no_splash -threads 1 -exit scripts/broadcast_paths.tcl,\
 	  broadcast_paths: FAIL lane 2 to lane 0 inputs: no timed path from its starts to its ends)
 	@echo "BROADCAST PATH CASES PASSED"
+
+# Draw each core's final placement coloured by unit
+UNIT_PICTURE_LEFS = $(BROADCAST_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(BROADCAST_MACROS),$(BROADCAST_SRAM)/lef/$(macro).lef)
+
+.PHONY: unit-pictures
+unit-pictures:
+	$(PYTHON_EXE) scripts/unit_picture.py $(CORE_RESULTS)/6_final.def runs/fsc_core_units.png \
+	  $(addprefix --lef ,$(UNIT_PICTURE_LEFS)) --title "fsc_core, release 1.0, final layout"
+	$(PYTHON_EXE) scripts/unit_picture.py $(FSC3_CORE_RESULTS)/6_final.def runs/fsc3_core_units.png \
+	  $(addprefix --lef ,$(UNIT_PICTURE_LEFS)) --title "fsc3_core, final layout"
