@@ -893,12 +893,9 @@ length. For global placement each lane is fenced to one third of the band's leng
 110 um strips along both macro rows and 60 um gaps between the lanes kept for other logic. The SRAMs'
 own registers, the edge decoder, the parser, the output unit and the fetch units go there. The
 fences are taken away once global placement is done, so that repair and the clock trees can place
-cells anywhere. The fetch units are not fenced. The placer sets the stack fetch's record registers
-beside the level memories, its broadcast registers near x = 1,390 um between lanes 0 and 1, and its
-slot logic in the west of the band, and the image fetch beside the image memories, so the fetch
-units span the band rather than stand at its middle as the plan has them. A strip 50 um deep under
-the output FIFO's pin edge, where the three lanes' results meet the output unit, is placed at 50%
-density.
+cells anywhere. The fetch units are not fenced, and where the placer put them is described under
+Units as built. A strip 50 um deep under the output FIFO's pin edge, where the three lanes' results
+meet the output unit, is placed at 50% density.
 
 The rows end 4 um short of a macro's sides, as in the two-lane release, and 2.5 um short of its
 ends. The north macros stand 2.18 um above the last full row, whose N-well reaches 0.39 um past the
@@ -923,6 +920,139 @@ Level records and image words are registered at their source and again at each l
 the two-lane release. At placement the lane input registers have 3.68 ns of setup slack or more at the
 slow corner, and the worst paths lie inside the lanes' nonseparable blend stages, so no lane gets a
 further pipeline stage and the cycle counts above stand.
+
+Units as built
+~~~~~~~~~~~~~~
+
+.. image:: ../runs/fsc3_core_units.png
+   :alt: final derivative core with the cells coloured by unit, the three lanes side by side and the
+         fetch units in the strips along the macro rows
+
+The picture shows the final core with each cell coloured by the unit whose instance path its name
+keeps (``make unit-pictures``). Cells added at the top level by repair, the clock trees and the
+scan-enable tree belong to no unit and are drawn grey. ``runs/fsc_core_units.png`` shows release 1.0's
+core the same way.
+
+The lanes stand where they were fenced: 90% of each lane's cells lie between x = 66 and 1,095 um
+(lane 0), 1,312 and 2,345 um (lane 1) and 2,535 and 3,579 um (lane 2). The fetch units do not stand
+at the middle of the band with lane 1 beside them, as the plan has them. The placer put them in the
+strips along the macro rows, near the memories and registers that they connect:
+
+.. list-table:: Fetch and output registers as placed, x of their cells in um
+   :header-rows: 1
+
+   * - Registers
+     - Lowest
+     - Median
+     - Highest
+     - Where
+   * - stack fetch record registers ``record0_q``, ``record1_q``
+     - 2,550
+     - 3,084
+     - 3,265
+     - north strip, beside ``u_level_ram1``
+   * - stack fetch level pipeline ``level_data``
+     - 561
+     - 1,692
+     - 3,194
+     - the whole north strip
+   * - broadcast registers ``lane_src_q``
+     - 1,121
+     - 1,388
+     - 1,796
+     - north strip, between lanes 0 and 1
+   * - image fetch bank registers ``bank0_q``, ``bank1_q``
+     - 887
+     - 1,195
+     - 1,617
+     - north strip, beside ``u_image_ram1``
+   * - output finish queue ``finish_rgba``, ``finish_meta``
+     - 1,779
+     - 2,420
+     - 2,875
+     - both strips, beside lane 1's east end and lane 2's west end
+
+The other broadcast registers (``lane_op_q``, ``lane_opacity_q``) stand beside ``u_level_ram1``
+(``lane_op_q[2]`` at x = 2,959 um), and the stack fetch's slot logic in the west of the north strip.
+In release 1.0 the stack fetch stood at the middle of the band between its two lanes.
+
+This placement stands, because no broadcast path costs the core margin. The slowest path between
+registers of ``clk`` lies inside lane 1 (+0.280 ns), and every stage of the broadcast paths has
+more slack than that. The record word passes the record registers, the five stages of the level
+pipeline and the broadcast registers before each lane's input registers, so every long crossing of
+the band has a cycle of its own.
+
+.. list-table:: Broadcast paths of the final core, slow corner, func mode, worst path of each stage
+   :header-rows: 1
+
+   * - Path
+     - Slack, ns
+     - Cells
+     - Wire, um
+     - Start to end, um
+   * - ``u_level_ram0`` to ``record0_q``
+     - +0.614
+     - 2
+     - 1,213
+     - 1,193
+   * - ``u_level_ram1`` to ``record1_q``
+     - +0.779
+     - 1
+     - 450
+     - 448
+   * - record registers through the level pipeline to the broadcast registers (three stages)
+     - +2.104 or more
+     - 1 to 8
+     - 1,578 to 3,048
+     - 1,450 to 1,859
+   * - ``u_image_ram0`` to ``bank0_q``
+     - +0.294
+     - 1
+     - 797
+     - 774
+   * - ``u_image_ram1`` to ``bank1_q``
+     - +1.054
+     - 1
+     - 241
+     - 237
+   * - bank registers through ``pixels_q`` to the broadcast registers (two stages)
+     - +4.718 or more
+     - 1 to 5
+     - 407 to 528
+     - 92 to 372
+   * - broadcast registers to lane 0, 1 and 2 input registers
+     - +4.194, +4.268, +4.783
+     - 2, 2, 1
+     - 2,094, 2,094, 1,294
+     - 2,054, 1,265, 1,274
+   * - lane 0, 1 and 2 results to the output finish queue
+     - +1.585, +4.060, +3.948
+     - 11, 7, 7
+     - 3,327, 1,398, 1,470
+     - 1,592, 697, 510
+   * - finish queue to ``select_rgba``
+     - +2.066
+     - 6
+     - 1,438
+     - 952
+   * - ``fifo_we``, ``fifo_address``, ``fifo_wdata`` to ``u_out_fifo``
+     - +4.773
+     - 6
+     - 996
+     - 647
+
+The figures come from ``make fsc3-broadcast-paths`` on the final layout and slow-corner parasitics
+of the ``make signoff-fsc3`` run on commit ``c3123b7``, timed with ``sdc/fsc_core_func.sdc``
+(``runs/fsc3_floorplan_as_built.rst``). Cells are the stages between the launching and capturing
+register or macro. Wire is the routed length of the path's nets, branches included, and the
+positions above are those of the registers' cells as the same run lists them.
+
+Note that the two tightest stages are SRAM reads whose first register does not stand beside the
+macro. ``u_image_ram0`` (x = 0 to 784 um) feeds ``bank0_q`` past its east end through one
+``sg13g2_buf_1`` driving 0.171 pF, and that stage has +0.294 ns, 0.014 ns above the core's worst.
+``u_level_ram0`` stands in the south row, and ``record0_q`` in the north strip. If you change the
+derivative's placement, or place an ECO near the image memories, keep the read of ``u_image_ram0``
+in view, because it is the stage that would next set the core's margin.
 
 Spare cells
 ~~~~~~~~~~~

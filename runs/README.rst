@@ -165,7 +165,10 @@ Records
 * :doc:`fsc3_workload_seeds`: the derivative's workload for seeds 1 to 20 (generated).
 * :doc:`fsc3_closure`: the causes and fixes of the first pass's misses, the derivative's timing
   ECO, and the whole runs of ``make signoff-fsc3`` that judged them.
+* :doc:`fsc3_floorplan_as_built`: where the derivative's units were placed, and the slack, length and
+  cells of its broadcast paths.
 
 ``signoff.csv`` holds the main figures of the four configurations' whole runs in the ``make
 signoff`` run, written by the sign-off command's ``--record``. ``fsc_chip.png`` and ``fsc_core.png`` are drawn from the final GDS by
-``make pictures``.
+``make pictures``. ``fsc_core_units.png`` and ``fsc3_core_units.png`` show both final cores coloured by
+unit and are drawn by ``make unit-pictures``.
