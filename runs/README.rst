@@ -167,6 +167,8 @@ Records
   ECO, and the whole runs of ``make signoff-fsc3`` that judged them.
 * :doc:`fsc3_floorplan_as_built`: where the derivative's units were placed, and the slack, length and
   cells of its broadcast paths.
+* :doc:`fsc3_edge_conditions`: the derivative's throughput with clusters of short spans at the edge
+  of the running condition, and its two misses.
 
 ``signoff.csv`` holds the main figures of the four configurations' whole runs in the ``make
 signoff`` run, written by the sign-off command's ``--record``. ``fsc_chip.png`` and ``fsc_core.png`` are drawn from the final GDS by
