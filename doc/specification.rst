@@ -815,6 +815,16 @@ a pixel (50 / 57.0), and when the second condition of "Schedule and throughput" 
 T = 20 ns and 164 words in place of 256, which is the start level below less the 36 words that cover
 the longest stall of the commit pointer.
 
+A third condition covers a line's end. The next line starts only at 200 committed words of its own,
+so over every run of consecutive groups that ends a line, n d * 7.518 ns <= (p + 48) * 20 ns must
+hold. The 48 words are the FIFO's 256 less the start level and about 8 words of crossing. A line too
+short to fill the FIFO counts its whole length against the next line's start. The conditions are
+sufficient, not exact. Groups of one depth finish in issue order, so the commit pointer never
+stands still for the 36 words, and such a cluster first makes the engine wait about 35 words past
+the second condition's edge. The edge runs of ``tests/fsc3_edge_tb.sv`` measure both limits
+(``runs/fsc3_edge_conditions.rst``). Its runs ``edge_end`` and ``edge_beyond`` were written against
+the first two conditions alone and fail, and both stay in the bench as listed misses.
+
 The bench measures the throughput on the core side. The figure is the pixels written into the output
 FIFO over the band's lines, divided by the core-clock time of those lines less the cycles in which the
 output FIFO was full. Link starvation therefore lowers the figure, and engine back-pressure does not.
