@@ -54,7 +54,11 @@ FSC3_FILL_RESERVE = 134:29.76:79.76:128:8
 # The derivative's core needs Activ fill and a denser Metal2 fill. Filled as
 # release 1.0's, it came out at 34.99% Activ and 34.13% Metal2 (12.84% drawn,
 # 21.29% fill) against the kit's 35% (AFil.g, M2.j, make signoff on 6a20eea).
-FSC3_FILL_ARGS = --activ --dense Metal2
+# Metal3 to Metal5 keep release 1.0's pattern, but the strips placed polygon
+# by polygon come out under the 0.42 um fill space (M3Fil.b to M5Fil.b) where
+# a fill polygon splits at a neck narrower than the strip, and --spaced
+# leaves those strips out.
+FSC3_FILL_ARGS = --activ --dense Metal2 --spaced Metal3 --spaced Metal4 --spaced Metal5
 # Each corner's views come from that corner's own extraction: maximum RC at
 # the slow corner and minimum at the fast, with the capacitance of the
 # platform's one model taken 12% either side, as the sign-off parasitics

@@ -21,6 +21,8 @@ parser.add_argument("--tile", type=float, default=200.0, help="tile edge in micr
 parser.add_argument("--activ", action="store_true", help="fill Activ where no cell stands, in halos and channels")
 parser.add_argument("--dense", action="append", default=[], choices=["Metal2", "Metal3", "Metal4", "Metal5"],
                     help="metal layer filled at the kit's least fill space, with smaller shapes last")
+parser.add_argument("--spaced", action="append", default=[], choices=["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"],
+                    help="metal layer whose per-polygon passes leave out shapes closer than the fill space")
 args = parser.parse_args()
 
 layout = db.Layout()
@@ -137,7 +139,7 @@ for layer, name, direction in metals:
         "passes": passes,
         "keep": [(layer, 0, 0.43), (layer, 2, 0.43), (layer, 23, 0.0), (layer, 24, 0.43), (26, 0, 1.0), (160, 0, 0.0)],
         "apart": apart,
-        "spaced": name in args.dense,
+        "spaced": name in args.dense or name in args.spaced,
     })
 
 # TopMetal1 and TopMetal2 in squares of 10 um, 3 um from other metal
