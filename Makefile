@@ -9,7 +9,7 @@ include tools/equiv.mk tools/fourstate.mk tools/scan_shift.mk
 include tools/lane_equiv.mk
 include signoff.mk
 include eco/eco.mk
-include fsc3/fsc3.mk
+include fsc3/fsc3.mk fsc3/fill_drc.mk
 include tools/fsc3_seeds.mk
 include handoff.mk
 

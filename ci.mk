@@ -120,4 +120,5 @@ ci-own-cases:
 	@grep "rc_rules: FAIL" build/ci/rc_rules_case.log
 	@echo "The rules scaler failed on a file without tables, as it should"
 	$(MAKE) -f $(CI_MAKEFILE) --no-print-directory fsc3-seeds-case
+	$(MAKE) -f $(CI_MAKEFILE) --no-print-directory fill-drc-case
 
