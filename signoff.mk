@@ -113,17 +113,13 @@ signoff-chip-build:
 	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory chip-gds CHIP_THREADS=$(SIGNOFF_THREADS)
 	@echo "Chip built to GDS"
 
-# Release 2.0 is judged by the release bars, so an open item fails its run
-SIGNOFF_BARS_fsc3_core ?= --release
-SIGNOFF_BARS_fsc3_chip ?= --release
-
 # Whole sign-off runs, one level at a time
 # Only SIGNOFF PASS passes here. OPEN leaves items on the pending list,
 # which still keep the design from sign-off.
 define signoff_level
 	@mkdir -p $(SIGNOFF_LOGS)
-	@echo "signoff run signoff/$(1).toml $(SIGNOFF_RECORD) $(SIGNOFF_BARS_$(1)), whole, log in $(SIGNOFF_LOGS)/$(1).run.log"
-	@signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) $(SIGNOFF_BARS_$(1)) > $(SIGNOFF_LOGS)/$(1).run.log 2>&1; status=$$?; \
+	@echo "signoff run signoff/$(1).toml, whole, log in $(SIGNOFF_LOGS)/$(1).run.log"
+	@signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) > $(SIGNOFF_LOGS)/$(1).run.log 2>&1; status=$$?; \
 	  grep -v '^PASS\|^N/A' $(SIGNOFF_LOGS)/$(1).run.log; echo "signoff exit $$status"; \
 	  verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_LOGS)/$(1).run.log | tail -1); \
 	  test -n "$$verdict" || { echo "$(1): the run gave no verdict"; exit 1; }; \
@@ -224,11 +220,45 @@ signoff-fsc3-chip-build:
 	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory fsc3-chip-route fsc3-chip-gds CHIP_THREADS=$(SIGNOFF_THREADS)
 	@echo "Derivative chip built to GDS"
 
-signoff-fsc3-core-run:
+# Release runs of release 2.0
+# The command refuses --record with --release, so each level of the
+# derivative runs twice at once, with half the threads each: the recorded run
+# into build/signoff/NAME, which the own checks read, and the release run
+# into build/signoff/NAME_release.
+define signoff_release
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff run signoff/$(1).toml --release, whole, log in $(SIGNOFF_LOGS)/$(1).release.log"
+	@signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) --release --out build/signoff/$(1)_release \
+	  > $(SIGNOFF_LOGS)/$(1).release.log 2>&1; status=$$?; \
+	  grep -v '^PASS\|^N/A' $(SIGNOFF_LOGS)/$(1).release.log; echo "signoff exit $$status"; \
+	  verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_LOGS)/$(1).release.log | tail -1); \
+	  test -n "$$verdict" || { echo "$(1) release: the run gave no verdict"; exit 1; }; \
+	  echo "$$verdict" | grep -q '^SIGNOFF PASS' || { echo "$(1) release: $$verdict, not released"; exit 1; }
+	@echo "$(1) release: SIGNOFF PASS"
+endef
+
+SIGNOFF_HALF_THREADS = $$(( ($(SIGNOFF_THREADS) + 1) / 2 ))
+
+.PHONY: signoff-fsc3-core-recorded signoff-fsc3-core-release signoff-fsc3-chip-recorded signoff-fsc3-chip-release
+
+signoff-fsc3-core-recorded:
 	$(call signoff_level,fsc3_core)
 
-signoff-fsc3-chip-run:
+signoff-fsc3-core-release:
+	$(call signoff_release,fsc3_core)
+
+signoff-fsc3-chip-recorded:
 	$(call signoff_level,fsc3_chip)
+
+signoff-fsc3-chip-release:
+	$(call signoff_release,fsc3_chip)
+
+signoff-fsc3-core-run signoff-fsc3-chip-run: signoff-fsc3-%-run:
+	@status=0; \
+	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory signoff-fsc3-$*-recorded SIGNOFF_THREADS=$(SIGNOFF_HALF_THREADS) & recorded=$$!; \
+	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory signoff-fsc3-$*-release SIGNOFF_THREADS=$(SIGNOFF_HALF_THREADS) || status=1; \
+	wait $$recorded || status=1; \
+	exit $$status
 
 signoff-fsc3-scan-shift:
 	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory scan-shift SCAN_THREADS=$(SIGNOFF_THREADS) \
