@@ -6,7 +6,7 @@ include flow/core/core.mk
 include flow/chip/chip.mk
 include ci.mk
 include tools/equiv.mk tools/fourstate.mk tools/scan_shift.mk
-include tools/lane_equiv.mk
+include tools/lane_equiv.mk tools/recip_equiv.mk
 include signoff.mk
 include eco/eco.mk
 include fsc3/fsc3.mk fsc3/fill_drc.mk

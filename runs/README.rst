@@ -169,6 +169,8 @@ Records
   cells of its broadcast paths.
 * :doc:`fsc3_edge_conditions`: the derivative's throughput with clusters of short spans at the edge
   of the running condition, and its two misses.
+* :doc:`fsc3_recip_proof`: the proof job for the derivative's clip reciprocal survivor, which has
+  not closed, and its failing case.
 
 ``signoff.csv`` holds the main figures of the four configurations' whole runs in the ``make
 signoff`` run, written by the sign-off command's ``--record``. ``fsc_chip.png`` and ``fsc_core.png`` are drawn from the final GDS by
