@@ -7,13 +7,15 @@ FILL_DRC_GDS ?= $(FSC3_CORE_RESULTS)/6_final.gds
 FILL_DRC_OUT ?= $(FSC3_ROOT)/build/fsc3_fill_drc
 FILL_DRC_JOBS ?= 2
 FILL_DRC_ZERO ?= 'M[1-5]Fil\.b'
+# Extra options of the tiled run, such as --resume
+FILL_DRC_ARGS ?=
 FILL_DRC_CASE_OUT ?= $(FSC3_ROOT)/build/ci/fill_drc_case
 
 .PHONY: fsc3-fill-drc fill-drc-case
 
 fsc3-fill-drc:
 	python3 scripts/drc_tiles.py $(FILL_DRC_GDS) fsc_core --out $(FILL_DRC_OUT) --jobs $(FILL_DRC_JOBS) --threads 1 \
-	  --define fillerRules=true $(addprefix --zero ,$(FILL_DRC_ZERO))
+	  --define fillerRules=true $(addprefix --zero ,$(FILL_DRC_ZERO)) $(FILL_DRC_ARGS)
 
 # Show that the tiled run fails on a fill pair under the fill space, which
 # straddles two windows and must be counted once, and on a tile that does not

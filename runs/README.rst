@@ -171,6 +171,8 @@ Records
   of the running condition, and its two misses.
 * :doc:`fsc3_recip_proof`: the proof job for the derivative's clip reciprocal survivor, which has
   not closed, and its failing case.
+* :doc:`fsc3_fill_spacing`: fill strips under the kit's fill space in the derivative's core, the
+  fix, and the kit's maximal deck over the whole core.
 
 ``signoff.csv`` holds the main figures of the four configurations' whole runs in the ``make
 signoff`` run, written by the sign-off command's ``--record``. ``fsc_chip.png`` and ``fsc_core.png`` are drawn from the final GDS by
