@@ -222,9 +222,8 @@ signoff-fsc3-chip-build:
 
 # Release runs of release 2.0
 # The command refuses --record with --release, so each level of the
-# derivative runs twice at once, with half the threads each: the recorded run
-# into build/signoff/NAME, which the own checks read, and the release run
-# into build/signoff/NAME_release.
+# derivative runs twice: the recorded run into build/signoff/NAME, which the
+# own checks read, and the release run into build/signoff/NAME_release.
 define signoff_release
 	@mkdir -p $(SIGNOFF_LOGS)
 	@echo "signoff run signoff/$(1).toml --release, whole, log in $(SIGNOFF_LOGS)/$(1).release.log"
@@ -253,10 +252,18 @@ signoff-fsc3-chip-recorded:
 signoff-fsc3-chip-release:
 	$(call signoff_release,fsc3_chip)
 
-signoff-fsc3-core-run signoff-fsc3-chip-run: signoff-fsc3-%-run:
+# Run the core's two runs one after the other: two at once ran out of memory
+# (47 GB), and the second was killed. The chip's two runs fit side by side.
+signoff-fsc3-core-run:
 	@status=0; \
-	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory signoff-fsc3-$*-recorded SIGNOFF_THREADS=$(SIGNOFF_HALF_THREADS) & recorded=$$!; \
-	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory signoff-fsc3-$*-release SIGNOFF_THREADS=$(SIGNOFF_HALF_THREADS) || status=1; \
+	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory signoff-fsc3-core-recorded || status=1; \
+	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory signoff-fsc3-core-release || status=1; \
+	exit $$status
+
+signoff-fsc3-chip-run:
+	@status=0; \
+	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory signoff-fsc3-chip-recorded SIGNOFF_THREADS=$(SIGNOFF_HALF_THREADS) & recorded=$$!; \
+	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory signoff-fsc3-chip-release SIGNOFF_THREADS=$(SIGNOFF_HALF_THREADS) || status=1; \
 	wait $$recorded || status=1; \
 	exit $$status
 
