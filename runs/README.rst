@@ -148,6 +148,15 @@ The derivative's runs, on release 1.0's RTL with ``eco/rtl.patch`` and ``fsc3/rt
      - none short
      - 0
      - 99,861 cells, 56.4%
+   * - D6, release 2.0: D5 with Metal3 to Metal5 fill strips spaced
+     - ``d8eb3ae``
+     - GDS and views, the whole runs of ``make signoff`` and the release runs
+     - -0.011 routed, +0.108 after the ECO
+     - 0
+     - +0.087 routed, +0.139 after the ECO
+     - none short
+     - 0
+     - 99,861 cells, 56.4%
 
 Records
 -------
@@ -161,6 +170,8 @@ Records
 * :doc:`late_change_eco`: the late change, its test, the ECO on the frozen core and its figures.
 * :doc:`signoff_run`: the ``make signoff`` runs from a clean checkout, with the verdicts of every
   configuration.
+* :doc:`release2_signoff`: the ``make signoff`` run of both releases that release 2.0's figures come
+  from, with the derivative's recorded and release runs.
 * :doc:`fsc3_first_pass`: the derivative's first synthesis, floorplan and first full pass.
 * :doc:`fsc3_workload_seeds`: the derivative's workload for seeds 1 to 20 (generated).
 * :doc:`fsc3_closure`: the causes and fixes of the first pass's misses, the derivative's timing
@@ -174,7 +185,7 @@ Records
 * :doc:`fsc3_fill_spacing`: fill strips under the kit's fill space in the derivative's core, the
   fix, and the kit's maximal deck over the whole core.
 
-``signoff.csv`` holds the main figures of the four configurations' whole runs in the ``make
+``signoff.csv`` holds the main figures of the six configurations' whole runs in the ``make
 signoff`` run, written by the sign-off command's ``--record``. ``fsc_chip.png`` and ``fsc_core.png`` are drawn from the final GDS by
 ``make pictures``. ``fsc_core_units.png`` and ``fsc3_core_units.png`` show both final cores coloured by
 unit and are drawn by ``make unit-pictures``.
