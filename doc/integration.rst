@@ -290,17 +290,13 @@ is 118 mW for release 1.0 and 134.1 mW for the derivative in the runs below.
 Status of the views
 -------------------
 
-Release 1.0's views were made by ``make handoff`` on the build of the ``make signoff`` run recorded
-in ``runs/signoff_run.rst``. ``build/handoff/frozen`` and ``build/handoff/eco`` each hold 38 views and
-their ``SHA256SUMS``. The ECO's chip views come from the chip rebuilt around the patched core, whose
-DEF is the frozen chip's.
-
-The derivative's views were made by ``make -j 2 handoff-fsc3`` on commit ``aa03f08`` on 21 December
-2026, on the derivative's build and sign-off runs from the ``make signoff-fsc3`` run on commit
-``c3123b7`` (``runs/fsc3_closure.rst``). That run gives ``fsc3_core`` SIGNOFF PASS and ``fsc3_chip``
-SIGNOFF OPEN on the sign-off command's fault that ``signoff/pending`` lists. The target wrote 38
-views and their ``SHA256SUMS`` in 101 s. Its figures equal those of ``signoff-fsc3-flat-timing`` in
-that run.
+The views of both releases were made by ``make -j 4 handoff`` on 21 December 2026 at 21:43 to 21:46
+UTC, in the clone and build of the ``make signoff`` run recorded in ``runs/release2_signoff.rst``
+(commit ``60c45e0``, layouts built on ``d8eb3ae``). ``build/handoff/frozen``, ``build/handoff/eco``
+and ``build/handoff/fsc3`` each hold 38 views and their ``SHA256SUMS``. The ECO's chip views come
+from the chip rebuilt around the patched core, whose DEF is the frozen chip's. In that run
+``fsc3_core`` gives SIGNOFF PASS and ``fsc3_chip`` SIGNOFF OPEN on the rows that ``signoff/pending``
+lists. The flat timing and IR figures below equal those of the run's own checks.
 
 .. list-table:: Derivative, flat timing of both levels (``timing/``), ns
    :header-rows: 1
