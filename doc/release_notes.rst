@@ -1,0 +1,157 @@
+Humenne-FSC release notes
+=========================
+
+Humenne-FSC has two releases, both built from this repository. Release 1.0 is the two-lane design,
+``fsc_core`` in ``fsc_chip``, with the late change as an ECO design (``fsc_core_eco`` in
+``fsc_chip_eco``). Release 2.0 is the three-lane derivative, ``fsc3_core`` in ``fsc3_chip``, which
+holds the engine's full 50 Mpx/s. Release 2.0 leaves release 1.0's layouts as they are, so you can
+rebuild either release from the same commit.
+
+Release 2.0
+-----------
+
+Release 2.0 is the three-lane derivative at commit ``d8eb3ae``. Its RTL froze at commit
+``8e3face`` with ``LANES`` = 3, a die of 4,380 x 1,752 um (7,673,760 um2), a core of
+3,654.72 x 1,031.94 um (3,771,452 um2) and 51.9% utilization at floorplan, which are now the
+``die_area_um2`` goals of ``fsc3_chip`` and ``fsc3_core``. Later commits change documents, run
+records and the project's own checks, none of which ``make signoff`` builds from.
+
+Its verdicts come from the ``make signoff`` run of ``runs/release2_signoff.rst``, whose
+derivative steps ran again on commit ``60c45e0`` with the same build:
+
+.. code-block:: text
+
+   SIGNOFF PASS fsc3_core: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN fsc3_chip (not signed off): 27 passed; open: coverage, mutants, routing; not applicable: frozen, rebuilt, faults, record
+
+Release runs (``signoff run --release``):
+
+.. code-block:: text
+
+   SIGNOFF PASS fsc3_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL fsc3_chip (not signed off): 28 passed; failed: coverage, mutants, routing; not applicable: frozen, rebuilt, faults
+
+Every own check of the derivative passed in that run: scan shift, four-state, die, signal layers,
+current density (worst 0.105 of the limit in the core, 0.428 at the chip), IR drop of both levels
+(VDD 0.934%, VSS 1.188%) and flat timing (func setup +0.044 ns, hold +0.134 ns).
+
+Closed in release 2.0:
+
+* The core's Metal3 to Metal5 fill left pairs of strips under the kit's 0.42 um fill space where a
+  fill polygon splits at a neck. The derivative's fill now passes those layers through the spaced
+  placement that Metal2 already had (``--spaced``), and the kit's maximal deck with its filler
+  rules, run in 175 tiles over the whole core, marks nothing in any of its 272 rules, where the filler
+  rules marked 186, 70 and 22 pairs on Metal3, Metal4 and Metal5 before (``runs/fsc3_fill_spacing.rst``).
+* The throughput conditions are tested at their edge by ``tests/fsc3_edge_tb.sv``, an extra bench
+  of ``fsc3_chip`` (``runs/fsc3_edge_conditions.rst``). The specification's "Throughput" section now
+  states a third condition for a line's end, and that the conditions are sufficient.
+* The floorplan as built is described in the specification, with the broadcast paths' lengths,
+  stages and slacks and a placement picture by unit (``runs/fsc3_floorplan_as_built.rst``). Every
+  broadcast stage has more slack than the core's worst path between registers, so the placement
+  stands.
+* ``make handoff`` writes the derivative's hand-off views (``doc/integration.rst``).
+* The derivative's whole runs are recorded in ``runs/signoff.csv`` and judged by the release bars.
+
+Open in release 2.0:
+
+* ``fsc3_chip:routing:top_layer`` in ``signoff/pending``, the same fault of the sign-off command as
+  release 1.0's chips, with ``scripts/check_signal_layers.py`` standing in. Under ``--release`` the
+  chip fails on it.
+* ``fsc3_chip:coverage:run`` and ``fsc3_chip:mutants:run`` in ``signoff/pending``. Two runs of the
+  edge bench fail and stay in as misses. In ``edge_end`` the engine waits 111 ``eng_clk`` cycles
+  before a line that follows a cluster 1.98 words inside the running condition, because the next
+  line needs 200 committed words of its own. In ``edge_beyond`` the engine never waits 2.55 words
+  past the condition, because the design's own edge lies about 35 words further. The fix is in the
+  specification, not the RTL: a third condition for a line's end, and the statement that the
+  conditions are sufficient. The command measures the chip's coverage and mutants only when every
+  run passes, so those figures come from ``fsc3_core`` alone.
+* The thinnest setup margins are the scan-input bounds that ``scan_en`` holds idle in functional
+  mode: +0.024 ns in the core (``host_data[6]``) and +0.044 ns flat (``host_data[0]``, behind the
+  chip's ``sg13g2_buf_1`` repeater ``load_slew1``). Between registers the core has +0.280 ns.
+* The read of ``u_image_ram0`` into ``bank0_q`` has +0.294 ns, the closest broadcast stage, because
+  the register stands past the macro's east end (``runs/fsc3_floorplan_as_built.rst``).
+* Mutant survivors: in the core, the engine clock mux's select at the hard-reset bypass (its timing
+  shows only with cell delays) and entry 250 of the clip reciprocal table (the divisor never
+  exceeds 227, but the equivalence proof of ``make fsc3-recip-equiv`` stays undecided, so it fails,
+  ``runs/fsc3_recip_proof.rst``); in the chip, the image memory's read enable held at a pending
+  read.
+* No antenna diode stands beside the core's two north inputs and the pad inputs that its engine
+  outputs drive (27 targets). The kit's antenna deck, changed at run time so that no driver counts
+  as a diode, ran once by hand on the chip GDS and marked nothing. It was not seen to fail on a bad
+  input, and ``make signoff`` does not run it.
+* Metal3 is filled to 35.32% in the core, 0.32% above the kit's minimum.
+* ``make signoff`` does not run the maximal deck (about 8.5 core-hours over the whole core).
+
+Release 1.0
+-----------
+
+Release 1.0 is the design at commit ``1864a2f``. Its RTL froze at commit ``02a3fc2`` with
+``LANES`` = 2, a die of 4,145 x 1,658 um and a core utilization of 52%. The ECO design is that RTL
+with ``eco/rtl.patch``, built as an ECO on the frozen routed core (``runs/late_change_eco.rst``).
+Later commits leave its layouts as they were. ``make chip-gds`` and ``make chip-eco-gds`` in fresh
+clones at ``8b37827`` and ``f509678`` gave byte-equal final DEFs of both cores and both chips and
+byte-equal Liberty views of the frozen core, and GDS files equal but for their header dates
+(``runs/fsc3_closure.rst``).
+
+Its four verdicts come from release 1.0's part of the ``make signoff`` run of
+``runs/release2_signoff.rst``, on commit ``d8eb3ae`` from a fresh clone with an empty build folder,
+and every figure equals that of the earlier run in ``runs/signoff_run.rst``:
+``fsc_core`` and ``fsc_core_eco`` SIGNOFF PASS, ``fsc_chip`` and ``fsc_chip_eco`` SIGNOFF OPEN on
+``routing`` ``top_layer`` alone, and every own check passing. Its release runs were not repeated.
+
+.. list-table:: Release runs (``signoff run --release``, on the build of the ``make signoff`` run on ``257b5a4``)
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+   * - ``fsc_core``
+     - SIGNOFF PASS, 30 checks passed
+   * - ``fsc_chip``
+     - SIGNOFF FAIL on routing (the open row below), 30 checks passed
+   * - ``fsc_core_eco``
+     - SIGNOFF PASS, 31 checks passed
+   * - ``fsc_chip_eco``
+     - SIGNOFF FAIL on routing (the open row below), 30 checks passed
+
+Closed in release 1.0:
+
+* the chip's DRC with the kit's main and extra rules, clean on both chips;
+* density at both levels, with fill in the core's own layout and Metal2 fill inside the I/O cells
+  (``runs/density_fill.rst``);
+* the chip's shift mode, timed with shift-mode views of the core;
+* current density at the chip, with every supply segment placed by ``scripts/em_check.py``;
+* the IR drop of both levels;
+* the late change, built as an ECO on the frozen core and signed off at the core.
+
+Open in release 1.0:
+
+* ``fsc_chip*:routing:top_layer`` in ``signoff/pending``. The routing check counts the chip's 55
+  signal ports, which are its bond pads on TopMetal2 as every pad ring needs, as signal nets above
+  Metal5. This is a fault of the command for a pad ring, so ``scripts/check_signal_layers.py``
+  stands in, and it finds every signal wire of both chips on Metal1 to Metal5. A release allows no
+  open item, so the chips fail under ``--release`` on that row alone.
+* ``fsc_chip_eco`` has no ``[frozen]`` table. The ECO chip's DEF is the frozen chip's, byte for
+  byte, and the frozen check refuses a start equal to the final layout.
+  ``scripts/check_unchanged.py`` holds the ECO chip's die, pins and placed cells to the frozen chip
+  instead, and the instance difference is bounded in ``fsc_core_eco``, where the change lies.
+* The thinnest hold margin is 37 ps at the fast corner, into a level memory's data input. It rests
+  on the kit's fast SRAM view, which is characterized at -55 C against -40 C for the cells.
+* The thinnest current-density margin is one TopVia2 cut at a west supply pad's joint, at 0.877 of
+  the kit's limit. The joints of the east and west supply pads have no cuts to the ring itself, so
+  their current reaches the ring through the straps. Release 2.0's chip adds those cuts.
+* The core's fill leaves pairs of strips under the kit's 0.42 um fill space where a fill polygon
+  splits at a neck. The kit's filler rules mark 81, 123, 40 and 18 pairs on Metal2 to Metal5 of the
+  frozen core and 81, 124, 40 and 17 on the ECO core (``runs/fsc3_fill_spacing.rst``). The sign-off
+  command does not run those rules, and release 1.0's layout is not changed.
+* Mutants that no bench run catches, at the chip: the image memory's read enable also raised on
+  each write to its second bank, and a constant bit of lane 0's SetSat bound. Neither changes an
+  output, for the reasons in ``runs/chip_survivors.rst``. The equivalence proof of the second
+  (``make lane-equiv``) gives no answer within its budget, so it fails and the mutant is not
+  proved. The test-mode bench ``tests/fsc_test_mode_tb.sv``, an extra bench of both chips, catches
+  the host clock mux's test input. An extra bench does not count at a release, where the figure
+  stays 27 of 30. The bars pass at both levels.
+* The ECO bench's margin after a record write (the write's line and the next 16 spans) is the
+  bench's own. The specification gives the cycles from a write, not how far ahead spans are
+  looked up.
+* The ECO's cells sit beside the registers that they feed, about 1,000 um from ``u_cache_ram``, so
+  the spare region beside that macro holds no cell, and the cache word's free bits stay 0.
