@@ -13,8 +13,8 @@ Release 2.0
 Release 2.0 is the three-lane derivative at commit ``d8eb3ae``. Its RTL froze at commit
 ``8e3face`` with ``LANES`` = 3, a die of 4,380 x 1,752 um (7,673,760 um2), a core of
 3,654.72 x 1,031.94 um (3,771,452 um2) and 51.9% utilization at floorplan, which are now the
-``die_area_um2`` goals of ``fsc3_chip`` and ``fsc3_core``. Later commits change documents, run
-records and the project's own checks, none of which ``make signoff`` builds from.
+``die_area_um2`` goals of ``fsc3_chip`` and ``fsc3_core``. Later commits change how ``signoff.mk``
+starts the derivative's whole runs, and documents, run records and own checks that no build reads.
 
 Its verdicts come from the ``make signoff`` run of ``runs/release2_signoff.rst``, whose
 derivative steps ran again on commit ``60c45e0`` with the same build:
