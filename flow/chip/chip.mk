@@ -37,9 +37,11 @@ CHIP_LOGS := $(CHIP_BUILD)/logs
 CHIP_REPORTS := $(CHIP_BUILD)/reports
 
 # Joints from the ring to the supply pads: cut pitch in um, and whether an
-# east or west joint gets cuts to the ring. The defaults are release 1.0's.
-CHIP_JOINT_VIA_PITCH ?= 2.5
-CHIP_JOINT_RING_VIAS ?= 0
+# east or west joint gets cuts to the ring. Release 1.0 had 2.5 um and no
+# cuts to the ring, so one TopVia2 cut of a west joint carried 0.877 of the
+# kit's limit; from release 1.1 the two-lane chip has the derivative's joints.
+CHIP_JOINT_VIA_PITCH ?= 2.0
+CHIP_JOINT_RING_VIAS ?= 1
 
 CHIP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CHIP_INPUTS)/config.mk CHIP_INPUTS=$(CHIP_INPUTS) \

@@ -152,8 +152,12 @@ $(CORE_RESULTS)/5_route.odb: $(CORE_STAMPS)/route.sum | $(CORE_RESULTS)/5_1_grt.
 # from the lower edge of one strap to the upper edge of the other, every 116 um
 # from 23.76 um above the core's lower edge. The fill keeps clear of them.
 CORE_FILL_RESERVE ?= 134:23.76:73.76:116:8
-# A variant's own fill passes (fill.py --activ, --dense), none by default
-CORE_FILL_ARGS ?=
+# Fill options of the two-lane core (fill.py --activ, --dense, --spaced)
+# Release 1.0 passed none. Its Metal2 to Metal5 strips, placed polygon by
+# polygon, then came within the kit's 0.42 um fill space of one another
+# (M2Fil.b to M5Fil.b of the maximal deck). From release 1.1 every such pass
+# leaves out the strips that come closer, as the derivative's do.
+CORE_FILL_ARGS ?= --spaced Metal2 --spaced Metal3 --spaced Metal4 --spaced Metal5
 define core_fill
 	$(CORE_TIME) fill python3 $(CORE_DIR)/fill.py --input $(1)/6_1_merged.gds --def $(1)/6_final.def \
 	  --top fsc_core --reserve $(CORE_FILL_RESERVE) $(CORE_FILL_ARGS) --cell-prefix fsc_core_ --output $(1)/6_final.gds \
