@@ -121,4 +121,6 @@ ci-own-cases:
 	@echo "The rules scaler failed on a file without tables, as it should"
 	$(MAKE) -f $(CI_MAKEFILE) --no-print-directory fsc3-seeds-case
 	$(MAKE) -f $(CI_MAKEFILE) --no-print-directory fill-drc-case
+	$(MAKE) -f $(CI_MAKEFILE) --no-print-directory filler-rules-case
+	$(MAKE) -f $(CI_MAKEFILE) --no-print-directory def-sections-case
 

@@ -11,97 +11,132 @@ SIGNOFF_IO_LEF = $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg
 SIGNOFF_CELL_LEF = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 SIGNOFF_PAD_LEFS = $(addprefix $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lef/,sg13g2_io.lef bondpad_70x70.lef)
 
-# Steps in order, each run on whatever the steps before it left. The frozen
-# core is built first; the frozen and the ECO chains then run side by side,
-# each with its own threads.
-SIGNOFF_ECO_THREADS ?= 4
-SIGNOFF_FIRST_STEPS = signoff-core-build
-SIGNOFF_FROZEN_STEPS = signoff-chip-build signoff-core-run signoff-chip-run \
-                signoff-scan-shift signoff-fourstate signoff-core-equiv \
-                signoff-die signoff-signal-layers signoff-ir-total signoff-em-core signoff-em-chip signoff-flat-timing
-SIGNOFF_ECO_STEPS = signoff-core-eco-build signoff-chip-eco-build signoff-core-eco-run signoff-chip-eco-run \
+# Steps
+# Each step is a target of its own below. make signoff runs them as a graph,
+# several at a time, and the order below comes from memory: the sign-off
+# command holds 11 to 15 GB for a core's whole run, and three core runs at
+# once would not fit in 47 GB. The core runs therefore go in two lanes of
+# three, and each release run follows the recorded run of its configuration,
+# whose figures it compares with the record.
+SIGNOFF_BUILD_STEPS = signoff-core-build signoff-chip-build signoff-core-eco-build signoff-chip-eco-build \
+                signoff-fsc3-core-build signoff-fsc3-chip-build
+SIGNOFF_FILLER_STEPS = signoff-filler-core signoff-filler-chip signoff-filler-core-eco signoff-filler-chip-eco \
+                signoff-fsc3-filler-core signoff-fsc3-filler-chip
+SIGNOFF_RUN_STEPS = signoff-core-recorded signoff-core-release signoff-chip-recorded signoff-chip-release \
+                signoff-core-eco-recorded signoff-core-eco-release signoff-chip-eco-recorded signoff-chip-eco-release \
+                signoff-fsc3-core-recorded signoff-fsc3-core-release signoff-fsc3-chip-recorded signoff-fsc3-chip-release
+SIGNOFF_OWN_STEPS = signoff-scan-shift signoff-fourstate signoff-core-equiv \
+                signoff-die signoff-signal-layers signoff-ir-total signoff-em-core signoff-em-chip signoff-flat-timing \
                 signoff-die-eco signoff-chip-eco-unchanged signoff-signal-layers-eco signoff-ir-total-eco \
-                signoff-em-core-eco signoff-em-chip-eco signoff-flat-timing-eco
-SIGNOFF_FSC3_THREADS ?= 4
-SIGNOFF_FSC3_RUN_THREADS ?= $(SIGNOFF_FSC3_THREADS)
-SIGNOFF_FSC3_BUILD_STEPS = signoff-fsc3-core-build signoff-fsc3-chip-build
-SIGNOFF_FSC3_CORE_STEPS = signoff-fsc3-core-run signoff-fsc3-scan-shift signoff-fsc3-fourstate signoff-fsc3-em-core
-SIGNOFF_FSC3_CHIP_STEPS = signoff-fsc3-chip-run signoff-fsc3-die signoff-fsc3-signal-layers signoff-fsc3-em-chip
-SIGNOFF_FSC3_LAST_STEPS = signoff-fsc3-ir-total signoff-fsc3-flat-timing
-SIGNOFF_FSC3_STEPS = $(SIGNOFF_FSC3_BUILD_STEPS) $(SIGNOFF_FSC3_CORE_STEPS) $(SIGNOFF_FSC3_CHIP_STEPS) \
-                     $(SIGNOFF_FSC3_LAST_STEPS)
-SIGNOFF_RELEASE1_STEPS = $(SIGNOFF_FIRST_STEPS) $(SIGNOFF_FROZEN_STEPS) $(SIGNOFF_ECO_STEPS)
-SIGNOFF_STEPS = $(SIGNOFF_RELEASE1_STEPS) $(SIGNOFF_FSC3_STEPS)
+                signoff-em-core-eco signoff-em-chip-eco signoff-flat-timing-eco \
+                signoff-fsc3-scan-shift signoff-fsc3-fourstate signoff-fsc3-em-core signoff-fsc3-die \
+                signoff-fsc3-signal-layers signoff-fsc3-em-chip signoff-fsc3-ir-total signoff-fsc3-flat-timing
+SIGNOFF_STEPS = $(SIGNOFF_BUILD_STEPS) $(SIGNOFF_FILLER_STEPS) $(SIGNOFF_RUN_STEPS) $(SIGNOFF_OWN_STEPS)
+SIGNOFF_FSC3_STEPS = $(filter signoff-fsc3-%,$(SIGNOFF_STEPS))
 
-.PHONY: signoff signoff-fsc3 own-checks own-checks-cases $(SIGNOFF_STEPS)
+# Threads of each step, the default for the rest
+# Two core runs and two chip runs at a time come to 16 threads.
+SIGNOFF_BUILD_THREADS ?= 6
+SIGNOFF_CORE_RUN_THREADS ?= 5
+SIGNOFF_CHIP_RUN_THREADS ?= 3
+SIGNOFF_STEP_THREADS = $(or $(if $(filter %-build,$(1)),$(SIGNOFF_BUILD_THREADS)),\
+  $(if $(filter signoff-core-recorded signoff-core-release signoff-core-eco-% signoff-fsc3-core-re%,$(1)),$(SIGNOFF_CORE_RUN_THREADS)),\
+  $(if $(filter %-recorded %-release,$(1)),$(SIGNOFF_CHIP_RUN_THREADS)),$(SIGNOFF_THREADS))
 
-# Run a list of steps with a thread count, log each, and write one verdict
-# line a step to a summary file
-define signoff_chain
-	for step in $(1); do \
-	  log=$(SIGNOFF_LOGS)/$$step.log; \
-	  echo "=== $$step, log in $$log"; start=$$(date +%s); \
-	  if $(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory $$step SIGNOFF_THREADS=$(2) > $$log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
-	  last=$$(grep -v '^make' $$log | grep . | tail -1 | cut -c1-150); \
-	  line=$$(printf '%-26s %-4s %6s s  %s' $$step $$verdict $$(( $$(date +%s) - start )) "$$last"); \
-	  echo "$$line" | tee -a $(3); \
-	done
+.PHONY: signoff signoff-fsc3 signoff-steps own-checks own-checks-cases $(SIGNOFF_STEPS)
+
+# Order of the steps
+SIGNOFF_VERDICTS = $(SIGNOFF_LOGS)/verdicts
+define signoff_after
+$(SIGNOFF_VERDICTS)/$(1).txt: $(foreach step,$(2),$(SIGNOFF_VERDICTS)/$(step).txt)
 endef
+SIGNOFF_AFTER = \
+  signoff-chip-build:signoff-core-build signoff-core-eco-build:signoff-core-build \
+  signoff-chip-eco-build:signoff-core-eco-build signoff-fsc3-chip-build:signoff-fsc3-core-build \
+  signoff-filler-core:signoff-core-build signoff-filler-chip:signoff-chip-build \
+  signoff-filler-core-eco:signoff-core-eco-build signoff-filler-chip-eco:signoff-chip-eco-build \
+  signoff-fsc3-filler-core:signoff-fsc3-core-build signoff-fsc3-filler-chip:signoff-fsc3-chip-build \
+  signoff-core-recorded:signoff-core-build signoff-core-release:signoff-core-recorded \
+  signoff-core-eco-recorded:signoff-core-eco-build signoff-core-eco-release:signoff-core-eco-recorded \
+  signoff-core-eco-release:signoff-core-release \
+  signoff-fsc3-core-recorded:signoff-fsc3-core-build signoff-fsc3-core-release:signoff-fsc3-core-recorded \
+  signoff-chip-recorded:signoff-chip-build signoff-chip-recorded:signoff-core-recorded \
+  signoff-chip-release:signoff-chip-recorded \
+  signoff-chip-eco-recorded:signoff-chip-eco-build signoff-chip-eco-recorded:signoff-core-eco-recorded \
+  signoff-chip-eco-release:signoff-chip-eco-recorded \
+  signoff-fsc3-chip-recorded:signoff-fsc3-chip-build signoff-fsc3-chip-recorded:signoff-fsc3-core-recorded \
+  signoff-fsc3-chip-release:signoff-fsc3-chip-recorded \
+  signoff-scan-shift:signoff-core-build signoff-fourstate:signoff-core-build signoff-core-equiv:signoff-core-build \
+  signoff-die:signoff-chip-build signoff-signal-layers:signoff-chip-build \
+  signoff-em-core:signoff-core-recorded signoff-em-chip:signoff-chip-recorded \
+  signoff-ir-total:signoff-core-recorded signoff-ir-total:signoff-chip-recorded \
+  signoff-flat-timing:signoff-core-recorded signoff-flat-timing:signoff-chip-recorded \
+  signoff-die-eco:signoff-chip-eco-build signoff-chip-eco-unchanged:signoff-chip-eco-build \
+  signoff-chip-eco-unchanged:signoff-chip-build signoff-signal-layers-eco:signoff-chip-eco-build \
+  signoff-em-core-eco:signoff-core-eco-recorded signoff-em-chip-eco:signoff-chip-eco-recorded \
+  signoff-ir-total-eco:signoff-core-eco-recorded signoff-ir-total-eco:signoff-chip-eco-recorded \
+  signoff-flat-timing-eco:signoff-core-eco-recorded signoff-flat-timing-eco:signoff-chip-eco-recorded \
+  signoff-fsc3-scan-shift:signoff-fsc3-core-build signoff-fsc3-fourstate:signoff-fsc3-core-build \
+  signoff-fsc3-die:signoff-fsc3-chip-build signoff-fsc3-signal-layers:signoff-fsc3-chip-build \
+  signoff-fsc3-em-core:signoff-fsc3-core-recorded signoff-fsc3-em-chip:signoff-fsc3-chip-recorded \
+  signoff-fsc3-ir-total:signoff-fsc3-core-recorded signoff-fsc3-ir-total:signoff-fsc3-chip-recorded \
+  signoff-fsc3-flat-timing:signoff-fsc3-core-recorded signoff-fsc3-flat-timing:signoff-fsc3-chip-recorded
+# The derivative's core runs take the second lane after the ECO core's
+# recorded run, unless the derivative's steps run alone
+ifeq ($(SIGNOFF_FSC3_ALONE),)
+SIGNOFF_AFTER += signoff-fsc3-core-recorded:signoff-core-eco-recorded
+endif
+$(foreach pair,$(SIGNOFF_AFTER),$(eval $(call signoff_after,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
+
+# Run one step and write its verdict line
+# A step that fails still writes its line and ends without error, so that
+# the steps after it run and the summary lists every verdict. The step's own
+# make runs one job at a time, since the flow's stages must not overlap.
+$(SIGNOFF_VERDICTS)/%.txt:
+	@mkdir -p $(@D)
+	@log=$(SIGNOFF_LOGS)/$*.log; threads=$(call SIGNOFF_STEP_THREADS,$*); \
+	echo "=== $$(date -u +%H:%M:%S) $* with $$threads threads, log in $$log"; start=$$(date +%s); \
+	if $(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory -j 1 $* SIGNOFF_THREADS=$$threads > $$log 2>&1; \
+	then verdict=PASS; else verdict=FAIL; fi; \
+	last=$$(grep -v '^make' $$log | grep . | tail -1 | cut -c1-150); \
+	printf '%-26s %-4s %6s s  %s\n' $* $$verdict $$(( $$(date +%s) - start )) "$$last" | tee $@
+
+signoff-steps: $(foreach step,$(SIGNOFF_RUN_LIST),$(SIGNOFF_VERDICTS)/$(step).txt)
 
 # Check a summary: one verdict a step, and no step failed
 # Arguments: summary file, step list.
 define signoff_verdict
 	test $$(wc -l < $(1)) -eq $(words $(2)) || { \
 	  echo "SIGNOFF STEPS FAILED: $$(wc -l < $(1)) verdicts for $(words $(2)) steps"; exit 1; }; \
-	if grep -q '^[^ ]* *FAIL' $(1); then \
-	  echo "SIGNOFF STEPS FAILED: $$(grep '^[^ ]* *FAIL' $(1) | cut -d' ' -f1 | tr '\n' ' ')"; exit 1; fi; \
+	if grep -q '^[^ ]* *\(FAIL\|MISSING\)' $(1); then \
+	  echo "SIGNOFF STEPS FAILED: $$(grep '^[^ ]* *\(FAIL\|MISSING\)' $(1) | cut -d' ' -f1 | tr '\n' ' ')"; exit 1; fi; \
 	echo "SIGNOFF STEPS PASSED"
 endef
 
-# Run every step and sum up their verdicts at the end
-# The derivative's builds run beside release 1.0's chains from the start,
-# since they share no build folder. Its whole runs wait for release 1.0's:
-# with a whole run of each release at once, one run ran out of memory.
-signoff:
+# Run a list of steps as a graph and sum up their verdicts at the end
+# Arguments: step list, summary file, extra make arguments.
+SIGNOFF_JOBS ?= 6
+define signoff_graph
 	@mkdir -p $(SIGNOFF_LOGS)
-	@rm -f $(SIGNOFF_LOGS)/summary*.txt
+	@rm -rf $(SIGNOFF_VERDICTS) $(2)
 	@begin=$$(date +%s); \
-	( $(call signoff_chain,$(SIGNOFF_FSC3_BUILD_STEPS),$(SIGNOFF_FSC3_THREADS),$(SIGNOFF_LOGS)/summary_fsc3_build.txt) ) & fsc3=$$!; \
-	$(call signoff_chain,$(SIGNOFF_FIRST_STEPS),$(SIGNOFF_THREADS),$(SIGNOFF_LOGS)/summary_first.txt); \
-	( $(call signoff_chain,$(SIGNOFF_ECO_STEPS),$(SIGNOFF_ECO_THREADS),$(SIGNOFF_LOGS)/summary_eco.txt) ) & eco=$$!; \
-	$(call signoff_chain,$(SIGNOFF_FROZEN_STEPS),$(SIGNOFF_THREADS),$(SIGNOFF_LOGS)/summary_frozen.txt); \
-	wait $$eco; wait $$fsc3; \
-	echo "=== Release 1.0's steps ended after $$(( $$(date +%s) - begin )) s"; \
-	$(call signoff_fsc3_runs); \
-	cat $(SIGNOFF_LOGS)/summary_first.txt $(SIGNOFF_LOGS)/summary_frozen.txt $(SIGNOFF_LOGS)/summary_eco.txt \
-	  $(SIGNOFF_LOGS)/summary_fsc3_build.txt $(SIGNOFF_LOGS)/summary_fsc3_core.txt \
-	  $(SIGNOFF_LOGS)/summary_fsc3_chip.txt $(SIGNOFF_LOGS)/summary_fsc3_last.txt > $(SIGNOFF_LOGS)/summary.txt; \
+	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-steps \
+	  SIGNOFF_RUN_LIST="$(1)" $(3); \
+	for step in $(1); do \
+	  cat $(SIGNOFF_VERDICTS)/$$step.txt 2>/dev/null || printf '%-26s %-4s\n' $$step MISSING; \
+	done > $(2); \
 	echo "=== Sign-off took $$(( $$(date +%s) - begin )) s"; \
-	cat $(SIGNOFF_LOGS)/summary.txt; \
-	$(call signoff_verdict,$(SIGNOFF_LOGS)/summary.txt,$(SIGNOFF_STEPS))
-
-# The derivative's whole runs, alone on the machine and with their own
-# thread count, the core first, so that the chip's run finds
-# the core's own DRC of the same layout and need not look inside it, then the
-# checks that need both
-define signoff_fsc3_runs
-	$(call signoff_chain,$(SIGNOFF_FSC3_CORE_STEPS),$(SIGNOFF_FSC3_RUN_THREADS),$(SIGNOFF_LOGS)/summary_fsc3_core.txt); \
-	$(call signoff_chain,$(SIGNOFF_FSC3_CHIP_STEPS),$(SIGNOFF_FSC3_RUN_THREADS),$(SIGNOFF_LOGS)/summary_fsc3_chip.txt); \
-	$(call signoff_chain,$(SIGNOFF_FSC3_LAST_STEPS),$(SIGNOFF_FSC3_RUN_THREADS),$(SIGNOFF_LOGS)/summary_fsc3_last.txt)
+	cat $(2); \
+	$(call signoff_verdict,$(2),$(1))
 endef
 
-# Run the derivative's chain alone
+# Build every level of both releases, run every whole run and own check
+signoff:
+	$(call signoff_graph,$(SIGNOFF_STEPS),$(SIGNOFF_LOGS)/summary.txt)
+
+# Run the derivative's steps alone
 signoff-fsc3:
-	@mkdir -p $(SIGNOFF_LOGS)
-	@rm -f $(SIGNOFF_LOGS)/summary_fsc3*.txt
-	@begin=$$(date +%s); \
-	$(call signoff_chain,$(SIGNOFF_FSC3_BUILD_STEPS),$(SIGNOFF_FSC3_THREADS),$(SIGNOFF_LOGS)/summary_fsc3_build.txt); \
-	$(call signoff_fsc3_runs); \
-	cat $(SIGNOFF_LOGS)/summary_fsc3_build.txt $(SIGNOFF_LOGS)/summary_fsc3_core.txt \
-	  $(SIGNOFF_LOGS)/summary_fsc3_chip.txt $(SIGNOFF_LOGS)/summary_fsc3_last.txt > $(SIGNOFF_LOGS)/summary_fsc3.txt; \
-	echo "=== Sign-off of the derivative took $$(( $$(date +%s) - begin )) s"; \
-	cat $(SIGNOFF_LOGS)/summary_fsc3.txt; \
-	$(call signoff_verdict,$(SIGNOFF_LOGS)/summary_fsc3.txt,$(SIGNOFF_FSC3_STEPS))
+	$(call signoff_graph,$(SIGNOFF_FSC3_STEPS),$(SIGNOFF_LOGS)/summary_fsc3.txt,SIGNOFF_FSC3_ALONE=1)
 
 # Build the core to GDS
 signoff-core-build:
@@ -127,11 +162,37 @@ define signoff_level
 	@echo "$(1): SIGNOFF PASS"
 endef
 
-signoff-core-run:
+# Each level runs twice: the recorded run into build/signoff/NAME, which the
+# own checks read, and then the release run into build/signoff/NAME_release,
+# which compares its figures with the record. make signoff starts them as
+# steps of their own; a level's -run target runs both, one after the other.
+define signoff_pair
+	@status=0; \
+	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory $(1)-recorded || status=1; \
+	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory $(1)-release || status=1; \
+	exit $$status
+endef
+
+.PHONY: signoff-core-recorded signoff-core-release signoff-chip-recorded signoff-chip-release \
+        signoff-core-eco-recorded signoff-core-eco-release signoff-chip-eco-recorded signoff-chip-eco-release
+
+signoff-core-recorded:
 	$(call signoff_level,fsc_core)
 
-signoff-chip-run:
+signoff-core-release:
+	$(call signoff_release,fsc_core)
+
+signoff-chip-recorded:
 	$(call signoff_level,fsc_chip)
+
+signoff-chip-release:
+	$(call signoff_release,fsc_chip)
+
+signoff-core-run:
+	$(call signoff_pair,signoff-core)
+
+signoff-chip-run:
+	$(call signoff_pair,signoff-chip)
 
 # The late change: the patched core on the frozen database, its resynthesized
 # RTL for the equivalence proof, and the chip rebuilt around it
@@ -144,11 +205,56 @@ signoff-chip-eco-build:
 	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory chip-eco-gds CHIP_THREADS=$(SIGNOFF_THREADS)
 	@echo "Chip with the late change built to GDS"
 
-signoff-core-eco-run:
+signoff-core-eco-recorded:
 	$(call signoff_level,fsc_core_eco)
 
-signoff-chip-eco-run:
+signoff-core-eco-release:
+	$(call signoff_release,fsc_core_eco)
+
+signoff-chip-eco-recorded:
 	$(call signoff_level,fsc_chip_eco)
+
+signoff-chip-eco-release:
+	$(call signoff_release,fsc_chip_eco)
+
+signoff-core-eco-run:
+	$(call signoff_pair,signoff-core-eco)
+
+signoff-chip-eco-run:
+	$(call signoff_pair,signoff-chip-eco)
+
+# Filler rules of the kit's maximal deck, on every core and chip layout
+# The sign-off command runs the maximal deck without its filler rules. Those
+# rules read only the fill layers, TRANS and PWell:block, so the deck runs on
+# these layers alone over the whole layout in one window, in a minute or two,
+# and any marker fails the step.
+SIGNOFF_FILLER_LAYERS = 1/22,5/22,8/22,10/22,30/22,50/22,67/22,126/22,134/22,26/0,46/21
+SIGNOFF_FILLER_TIMEOUT ?= 1800
+define signoff_filler
+	python3 scripts/drc_tiles.py $(1) $(2) --out build/own/filler/$(3) --window 5000 --jobs 1 --threads 1 \
+	  --timeout $(SIGNOFF_FILLER_TIMEOUT) --define fillerRules=true --layers $(SIGNOFF_FILLER_LAYERS) --zero '.*'
+endef
+
+.PHONY: signoff-filler-core signoff-filler-chip signoff-filler-core-eco signoff-filler-chip-eco \
+        signoff-fsc3-filler-core signoff-fsc3-filler-chip
+
+signoff-filler-core:
+	$(call signoff_filler,$(SIGNOFF_CORE_RESULTS)/6_final.gds,fsc_core,fsc_core)
+
+signoff-filler-chip:
+	$(call signoff_filler,build/chip/fsc_chip.gds,fsc_chip,fsc_chip)
+
+signoff-filler-core-eco:
+	$(call signoff_filler,$(SIGNOFF_ECO_CORE_RESULTS)/6_final.gds,fsc_core,fsc_core_eco)
+
+signoff-filler-chip-eco:
+	$(call signoff_filler,build/chip_eco/fsc_chip.gds,fsc_chip,fsc_chip_eco)
+
+signoff-fsc3-filler-core:
+	$(call signoff_filler,$(SIGNOFF_FSC3_CORE_RESULTS)/6_final.gds,fsc_core,fsc3_core)
+
+signoff-fsc3-filler-chip:
+	$(call signoff_filler,build/fsc3_chip/fsc_chip.gds,fsc_chip,fsc3_chip)
 
 # Simulations and the equivalence proof
 signoff-scan-shift:
@@ -220,10 +326,9 @@ signoff-fsc3-chip-build:
 	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory fsc3-chip-route fsc3-chip-gds CHIP_THREADS=$(SIGNOFF_THREADS)
 	@echo "Derivative chip built to GDS"
 
-# Release runs of release 2.0
-# The command refuses --record with --release, so each level of the
-# derivative runs twice: the recorded run into build/signoff/NAME, which the
-# own checks read, and the release run into build/signoff/NAME_release.
+# Release runs
+# The command refuses --record with --release, so the release run goes to
+# a folder of its own.
 define signoff_release
 	@mkdir -p $(SIGNOFF_LOGS)
 	@echo "signoff run signoff/$(1).toml --release, whole, log in $(SIGNOFF_LOGS)/$(1).release.log"
@@ -235,8 +340,6 @@ define signoff_release
 	  echo "$$verdict" | grep -q '^SIGNOFF PASS' || { echo "$(1) release: $$verdict, not released"; exit 1; }
 	@echo "$(1) release: SIGNOFF PASS"
 endef
-
-SIGNOFF_HALF_THREADS = $$(( ($(SIGNOFF_THREADS) + 1) / 2 ))
 
 .PHONY: signoff-fsc3-core-recorded signoff-fsc3-core-release signoff-fsc3-chip-recorded signoff-fsc3-chip-release
 
@@ -252,20 +355,11 @@ signoff-fsc3-chip-recorded:
 signoff-fsc3-chip-release:
 	$(call signoff_release,fsc3_chip)
 
-# Run the core's two runs one after the other: two at once ran out of memory
-# (47 GB), and the second was killed. The chip's two runs fit side by side.
 signoff-fsc3-core-run:
-	@status=0; \
-	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory signoff-fsc3-core-recorded || status=1; \
-	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory signoff-fsc3-core-release || status=1; \
-	exit $$status
+	$(call signoff_pair,signoff-fsc3-core)
 
 signoff-fsc3-chip-run:
-	@status=0; \
-	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory signoff-fsc3-chip-recorded SIGNOFF_THREADS=$(SIGNOFF_HALF_THREADS) & recorded=$$!; \
-	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory signoff-fsc3-chip-release SIGNOFF_THREADS=$(SIGNOFF_HALF_THREADS) || status=1; \
-	wait $$recorded || status=1; \
-	exit $$status
+	$(call signoff_pair,signoff-fsc3-chip)
 
 signoff-fsc3-scan-shift:
 	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory scan-shift SCAN_THREADS=$(SIGNOFF_THREADS) \
@@ -351,3 +445,24 @@ own-checks-cases:
 	  || { echo "CASE FAIL: flat_timing_host_late missed setup elsewhere than on the host inputs"; exit 1; }
 	@echo "CASE PASS: flat_timing_host_late missed setup on the host inputs"
 	@echo "OWN CHECK CASES PASSED"
+
+# Show that the filler-rule step fails on a fill pair under the fill space,
+# on a deck that writes no report and on a run that does not finish
+FILLER_CASE_GDS = tests/cases/drc_tiles_fill_space.gds
+.PHONY: filler-rules-case
+filler-rules-case:
+	$(call own_case,filler_rules_fill_space,\
+	  python3 scripts/drc_tiles.py $(FILLER_CASE_GDS) drc_tiles_case --out $(OWN_CASES)/filler_fill_space --window 5000 \
+	    --jobs 1 --define fillerRules=true --layers $(SIGNOFF_FILLER_LAYERS) --zero '.*',\
+	  drc_tiles: FAIL M3Fil.b has 1 markers)
+	@if python3 scripts/drc_tiles.py $(FILLER_CASE_GDS) drc_tiles_case --out $(OWN_CASES)/filler_no_report --window 5000 \
+	     --jobs 1 --deck tests/cases/drc_tiles_no_report.drc --zero '.*' > $(OWN_CASES)/filler_no_report.log 2>&1; then \
+	  cat $(OWN_CASES)/filler_no_report.log; echo "CASE FAIL: filler_no_report passed a run without a report"; exit 1; fi
+	@grep -x 'drc_tiles: FAIL tile_000 no report' $(OWN_CASES)/filler_no_report.log | head -1
+	@echo "CASE PASS: filler_no_report failed on the missing report"
+	@if python3 scripts/drc_tiles.py $(FILLER_CASE_GDS) drc_tiles_case --out $(OWN_CASES)/filler_timeout --window 5000 \
+	     --jobs 1 --timeout 1 --define fillerRules=true --layers $(SIGNOFF_FILLER_LAYERS) --zero '.*' \
+	     > $(OWN_CASES)/filler_timeout.log 2>&1; then \
+	  cat $(OWN_CASES)/filler_timeout.log; echo "CASE FAIL: filler_timeout passed a run that did not finish"; exit 1; fi
+	@grep -x 'drc_tiles: FAIL tile_000 not finished after 1 s' $(OWN_CASES)/filler_timeout.log | head -1
+	@echo "CASE PASS: filler_timeout failed on the unfinished run"

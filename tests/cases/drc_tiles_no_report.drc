@@ -1,0 +1,1 @@
+# Deck that checks nothing and writes no report
