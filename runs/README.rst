@@ -184,6 +184,8 @@ Records
   not closed, and its failing case.
 * :doc:`fsc3_fill_spacing`: fill strips under the kit's fill space in the derivative's core, the
   fix, and the kit's maximal deck over the whole core.
+* :doc:`fill_parasitics`: why the sign-off parasitics hold no fill, the fill's measured distance to
+  the metal, and an estimate of what grounded fill costs each core's worst setup paths.
 
 ``signoff.csv`` holds the main figures of the six configurations' whole runs in the ``make
 signoff`` run, written by the sign-off command's ``--record``. ``fsc_chip.png`` and ``fsc_core.png`` are drawn from the final GDS by
