@@ -13,11 +13,14 @@ SIGNOFF_PAD_LEFS = $(addprefix $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-s
 
 # Steps
 # Each step is a target of its own below. make signoff runs them as a graph,
-# several at a time, and the order below comes from memory: the sign-off
-# command holds 11 to 15 GB for a core's whole run, and three core runs at
-# once would not fit in 47 GB. The core runs therefore go in two lanes of
-# three, and each release run follows the recorded run of its configuration,
-# whose figures it compares with the record.
+# several at a time, and the order below comes from memory. The sign-off
+# command holds 11 to 15 GB for a core's whole run and 4 GB for a chip's,
+# and its tools up to 5 GB more; two core runs and two chip runs at once
+# came to 46.6 GB of the machine's 47. The core runs therefore go in two
+# lanes of three, the chip runs one at a time until the second lane's last
+# run, and each release run follows the recorded run of its configuration,
+# whose figures it compares with the record. A chip's runs also follow its
+# core's recorded run, whose DRC of the core they take.
 SIGNOFF_BUILD_STEPS = signoff-core-build signoff-chip-build signoff-core-eco-build signoff-chip-eco-build \
                 signoff-fsc3-core-build signoff-fsc3-chip-build
 SIGNOFF_FILLER_STEPS = signoff-filler-core signoff-filler-chip signoff-filler-core-eco signoff-filler-chip-eco \
@@ -35,10 +38,10 @@ SIGNOFF_STEPS = $(SIGNOFF_BUILD_STEPS) $(SIGNOFF_FILLER_STEPS) $(SIGNOFF_RUN_STE
 SIGNOFF_FSC3_STEPS = $(filter signoff-fsc3-%,$(SIGNOFF_STEPS))
 
 # Threads of each step, the default for the rest
-# Two core runs and two chip runs at a time come to 16 threads.
+# Two core runs and one chip run at a time come to 14 threads.
 SIGNOFF_BUILD_THREADS ?= 6
 SIGNOFF_CORE_RUN_THREADS ?= 5
-SIGNOFF_CHIP_RUN_THREADS ?= 3
+SIGNOFF_CHIP_RUN_THREADS ?= 4
 SIGNOFF_STEP_THREADS = $(or $(if $(filter %-build,$(1)),$(SIGNOFF_BUILD_THREADS)),\
   $(if $(filter signoff-core-recorded signoff-core-release signoff-core-eco-% signoff-fsc3-core-re%,$(1)),$(SIGNOFF_CORE_RUN_THREADS)),\
   $(if $(filter %-recorded %-release,$(1)),$(SIGNOFF_CHIP_RUN_THREADS)),$(SIGNOFF_THREADS))
@@ -61,9 +64,10 @@ SIGNOFF_AFTER = \
   signoff-core-eco-release:signoff-core-release \
   signoff-fsc3-core-recorded:signoff-fsc3-core-build signoff-fsc3-core-release:signoff-fsc3-core-recorded \
   signoff-chip-recorded:signoff-chip-build signoff-chip-recorded:signoff-core-recorded \
-  signoff-chip-release:signoff-chip-recorded \
   signoff-chip-eco-recorded:signoff-chip-eco-build signoff-chip-eco-recorded:signoff-core-eco-recorded \
-  signoff-chip-eco-release:signoff-chip-eco-recorded \
+  signoff-chip-eco-recorded:signoff-chip-recorded \
+  signoff-chip-release:signoff-chip-recorded signoff-chip-release:signoff-chip-eco-recorded \
+  signoff-chip-eco-release:signoff-chip-eco-recorded signoff-chip-eco-release:signoff-chip-release \
   signoff-fsc3-chip-recorded:signoff-fsc3-chip-build signoff-fsc3-chip-recorded:signoff-fsc3-core-recorded \
   signoff-fsc3-chip-release:signoff-fsc3-chip-recorded \
   signoff-scan-shift:signoff-core-build signoff-fourstate:signoff-core-build signoff-core-equiv:signoff-core-build \
@@ -84,7 +88,7 @@ SIGNOFF_AFTER = \
 # The derivative's core runs take the second lane after the ECO core's
 # recorded run, unless the derivative's steps run alone
 ifeq ($(SIGNOFF_FSC3_ALONE),)
-SIGNOFF_AFTER += signoff-fsc3-core-recorded:signoff-core-eco-recorded
+SIGNOFF_AFTER += signoff-fsc3-core-recorded:signoff-core-eco-recorded signoff-fsc3-chip-recorded:signoff-chip-release
 endif
 $(foreach pair,$(SIGNOFF_AFTER),$(eval $(call signoff_after,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
 
