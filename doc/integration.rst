@@ -2,12 +2,13 @@ Humenne-FSC integration notes
 =============================
 
 ``fsc_chip`` is a 71-pad IHP SG13G2 die around one hardened partition, ``fsc_core``, which holds all
-of the logic and the nine SRAMs. Two releases are built from this repository. Release 1.0 has two
+of the logic and the nine SRAMs. Two releases are built from this repository. Release 1.1 has two
 compositing lanes on a die of 4,145 x 1,658 um, and comes as the frozen design and the ECO design,
-which carries the late change (see the specification's "Late change" section). The three-lane
-derivative, which becomes release 2.0, carries the late change as well and places a three-lane core
-on a die of 4,380 x 1,752 um. It keeps release 1.0's package, pinout, pad order, clocks, modes and
-constraints. These notes are for you if you place either die in a package and on a board, or reuse
+which carries the late change (see the specification's "Late change" section). It is release 1.0
+with the fill and the supply pads' joints fixed, so its netlists, placement, pins and timing are
+release 1.0's. Release 2.0, the three-lane derivative, carries the late change as well and places
+a three-lane core on a die of 4,380 x 1,752 um. It keeps the two-lane release's package, pinout,
+pad order, clocks, modes and constraints. These notes are for you if you place either die in a package and on a board, or reuse
 its ``fsc_core`` in another die. The behaviour at the ports is in :doc:`interface` and the design
 itself in :doc:`specification`.
 
@@ -25,17 +26,17 @@ whole sign-off run of each level.
      - Database
      - Built by
    * - ``build/handoff/frozen``
-     - 1.0
+     - 1.1
      - the frozen design
-     - ``make signoff-core-build signoff-chip-build signoff-core-run signoff-chip-run``
+     - ``make signoff-core-build signoff-chip-build signoff-core-recorded signoff-chip-recorded``
    * - ``build/handoff/eco``
-     - 1.0
+     - 1.1
      - the frozen design with the late change
-     - ``make signoff-core-eco-build signoff-chip-eco-build signoff-core-eco-run signoff-chip-eco-run``
+     - ``make signoff-core-eco-build signoff-chip-eco-build signoff-core-eco-recorded signoff-chip-eco-recorded``
    * - ``build/handoff/fsc3``
      - 2.0
      - the three-lane derivative, whose core is the timing ECO's result
-     - ``make signoff-fsc3-core-build signoff-fsc3-chip-build signoff-fsc3-core-run signoff-fsc3-chip-run``
+     - ``make signoff-fsc3-core-build signoff-fsc3-chip-build signoff-fsc3-core-recorded signoff-fsc3-chip-recorded``
 
 The ECO is made on the frozen core's routed database, so build the frozen database first.
 ``make signoff`` builds all three. Note that each chip's sign-off run ends the make call with an
@@ -174,7 +175,7 @@ What the views rest on
 
 The core's LEF and Liberty views are abstracts. Each Liberty view was written in a session with one
 corner loaded, from an SDC without the slow library's driving cells, so the fast view carries fast
-clock-to-output times. Release 1.0's views rest on the flow's single extraction, which it stores
+clock-to-output times. The two-lane views rest on the flow's single extraction, which it stores
 under the three corner names. The derivative's core is extracted at each corner with the capacitance
 scaled by 1.12 at the slow corner and by 0.88 at the fast, and each of its views rests on its own
 corner's extraction. The views carry timing arcs and checks but no power. Anything you time at the
@@ -183,12 +184,15 @@ the core draw no current.
 
 The SPEF files come from the sign-off runs, which extract with the kit's RC rules and scale each
 corner. Their names match the hand-off netlists. The flow's own ``6_final_CORNER.spef`` files are not
-handed off.
+handed off. The density fill is drawn into the GDS after routing, so neither the SPEF files nor any
+timing view includes it. Taken as grounded metal, the fill would cost the two-lane cores up to
+0.48 ns on one path and leave +0.17 ns of setup, and release 2.0's thinnest input path would miss
+by 0.038 ns (``runs/fill_parasitics.rst``). Floating fill adds less than that bound.
 
 Every timing figure in ``timing/`` is measured on the full netlists of both levels, not on the
 abstract. The kit's fast SRAM view is at -55 C while the cells and pads are at -40 C. At the fast
 corner the SRAMs are therefore timed colder than the rest of the die, and the figures of paths into
-or out of an SRAM are estimates. On release 1.0's frozen database the worst fast-corner hold path
+or out of an SRAM are estimates. On the two-lane frozen database the worst fast-corner hold path
 ends at an SRAM data input.
 
 Timing the chip on the core's views
@@ -285,15 +289,18 @@ whole runs, not early ones.
 The IR drop of both levels is computed at the typical corner, with the SRAMs' typical Liberty for
 their power, so every IR figure is an estimate. The core's abstract carries no power, so the chip's
 run counts the core with the power of the core's own sign-off run, as the chip run's notes say. That
-is 118 mW for release 1.0 and 134.1 mW for the derivative in the runs below.
+is 118 mW for release 1.1 and 134.1 mW for the derivative in the runs below.
 
 Status of the views
 -------------------
 
-The views of both releases were made by ``make -j 4 handoff`` on 21 December 2026 at 21:43 to 21:46
-UTC, in the clone and build of the ``make signoff`` run recorded in ``runs/release2_signoff.rst``
-(commit ``60c45e0``, layouts built on ``d8eb3ae``). ``build/handoff/frozen``, ``build/handoff/eco``
-and ``build/handoff/fsc3`` each hold 38 views and their ``SHA256SUMS``. The ECO's chip views come
+Release 1.1's views were made by ``make -j 2 handoff-frozen handoff-eco`` on 22 December 2026 at
+00:38 to 00:41 UTC, in the working build whose whole runs ``runs/release11_layout.rst`` records
+(layouts built on ``6b953ef``). Release 2.0's views were made by ``make -j 4 handoff`` on 21 December
+2026 at 21:43 to 21:46 UTC, in the clone and build of the ``make signoff`` run recorded in
+``runs/release2_signoff.rst`` (commit ``60c45e0``, layouts built on ``d8eb3ae``).
+``build/handoff/frozen``, ``build/handoff/eco`` and ``build/handoff/fsc3`` each hold 38 views and
+their ``SHA256SUMS``. The ECO's chip views come
 from the chip rebuilt around the patched core, whose DEF is the frozen chip's. In that run
 ``fsc3_core`` gives SIGNOFF PASS and ``fsc3_chip`` SIGNOFF OPEN on the rows that ``signoff/pending``
 lists. The flat timing and IR figures below equal those of the run's own checks.
@@ -343,6 +350,26 @@ at an SRAM.
      - 1.159
      - 1.188
 
+Release 1.1's views give the same flat timing as release 1.0's: func setup +0.340 ns at the slow
+corner and hold +0.037 ns at the fast (+0.038 ns for the ECO design), shift setup +17.692 ns and
+hold +0.037 ns. Its joints lower the chip's drop.
+
+.. list-table:: Release 1.1, static IR drop at the typical corner (``ir/``), percent of the supply
+   :header-rows: 1
+
+   * - Rail
+     - Core
+     - Chip
+     - Both levels (at most 3%)
+   * - ``VDD``
+     - 0.044
+     - 0.757
+     - 0.801
+   * - ``VSS``
+     - 0.038
+     - 0.997
+     - 1.035
+
 The four steps above were also run by hand on these views, one session per mode and corner, and gave
 the derivative chip's sign-off figures: +0.373 ns setup (func, slow) and +0.335 ns hold (shift,
 slow). That session is not part of ``make handoff``.
@@ -385,6 +412,6 @@ With ``test_mode`` and ``scan_en`` at 1, every flip-flop is in one of eight chai
 ``clk`` (the test clock muxes route ``clk`` to the host, engine and ring domains). Chain ``i``
 enters on ``host_data[i]`` and leaves on ``eng_data[i]``. Chain lengths and their lockup latches are
 listed by the flow in ``scan_chains.rpt`` of the core's reports, under
-``build/core/reports/ihp-sg13g2/fsc_core/base`` for release 1.0 and
+``build/core/reports/ihp-sg13g2/fsc_core/base`` for release 1.1 and
 ``build/fsc3_core/reports/ihp-sg13g2/fsc_core/base`` for the derivative. Shift at
 25 MHz or slower with ``rst_n`` held high.

@@ -1147,7 +1147,10 @@ adds Activ and fills Metal2 closer (``fill.py --activ --dense Metal2``). Activ f
 of 1 to 4.5 um go where no cell or macro stands, clear of GatPoly, contacts, N-well and the
 other layers that the kit's AFil rules name. The Metal2 passes keep 0.43 um between fill shapes,
 go down to 1 um squares, and drop any shape that ends up closer than that to another. The kit's
-global minimum is 35% on both layers.
+global minimum is 35% on both layers. Metal3 to Metal5 keep the two-lane pattern, whose strips are
+placed polygon by polygon, and drop every strip that comes within 0.5 um of another
+(``--spaced``), so that no pair falls under the kit's fill space of 0.42 um. The two-lane cores
+are filled the same way on Metal2 to Metal5 from release 1.1.
 
 Chip supply joints
 ~~~~~~~~~~~~~~~~~~
@@ -1155,8 +1158,9 @@ Chip supply joints
 The derivative's core draws more current than the two-lane release's, and close to nine tenths of
 it enters through the east and west supply pads. The joints from those pads to the power ring
 therefore also have TopVia2 cuts to the ring itself, and every joint's cuts stand 2.0 um apart,
-against 2.5 um in the two-lane chip (``CHIP_JOINT_RING_VIAS``, ``CHIP_JOINT_VIA_PITCH``). The kit's
-TopVia2 cuts are 0.9 um with 1.06 um between them.
+against 2.5 um in release 1.0's chip (``CHIP_JOINT_RING_VIAS``, ``CHIP_JOINT_VIA_PITCH``). The kit's
+TopVia2 cuts are 0.9 um with 1.06 um between them. The two-lane chip has the same joints from
+release 1.1.
 
 RTL freeze
 ~~~~~~~~~~

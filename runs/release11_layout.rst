@@ -325,7 +325,60 @@ change of this size moves them by 1.2 points at most.
 The arithmetic of the last two columns was run by hand on the logs named above on 2026-12-21. It
 is no prediction of a changed layout: strips move into the space that a coarser grid leaves.
 
-JOINTS_PLACEHOLDER
+Supply joints
+-------------
+
+Release 1.0's ``flow/chip/pad_joints.tcl`` looked up the straps that cross the ring after drawing a
+pad's joints, so each joint's own TopMetal2 counted as a strap and no east or west joint got cuts to
+the ring. Their current reached the ring through the one joint that overlaps a strap of the same
+net, and one TopVia2 cut of the west VSS pad carried 0.877 of the kit's limit. Release 2.0's chip
+fixed this with ``CHIP_JOINT_RING_VIAS=1`` and ``CHIP_JOINT_VIA_PITCH=2.0``, and these are now the
+defaults of ``flow/chip/chip.mk``, so release 1.1's two chips have the same joints. Nothing else in
+the chip's flow changed, and placement and routing came out with the same cells and wires (see
+Routed DEFs).
+
+The figures come from ``scripts/em_check.py`` and ``scripts/ir_total.py`` on the whole sign-off runs:
+release 1.0 from the ``make signoff`` run of ``runs/release2_signoff.rst``, release 1.1 from the
+recorded runs of ``fsc_core`` and ``fsc_chip`` on 2026-12-21 (22:42 to 00:15 UTC).
+
+.. list-table:: Current density at the chip, worst of each layer, share of the kit's limit
+   :header-rows: 1
+
+   * - Layer
+     - Release 1.0
+     - Release 1.1
+   * - TopVia2
+     - 0.877 (VSS, one cut, 8.78 mA, west pad)
+     - 0.425 (VSS, one cut, 4.25 mA, east pad)
+   * - TopMetal2
+     - 0.203
+     - 0.172
+   * - TopMetal1
+     - 0.115
+     - 0.114
+   * - Metal3 to Metal5
+     - 0.033
+     - 0.046
+   * - Metal1, Metal2 and every lower via
+     - 0.037 at most
+     - 0.037 at most
+
+.. list-table:: Static IR drop, both levels added (at most 3% of each rail)
+   :header-rows: 1
+
+   * - Rail
+     - Release 1.0
+     - Release 1.1
+   * - VDD
+     - 0.044% + 0.850% = 0.894%
+     - 0.044% + 0.757% = 0.801%
+   * - VSS
+     - 0.038% + 1.111% = 1.149%
+     - 0.038% + 0.997% = 1.035%
+
+The core's own drop and its worst current density (0.157 of the limit) are unchanged, since the
+core's grid is release 1.0's. Metal3 to Metal5 rise from 0.033 to 0.046 of the limit beside the
+west VSS pad, far inside it.
 
 Not run
 -------
