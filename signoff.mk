@@ -38,11 +38,16 @@ SIGNOFF_STEPS = $(SIGNOFF_BUILD_STEPS) $(SIGNOFF_FILLER_STEPS) $(SIGNOFF_RUN_STE
 SIGNOFF_FSC3_STEPS = $(filter signoff-fsc3-%,$(SIGNOFF_STEPS))
 
 # Threads of each step, the default for the rest
-# Two core runs and one chip run at a time come to 14 threads.
+# The builds keep the thread counts that built the released layouts. Two
+# core runs and one chip run at a time come to 14 threads.
 SIGNOFF_BUILD_THREADS ?= 6
+SIGNOFF_ECO_BUILD_THREADS ?= 5
+SIGNOFF_FSC3_BUILD_THREADS ?= 4
 SIGNOFF_CORE_RUN_THREADS ?= 5
 SIGNOFF_CHIP_RUN_THREADS ?= 4
-SIGNOFF_STEP_THREADS = $(or $(if $(filter %-build,$(1)),$(SIGNOFF_BUILD_THREADS)),\
+SIGNOFF_STEP_THREADS = $(or $(if $(filter signoff-fsc3-%-build,$(1)),$(SIGNOFF_FSC3_BUILD_THREADS)),\
+  $(if $(filter signoff-%-eco-build,$(1)),$(SIGNOFF_ECO_BUILD_THREADS)),\
+  $(if $(filter %-build,$(1)),$(SIGNOFF_BUILD_THREADS)),\
   $(if $(filter signoff-core-recorded signoff-core-release signoff-core-eco-% signoff-fsc3-core-re%,$(1)),$(SIGNOFF_CORE_RUN_THREADS)),\
   $(if $(filter %-recorded %-release,$(1)),$(SIGNOFF_CHIP_RUN_THREADS)),$(SIGNOFF_THREADS))
 
