@@ -15,8 +15,8 @@ SIGNOFF_PAD_LEFS = $(addprefix $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-s
 # Each step is a target of its own below. make signoff runs them as a graph,
 # several at a time, and the order below comes from memory. The sign-off
 # command holds 11 to 15 GB for a core's whole run and 4 GB for a chip's,
-# and its tools up to 5 GB more; two core runs and two chip runs at once
-# came to 46.6 GB of the machine's 47. The core runs therefore go in two
+# and its tools up to 5 GB more; two core runs and two chip runs at once,
+# beside a tiled DRC run and a timing estimate, came to 46.6 GB of 47. The core runs therefore go in two
 # lanes of three, the chip runs one at a time until the second lane's last
 # run, and each release run follows the recorded run of its configuration,
 # whose figures it compares with the record. A chip's runs also follow its

@@ -184,6 +184,9 @@ Records
   not closed, and its failing case.
 * :doc:`fsc3_fill_spacing`: fill strips under the kit's fill space in the derivative's core, the
   fix, and the kit's maximal deck over the whole core.
+* :doc:`release11_layout`: release 1.1's fill and supply joints, its routed DEFs against release
+  1.0's, the filler rules and density of both releases, current density and IR drop, and the
+  whole runs of its four configurations.
 * :doc:`fill_parasitics`: why the sign-off parasitics hold no fill, the fill's measured distance to
   the metal, and an estimate of what grounded fill costs each core's worst setup paths.
 
