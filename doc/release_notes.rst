@@ -1,11 +1,83 @@
 Humenne-FSC release notes
 =========================
 
-Humenne-FSC has two releases, both built from this repository. Release 1.0 is the two-lane design,
-``fsc_core`` in ``fsc_chip``, with the late change as an ECO design (``fsc_core_eco`` in
-``fsc_chip_eco``). Release 2.0 is the three-lane derivative, ``fsc3_core`` in ``fsc3_chip``, which
-holds the engine's full 50 Mpx/s. Release 2.0 leaves release 1.0's layouts as they are, so you can
-rebuild either release from the same commit.
+Humenne-FSC has three releases, all built from this repository. Release 1.1 is the two-lane
+design, ``fsc_core`` in ``fsc_chip``, with the late change as an ECO design (``fsc_core_eco`` in
+``fsc_chip_eco``). It is release 1.0 with its fill and supply joints fixed and nothing else
+changed. Release 2.0 is the three-lane derivative, ``fsc3_core`` in ``fsc3_chip``, which holds the
+engine's full 50 Mpx/s. Release 1.0 stays buildable from its own commit.
+
+Release 1.1
+-----------
+
+Release 1.1 is the two-lane design at commit ``6b953ef``. It keeps release 1.0's RTL, netlists,
+placement and signal routing: the routed DEFs of both cores equal release 1.0's byte for byte, and
+each chip keeps its die, cells, pins and signal nets (``make release11-def-compare``,
+``runs/release11_layout.rst``). Two things change.
+
+* The fill of both cores goes through the spaced placement on Metal2 to Metal5
+  (``CORE_FILL_ARGS`` in ``flow/core/core.mk``), so that no two fill strips come within the kit's
+  0.42 um fill space. The kit's filler rules marked 81, 123, 40 and 18 pairs on Metal2 to Metal5 of
+  release 1.0's frozen core, and 81, 124, 40 and 17 on its late-change core and in the chips. They
+  mark none on any of release 1.1's layouts.
+* The east and west supply pads' joints get cuts to the ring, 2.0 um apart, as in release 2.0
+  (``CHIP_JOINT_RING_VIAS``, ``CHIP_JOINT_VIA_PITCH`` in ``flow/chip/chip.mk``). The worst TopVia2
+  cut falls from 0.877 to 0.425 of the kit's limit, and the IR drop of both levels from 0.894% to
+  0.801% on VDD and from 1.149% to 1.035% on VSS.
+
+Later commits change the sign-off steps, documents, run records and own scripts that no build
+reads. ``make signoff`` now runs the kit's filler rules on every core and chip layout of both
+releases as an own check, because the sign-off command's maximal deck leaves them out.
+
+Whole sign-off runs of release 1.1 on 2026-12-21, in the working build, one level at a time:
+
+.. code-block:: text
+
+   SIGNOFF PASS fsc_core: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN fsc_chip (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS fsc_core_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF OPEN fsc_chip_eco (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, faults, record
+
+Release runs (``signoff run --release``):
+
+.. code-block:: text
+
+   SIGNOFF PASS fsc_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL fsc_chip (not signed off): 30 passed; failed: routing; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS fsc_core_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF FAIL fsc_chip_eco (not signed off): 30 passed; failed: routing; not applicable: frozen, rebuilt, faults
+
+Closed in release 1.1:
+
+* Fill pairs under the kit's fill space in both cores and both chips.
+* The 0.877 current-density margin at the west supply pad's joint.
+* The kit's filler rules are judged in ``make signoff`` for every layout, failing on any marker.
+* The maximal deck with its filler rules ran in tiles over the whole new frozen core
+  (``runs/release11_layout.rst``).
+
+Open in release 1.1:
+
+* ``fsc_chip*:routing:top_layer`` in ``signoff/pending``, as in release 1.0. Under ``--release``
+  the chips fail on that row alone.
+* ``fsc_chip_eco`` has no ``[frozen]`` table, as in release 1.0; ``scripts/check_unchanged.py``
+  stands in.
+* The 37 ps hold margin into a level memory's data input at the fast corner, as in release 1.0.
+* Activ stands 0.15 points above the kit's 35% minimum in both cores. It is the cells' own
+  diffusion and has no fill.
+* The sign-off parasitics leave the fill out. With the fill taken as grounded metal, an upper
+  bound, the worst functional setup path keeps +0.172 ns in the frozen core and +0.183 ns in the
+  late-change core (``runs/fill_parasitics.rst``). Hold was not estimated.
+* The chip survivors and the ECO bench's margin of release 1.0 stand unchanged.
+* The whole ``make signoff`` run of both releases from a fresh clone has not been made on release
+  1.1; the verdicts above come from single runs in the working build.
+
+How to build release 1.0
+------------------------
+
+Release 1.0 is commit ``1864a2f``. Clone the repository, check that commit out, link ``build/`` to
+an empty folder and run ``make signoff`` there, or run ``make release10-build`` from this
+repository, which clones it into ``build/release10`` and routes both cores and both chips.
+Release 1.0's records stay in ``runs/`` (``runs/release2_signoff.rst`` holds its last whole runs).
 
 Release 2.0
 -----------
@@ -79,7 +151,13 @@ Open in release 2.0:
   outputs drive (27 targets). The kit's antenna deck, changed at run time so that no driver counts
   as a diode, ran once by hand on the chip GDS and marked nothing. It was not seen to fail on a bad
   input, and ``make signoff`` does not run it.
-* Metal3 is filled to 35.32% in the core, 0.32% above the kit's minimum.
+* Metal3 is filled to 35.32% in the core, 0.32% above the kit's minimum. A grid pass 0.1 um
+  coarser would take it under (``runs/release11_layout.rst``).
+* The sign-off parasitics leave the fill out. With the fill taken as grounded metal, an upper
+  bound, the +0.024 ns scan-input path from ``host_data[6]`` misses by 0.038 ns and the worst path
+  between registers keeps +0.010 ns (``runs/fill_parasitics.rst``). Floating fill adds less, by an
+  amount that was not estimated, so the margin is unproven rather than shown to be missed.
+  The derivative's layout is not changed for it in this release.
 * ``make signoff`` does not run the maximal deck (about 8.5 core-hours over the whole core).
 
 Release 1.0

@@ -131,7 +131,27 @@ the clone at ``1864a2f`` (cores) and from the ``make signoff`` run of ``runs/rel
 Every marker of each chip lies in its core, so the chip's own fill step (``flow/chip/fill.py``)
 needed no change.
 
-MAXDECK_PLACEHOLDER
+The kit's whole maximal deck (272 rules, ``fillerRules`` set) then ran over the whole new frozen
+core in 161 windows of 149 x 134 um with a halo of 30 um, four at a time, as for the derivative:
+
+.. code-block:: text
+
+   python3 scripts/drc_tiles.py build/core/results/ihp-sg13g2/fsc_core/base/6_final.gds fsc_core \
+     --out /var/cache/humenne-fsc/maxdeck11 --jobs 4 --threads 1 --define fillerRules=true --zero 'M[1-5]Fil\.b'
+
+It started on 2026-12-21 at 22:40 UTC beside the sign-off runs below. At 00:18 a watch on the free
+memory stopped it with 129 windows finished, while four sign-off runs held 45 GB, and it went on
+with ``--resume --jobs 6`` from 00:36 to 01:02. The deck took 31,647 s over all windows (the
+longest 592 s), and the run 2 h 4 min of wall time.
+
+.. code-block:: text
+
+   drc_tiles: cut 32 tiles in 21 s, kept 129 finished ones
+   drc_tiles: sg13g2_maximal.drc on 161 tiles, 6 at a time with 1 thread(s) each
+   drc_tiles: 0 markers in 272 rules, 161 of 161 tiles finished, 1594 s, counts in .../summary.csv
+   drc_tiles: PASS
+
+No rule of the deck marks anything in any window of release 1.1's frozen core.
 
 Filler rules in make signoff
 ----------------------------
@@ -339,7 +359,7 @@ Routed DEFs).
 
 The figures come from ``scripts/em_check.py`` and ``scripts/ir_total.py`` on the whole sign-off runs:
 release 1.0 from the ``make signoff`` run of ``runs/release2_signoff.rst``, release 1.1 from the
-recorded runs of ``fsc_core`` and ``fsc_chip`` on 2026-12-21 (22:42 to 00:15 UTC).
+recorded runs of ``fsc_core`` and ``fsc_chip`` on 2026-12-21 and 22 (22:39 to 00:19 UTC).
 
 .. list-table:: Current density at the chip, worst of each layer, share of the kit's limit
    :header-rows: 1
@@ -380,6 +400,62 @@ The core's own drop and its worst current density (0.157 of the limit) are uncha
 core's grid is release 1.0's. Metal3 to Metal5 rise from 0.033 to 0.046 of the limit beside the
 west VSS pad, far inside it.
 
+Fill and the parasitics
+-----------------------
+
+The sign-off parasitics of every core and chip leave the fill out, because the fill is drawn into
+the GDS after the DEF is written (``runs/fill_parasitics.rst``). The fill keeps 0.430 um from the
+metal of Metal1 to Metal5 and 3.050 um on TopMetal1, as measured over each whole core. Taken as
+grounded metal, which is an upper bound, the fill leaves the frozen core's worst functional setup
+path at +0.172 ns and the late-change core's at +0.183 ns, where sign-off gives +0.384 and
++0.385 ns. Release 1.1 keeps a margin on that bound. Release 2.0 does not: its +0.024 ns scan-input
+bound would miss by 0.038 ns, and its worst path between registers would keep +0.010 ns. That is
+listed as open for release 2.0.
+
+Sign-off runs
+-------------
+
+Each whole run of release 1.1 ran once in the working build on 2026-12-21 and 22, the recorded run
+of each configuration first and then its release run. The lock was compared in every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Time (UTC)
+     - Verdict
+   * - ``fsc_core --record``
+     - 22:39 to 23:31
+     - SIGNOFF PASS, 29 passed
+   * - ``fsc_core_eco --record``
+     - 22:52 to 23:41
+     - SIGNOFF PASS, 30 passed
+   * - ``fsc_chip --record``
+     - 23:31 to 00:19
+     - SIGNOFF OPEN on routing (``top_layer``), 29 passed
+   * - ``fsc_chip_eco --record``
+     - 23:41 to 00:30
+     - SIGNOFF OPEN on routing (``top_layer``), 29 passed
+   * - ``fsc_core --release``
+     - 23:38 to 00:29
+     - SIGNOFF PASS, 30 passed
+   * - ``fsc_core_eco --release``
+     - 23:41 to 00:33
+     - SIGNOFF PASS, 31 passed
+   * - ``fsc_chip --release``
+     - 00:19 to 00:56
+     - SIGNOFF FAIL on routing alone, 30 passed
+   * - ``fsc_chip_eco --release``
+     - 00:30 to 01:07
+     - SIGNOFF FAIL on routing alone, 30 passed
+
+The routing item is the ``tool:`` row of ``signoff/pending``, tried again in these runs with the
+command's version 1.6d and failing the same way (55 bond pads on TopMetal2). The recorded figures in
+``runs/signoff.csv`` did not change, since the fill and the joints reach none of them. Every own
+check passed on these runs: scan shift, four-state, core equivalence, die, signal layers, the
+ECO chip held to the frozen chip, current density of both levels, IR drop of both levels and flat
+timing (func setup +0.340 ns, hold +0.037 ns, the same as release 1.0).
+
 Not run
 -------
 
@@ -387,3 +463,6 @@ Not run
   chip. The two cores differ in the late change's 30 cells and 67 rerouted nets and in the fill
   around them.
 * The kit's main and antenna decks run inside each whole sign-off run, not separately.
+* The ``make signoff`` run of both releases from a fresh clone was not made on release 1.1; the
+  runs above were started one by one in the working build.
+* The fill's effect on hold, and its effect as floating rather than grounded metal.
