@@ -13,7 +13,7 @@ Routed DEFs
 
 ``make release10-build`` clones this repository at ``1864a2f`` into ``build/release10`` and routes
 both cores and both chips there. ``make release11-def-compare`` then holds the new build to it. The
-clone used here was built on 2026-12-21 from 22:31 to 23:25 UTC by the four make calls that
+clone used here was built on 2026-12-21 from 22:33 to 23:03 UTC by the four make calls that
 ``release10-build`` makes, and the comparison ran at 23:56 on commit ``fcd6ef7``.
 
 .. list-table:: Routed DEFs, release 1.0 against release 1.1
@@ -53,9 +53,8 @@ clone used here was built on 2026-12-21 from 22:31 to 23:25 UTC by the four make
    def_sections: PASS
 
 The chips' supply nets differ by the TopVia2 cuts of the joints alone, 776 against release 1.0's
-372, now 2.0 um apart and over the ring too. No cell moved, no via
-went into a core and no signal net was routed again, so no path was timed again for this change
-beyond the sign-off runs below.
+372, now 2.0 um apart and over the ring too. No cell moved, no via went into a core and no signal
+net was routed again, so nothing needed timing beyond the sign-off runs below.
 
 Core fill
 ---------
@@ -137,7 +136,7 @@ core in 161 windows of 149 x 134 um with a halo of 30 um, four at a time, as for
 .. code-block:: text
 
    python3 scripts/drc_tiles.py build/core/results/ihp-sg13g2/fsc_core/base/6_final.gds fsc_core \
-     --out /var/cache/humenne-fsc/maxdeck11 --jobs 4 --threads 1 --define fillerRules=true --zero 'M[1-5]Fil\.b'
+     --out FOLDER --jobs 4 --threads 1 --define fillerRules=true --zero 'M[1-5]Fil\.b'
 
 It started on 2026-12-21 at 22:40 UTC beside the sign-off runs below. At 00:18 a watch on the free
 memory stopped it with 129 windows finished, while four sign-off runs held 45 GB, and it went on
