@@ -15,12 +15,13 @@ SIGNOFF_PAD_LEFS = $(addprefix $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-s
 # Each step is a target of its own below. make signoff runs them as a graph,
 # several at a time, and the order below comes from memory. The sign-off
 # command holds 11 to 15 GB for a core's whole run and 4 GB for a chip's,
-# and its tools up to 5 GB more; two core runs and two chip runs at once,
-# beside a tiled DRC run and a timing estimate, came to 46.6 GB of 47. The core runs therefore go in two
-# lanes of three, the chip runs one at a time until the second lane's last
-# run, and each release run follows the recorded run of its configuration,
-# whose figures it compares with the record. A chip's runs also follow its
-# core's recorded run, whose DRC of the core they take.
+# and its tools up to 5 GB more. Two core runs and two chip runs at once,
+# beside a tiled DRC run and a timing estimate, came to 46.6 GB of 47. The
+# core runs therefore go in two lanes of three, the chip runs one at a time
+# until the second lane's last run, and each release run follows the
+# recorded run of its configuration, whose figures it compares with the
+# record. A chip's runs also follow its core's recorded run, whose DRC of
+# the core they take.
 SIGNOFF_BUILD_STEPS = signoff-core-build signoff-chip-build signoff-core-eco-build signoff-chip-eco-build \
                 signoff-fsc3-core-build signoff-fsc3-chip-build
 SIGNOFF_FILLER_STEPS = signoff-filler-core signoff-filler-chip signoff-filler-core-eco signoff-filler-chip-eco \
