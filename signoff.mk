@@ -14,14 +14,16 @@ SIGNOFF_PAD_LEFS = $(addprefix $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-s
 # Steps
 # Each step is a target of its own below. make signoff runs them as a graph,
 # several at a time, and the order below comes from memory. The sign-off
-# command holds 11 to 15 GB for a core's whole run and 4 GB for a chip's,
-# and its tools up to 5 GB more. Two core runs and two chip runs at once,
-# beside a tiled DRC run and a timing estimate, came to 46.6 GB of 47. The
-# core runs therefore go in two lanes of three, the chip runs one at a time
-# until the second lane's last run, and each release run follows the
-# recorded run of its configuration, whose figures it compares with the
-# record. A chip's runs also follow its core's recorded run, whose DRC of
-# the core they take.
+# command holds 11 to 15 GB for a core's whole run and 5 GB for a chip's,
+# and its tools several GB more. Two core runs of release 1.1 and two chip
+# runs at once, beside a tiled DRC run and a timing estimate, came to
+# 46.6 GB of 47, and one core run of release 2.0 with one chip run to 31 GB.
+# Release 1.1's two cores therefore run side by side, recorded and then
+# released, with one chip run at a time beside them, and release 2.0's core
+# runs follow alone, with chip runs beside them. Each release run follows
+# the recorded run of its configuration, whose figures it compares with the
+# record, and a chip's runs follow its core's recorded run, whose DRC of the
+# core they take.
 SIGNOFF_BUILD_STEPS = signoff-core-build signoff-chip-build signoff-core-eco-build signoff-chip-eco-build \
                 signoff-fsc3-core-build signoff-fsc3-chip-build
 SIGNOFF_FILLER_STEPS = signoff-filler-core signoff-filler-chip signoff-filler-core-eco signoff-filler-chip-eco \
@@ -67,7 +69,6 @@ SIGNOFF_AFTER = \
   signoff-fsc3-filler-core:signoff-fsc3-core-build signoff-fsc3-filler-chip:signoff-fsc3-chip-build \
   signoff-core-recorded:signoff-core-build signoff-core-release:signoff-core-recorded \
   signoff-core-eco-recorded:signoff-core-eco-build signoff-core-eco-release:signoff-core-eco-recorded \
-  signoff-core-eco-release:signoff-core-release \
   signoff-fsc3-core-recorded:signoff-fsc3-core-build signoff-fsc3-core-release:signoff-fsc3-core-recorded \
   signoff-chip-recorded:signoff-chip-build signoff-chip-recorded:signoff-core-recorded \
   signoff-chip-eco-recorded:signoff-chip-eco-build signoff-chip-eco-recorded:signoff-core-eco-recorded \
@@ -91,10 +92,10 @@ SIGNOFF_AFTER = \
   signoff-fsc3-em-core:signoff-fsc3-core-recorded signoff-fsc3-em-chip:signoff-fsc3-chip-recorded \
   signoff-fsc3-ir-total:signoff-fsc3-core-recorded signoff-fsc3-ir-total:signoff-fsc3-chip-recorded \
   signoff-fsc3-flat-timing:signoff-fsc3-core-recorded signoff-fsc3-flat-timing:signoff-fsc3-chip-recorded
-# The derivative's core runs take the second lane after the ECO core's
-# recorded run, unless the derivative's steps run alone
+# The derivative's core runs wait for release 1.1's, unless the derivative's
+# steps run alone
 ifeq ($(SIGNOFF_FSC3_ALONE),)
-SIGNOFF_AFTER += signoff-fsc3-core-recorded:signoff-core-eco-recorded signoff-fsc3-chip-recorded:signoff-chip-release
+SIGNOFF_AFTER += signoff-fsc3-core-recorded:signoff-core-release signoff-fsc3-core-recorded:signoff-core-eco-release
 endif
 $(foreach pair,$(SIGNOFF_AFTER),$(eval $(call signoff_after,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
 
