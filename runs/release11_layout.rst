@@ -455,6 +455,29 @@ check passed on these runs: scan shift, four-state, core equivalence, die, signa
 ECO chip held to the frozen chip, current density of both levels, IR drop of both levels and flat
 timing (func setup +0.340 ns, hold +0.037 ns, the same as release 1.0).
 
+Release 2.0 on the step graph
+-----------------------------
+
+``make signoff`` now runs its steps as a graph (``signoff.mk``). To try the graph on real runs,
+``make signoff-fsc3`` ran release 2.0's steps in the working build on commit ``57ab2da``, from
+2026-12-22 01:12 UTC. The core's build was up to date. The chip's final DEF was copied again and
+its GDS streamed, sealed, filled and checked again (1,416 s), because the die check was a
+dependency by date and the working tree's copy was newer than the build. The chip's flow now copies
+that script into its inputs on a change of content, as it does for its other scripts.
+
+.. code-block:: text
+
+   signoff-fsc3-filler-core   PASS     62 s  drc_tiles: PASS
+   signoff-fsc3-filler-chip   PASS    142 s  drc_tiles: PASS
+   signoff-fsc3-core-recorded PASS   3660 s  fsc3_core: SIGNOFF PASS
+   signoff-fsc3-chip-recorded FAIL   2977 s  fsc3_chip: SIGNOFF OPEN fsc3_chip (not signed off): 27 passed; open: coverage, mutants, routing
+   signoff-fsc3-core-release  PASS   3205 s  fsc3_core release: SIGNOFF PASS
+
+The own checks of the derivative passed (scan shift, four-state, die, signal layers, current
+density 0.105 in the core and 0.428 at the chip, IR drop, flat timing), and the recorded figures
+in ``runs/signoff.csv`` did not change. The core's release run and the chip's recorded run ran side
+by side and peaked at 31 GB. The chip's release run followed its recorded run at 03:03.
+
 Not run
 -------
 
