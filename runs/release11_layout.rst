@@ -476,7 +476,7 @@ that script into its inputs on a change of content, as it does for its other scr
 The own checks of the derivative passed (scan shift, four-state, die, signal layers, current
 density 0.105 in the core and 0.428 at the chip, IR drop, flat timing), and the recorded figures
 in ``runs/signoff.csv`` did not change. The core's release run and the chip's recorded run ran side
-by side and peaked at 31 GB. The chip's release run followed its recorded run at 03:03.
+by side and peaked at 31 GB. The chip's release run followed its recorded run from 03:03 to 03:51 and failed on coverage, mutants and routing (28 passed), as in the run of ``runs/release2_signoff.rst``. The graph took 2 h 38 min for release 2.0 alone.
 
 Not run
 -------
