@@ -165,9 +165,11 @@ $(eval $(call chip_own_step,5_2_route,$(CHIP_RESULTS)/5_1_grt.odb,detail_route.t
 # CHIP_CHECK_ARGS gives another design's frozen die and core floorplan.
 CHIP_CHECK_ARGS ?=
 CHIP_CHECK_LEFS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef $(CHIP_INPUTS)/fsc_core.lef
+# The copy only marks a change of the script. Run the repository's own, whose default
+# paths count from its place in the tree.
 $(eval $(call chip_input,check_die.py,$(CHIP_ROOT)/scripts/check_die.py))
 $(CHIP_BUILD)/fsc_chip_final.def: $(CHIP_BUILD)/fsc_chip_5_2_route.def $(CHIP_INPUTS)/check_die.py
-	python3 $(CHIP_INPUTS)/check_die.py $< $(addprefix --lef ,$(CHIP_CHECK_LEFS)) $(CHIP_CHECK_ARGS) \
+	python3 $(CHIP_ROOT)/scripts/check_die.py $< $(addprefix --lef ,$(CHIP_CHECK_LEFS)) $(CHIP_CHECK_ARGS) \
 	  > $(CHIP_LOGS)/check_die.log 2>&1 || { cat $(CHIP_LOGS)/check_die.log; exit 1; }
 	@tail -1 $(CHIP_LOGS)/check_die.log
 	cp $< $@
