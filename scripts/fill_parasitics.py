@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Setup slack of a core with its density fill
+# Setup and hold slack of a core with its density fill
 
 import argparse
 import csv
@@ -143,31 +143,43 @@ def with_units(source, reference, output):
 
 
 # Timing results
+LATENCIES = ["launch_ns", "capture_ns", "arrival_ns", "required_ns"]
+
+
 def read_timing(path):
+    """Slacks of a timing table. Tables with latency columns also give the
+    launch and capture clock latency, data arrival and required time."""
     need(path)
-    result = {"paths": {}, "ends": []}
+    result = {"paths": {}, "ends": [], "times": {}}
     with open(path) as stream:
         rows = list(csv.reader(stream, delimiter="\t"))
-    if not rows or rows[0][:3] != ["kind", "label", "slack_ns"]:
+    if not rows or rows[0][:5] != ["kind", "label", "slack_ns", "start", "end"] \
+            or rows[0][5:] not in ([], LATENCIES):
         fail(f"{path} has no header")
+    width = len(rows[0])
     for row in rows[1:]:
-        if len(row) != 5:
+        if len(row) != width:
             fail(f"{path}: unreadable line {row}")
-        kind, label, slack, start, end = row
+        kind, label, slack, start, end = row[:5]
         try:
             value = float(slack)
+            times = tuple(float(field) for field in row[5:]) if kind in ("end", "path") else ()
         except ValueError:
-            fail(f"{path}: unreadable slack {slack}")
+            fail(f"{path}: unreadable number in {row}")
         if kind == "worst":
             result["worst"] = value
+            result["check"] = label
         elif kind == "unannotated":
             result["unannotated"] = int(value)
         elif kind == "violators":
             result[label] = int(value)
         elif kind == "end":
+            if end in result["times"]:
+                fail(f"{path}: endpoint {end} twice")
             result["ends"].append((value, start, end))
+            result["times"][end] = (value, start, label) + times
         elif kind == "path":
-            result["paths"][label] = (value, start, end)
+            result["paths"][label] = (value, start, end) + times
         else:
             fail(f"{path}: unknown line {row}")
     if "worst" not in result or "unannotated" not in result:
@@ -196,15 +208,48 @@ def read_paths(path):
     return rows
 
 
-def check_baseline(timing, report, paths, mode, corner, tolerance):
+def signoff_ends(path, count):
+    """The worst hold endpoints of a sign-off timing run, as rows of label,
+    start, end and slack."""
+    need(path)
+    ends = []
+    worst = None
+    with open(path, errors="replace") as stream:
+        for number, line in enumerate(stream, 1):
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "worst" and len(fields) == 3 and fields[1] == "min":
+                worst = float(fields[2])
+            if fields[0] != "slack" or len(fields) < 2 or fields[1] != "min":
+                continue
+            if len(fields) != 7:
+                fail(f"{path} line {number}: unreadable hold endpoint")
+            try:
+                slack = float(fields[4])
+            except ValueError:
+                fail(f"{path} line {number}: unreadable slack {fields[4]}")
+            ends.append((slack, fields[6], fields[5]))
+    if worst is None or not ends:
+        fail(f"{path} holds no hold endpoints")
+    ends.sort()
+    if abs(ends[0][0] - worst) > 1e-6:
+        fail(f"{path}: worst hold endpoint {ends[0][0]:.6f} ns, worst hold slack {worst:.6f} ns")
+    count = len(ends) if count is None else min(count, len(ends))
+    say(f"{path}: {len(ends)} hold endpoints, taking the {count} worst")
+    return [(f"hold{index:02d}", start, end, slack)
+            for index, (slack, start, end) in enumerate(ends[:count], 1)]
+
+
+def check_baseline(timing, report, paths, mode, corner, tolerance, check="setup"):
     """Hold the timing on the sign-off parasitics to the sign-off run's slacks."""
     need(report)
     with open(report) as stream:
         figures = json.load(stream).get("figures", {})
-    key = f"setup_slack_{mode}_{corner}_ns"
+    key = f"{check}_slack_{mode}_{corner}_ns"
     if key not in figures:
         fail(f"{report} has no {key}")
     result = read_timing(timing)
+    if result["check"] != check:
+        fail(f"{timing} holds {result['check']} slack, not {check}")
     differences = [("worst", result["worst"], figures[key])]
     for label, start, end, slack in paths:
         if label not in result["paths"]:
@@ -260,6 +305,87 @@ def check_def(path):
     return names
 
 
+# The sign-off timing run's role of each corner, which the constraints read
+ROLES = {"slow": "slow", "typ": "typical", "fast": "fast"}
+
+
+def same_lines(reference, copy):
+    """A SPEF made here must equal the sign-off SPEF line for line, but for its date."""
+    with open(reference, errors="replace") as first, open(copy, errors="replace") as second:
+        for number, (one, other) in enumerate(zip(first, second), 1):
+            if one != other and not (one.startswith("*DATE") and other.startswith("*DATE")):
+                fail(f"{copy} line {number} differs from {reference}")
+        if first.readline() or second.readline():
+            fail(f"{copy} and {reference} differ in length")
+    say(f"{copy} equals {reference} line for line apart from the date, {number} lines")
+
+
+def every_end(timing, ends, tolerance):
+    """Every hold endpoint of the sign-off run, found again on its parasitics."""
+    missing = [end for _, _, end, _ in ends if end not in timing["times"]]
+    if missing or len(ends) != len(timing["times"]):
+        fail(f"{len(ends)} hold endpoints in the sign-off run, {len(timing['times'])} here, "
+             f"{len(missing)} not found, such as {missing[:1]}")
+    worst = max(abs(timing["times"][end][0] - slack) for _, _, end, slack in ends)
+    if worst > tolerance:
+        fail(f"a hold endpoint differs from the sign-off run by {1000 * worst:.1f} ps, over {1000 * tolerance:.1f} ps")
+    say(f"all {len(ends)} hold endpoints within {1000 * worst:.1f} ps of the sign-off run")
+
+
+def report_hold(base, after, paths, mode, summary, count):
+    """Hold slack of the sign-off run's worst endpoints and of the worst
+    endpoints with fill, with the change split into clock and data."""
+    missing = [end for end in base["times"] if end not in after["times"]]
+    if missing or len(after["times"]) != len(base["times"]):
+        fail(f"{len(base['times'])} hold endpoints without fill, {len(after['times'])} with, "
+             f"{len(missing)} missing, such as {missing[:1]}")
+    rows = []
+    for label, start, end, _ in paths:
+        rows.append((label, start, end, base["paths"][label], after["paths"][label]))
+    for slack, start, end in sorted(after["ends"])[:count]:
+        rows.append(("filled", start, end, base["times"][end], after["times"][end]))
+
+    # Write both lists
+    # launch and capture are the changes in the clock latencies, data the
+    # change in the data path's own delay.
+    with open(summary, "w") as stream:
+        stream.write("list,label,start,end,signoff_slack_ns,filled_slack_ns,change_ns,"
+                     "launch_change_ns,capture_change_ns,data_change_ns\n")
+        stream.write(f"worst,,,,{base['worst']:.4f},{after['worst']:.4f},{after['worst'] - base['worst']:+.4f},,,\n")
+        for label, start, end, own, filled_end in rows:
+            launch = filled_end[3] - own[3]
+            capture = filled_end[4] - own[4]
+            data = (filled_end[5] - own[5]) - launch
+            listing = "filled" if label == "filled" else "signoff"
+            stream.write(f"{listing},{label if listing == 'signoff' else ''},{start},{end},{own[0]:.4f},"
+                         f"{filled_end[0]:.4f},{filled_end[0] - own[0]:+.4f},{launch:+.4f},{capture:+.4f},{data:+.4f}\n")
+            if listing == "signoff":
+                say(f"estimate {mode} {label} {end}: hold slack {own[0]:.4f} ns, with fill {filled_end[0]:.4f} ns "
+                    f"({1000 * (filled_end[0] - own[0]):+.1f} ps; launch clock {1000 * launch:+.1f}, "
+                    f"capture clock {1000 * capture:+.1f}, data {1000 * data:+.1f})")
+
+    # Summarize the whole design
+    changes = sorted(after["times"][end][0] - base["times"][end][0] for end in base["times"])
+    captures = sorted(after["times"][end][4] - base["times"][end][4] for end in base["times"])
+    worse = sum(1 for change in changes if change < 0)
+    middle = len(changes) // 2
+    say(f"over all {len(changes)} endpoints the hold slack changes by {1000 * changes[0]:+.1f} to "
+        f"{1000 * changes[-1]:+.1f} ps (median {1000 * changes[middle]:+.1f}), {worse} endpoints lose slack")
+    say(f"the capture clock arrives {1000 * captures[0]:+.1f} to {1000 * captures[-1]:+.1f} ps later "
+        f"(median {1000 * captures[middle]:+.1f})")
+    worst_end = min(after["ends"])
+    say(f"worst {mode} hold slack {base['worst']:.4f} ns on the sign-off parasitics, {after['worst']:.4f} ns "
+        f"with grounded fill, at {worst_end[2]} from {worst_end[1]}")
+    say("grounded fill slows the clock and the data paths alike, so it is no bound on hold slack")
+    for check in ("max_slew", "max_capacitance"):
+        say(f"{check} violations: {base.get(check, 'none counted')} on the sign-off parasitics, "
+            f"{after.get(check, 'none counted')} with fill")
+    say(f"wrote {summary}")
+    if after["worst"] < 0:
+        say(f"with fill the worst {mode} hold slack is negative: {after['worst']:.4f} ns")
+    say("PASS")
+
+
 def main():
     parser = argparse.ArgumentParser()
     sub = parser.add_subparsers(dest="command", required=True)
@@ -276,7 +402,10 @@ def main():
     estimate.add_argument("--libs", required=True, help="Liberty files, separated by spaces")
     estimate.add_argument("--rules", required=True)
     estimate.add_argument("--cuts", required=True, help="cut layer and resistance pairs, separated by spaces")
-    estimate.add_argument("--paths", required=True)
+    estimate.add_argument("--check", choices=["setup", "hold"], default="setup")
+    estimate.add_argument("--paths", help="setup: the paths to time")
+    estimate.add_argument("--worst", type=int, default=20,
+                          help="hold: how many of the sign-off run's worst endpoints to time")
     estimate.add_argument("--out", required=True)
     estimate.add_argument("--tolerance", type=float, default=0.005, help="ns")
     estimate.add_argument("--timing-jobs", type=int, default=2, choices=[1, 2],
@@ -292,7 +421,10 @@ def main():
     baseline = sub.add_parser("check-baseline", help="hold a timing result to a sign-off report")
     baseline.add_argument("timing")
     baseline.add_argument("report")
-    baseline.add_argument("--paths", required=True)
+    baseline.add_argument("--paths", help="paths with their sign-off slacks")
+    baseline.add_argument("--ends", help="or a sign-off timing table, whose worst hold endpoints are taken")
+    baseline.add_argument("--worst", type=int, default=20)
+    baseline.add_argument("--check", choices=["setup", "hold"], default="setup")
     baseline.add_argument("--mode", required=True)
     baseline.add_argument("--corner", default="slow_1p08V_125C")
     baseline.add_argument("--tolerance", type=float, default=0.005)
@@ -303,7 +435,10 @@ def main():
         say("PASS")
         return
     if args.command == "check-baseline":
-        check_baseline(args.timing, args.report, read_paths(args.paths), args.mode, args.corner, args.tolerance)
+        if bool(args.paths) == bool(args.ends):
+            fail("give either --paths or --ends")
+        paths = read_paths(args.paths) if args.paths else signoff_ends(args.ends, args.worst)
+        check_baseline(args.timing, args.report, paths, args.mode, args.corner, args.tolerance, args.check)
         say("PASS")
         return
 
@@ -313,9 +448,17 @@ def main():
     report = os.path.join(args.signoff, "report.json")
     libs = args.libs.split()
     need(args.gds, args.def_file, layout, reference, report, args.sdc, args.rules, *libs)
-    paths = read_paths(args.paths)
+    role = ROLES.get(args.corner.split("_")[0])
+    if role is None:
+        fail(f"no sign-off role for the corner {args.corner}")
+    if args.check == "setup":
+        if not args.paths:
+            fail("setup needs --paths")
+        paths = read_paths(args.paths)
+    else:
+        paths = signoff_ends(os.path.join(args.signoff, "timing", args.mode, args.corner, "sta.tsv"), args.worst)
     os.makedirs(args.out, exist_ok=True)
-    say(f"{args.top} {args.mode} at {args.corner}: {args.gds} against {args.signoff}")
+    say(f"{args.top} {args.check} in {args.mode} at {args.corner}: {args.gds} against {args.signoff}")
 
     # Show that the routed DEF holds no fill
     sections = check_def(args.def_file)
@@ -357,14 +500,15 @@ def main():
             run(extractor, os.path.join(args.out, "extract_bare.log"), dict(settings, FILL_SPEF=bare))
         bare_units = os.path.join(args.out, f"{args.corner}.bare.spef")
         with_units(bare, reference, bare_units)
-        _, changed = compare_spef(reference, bare_units, os.path.join(args.out, "bare_nets.csv"))
+        _, changed = compare_spef(reference, bare_units, os.path.join(args.out, f"bare_nets_{args.corner}.csv"))
         worst = max(abs(value) for value in changed.values())
         if worst > 1e-6:
             fail(f"the extraction without fill differs from the sign-off parasitics by up to {worst * 1e6:.3f} aF")
         say("the extraction without fill gives the sign-off parasitics, net by net")
+        same_lines(reference, bare_units)
 
     # Match the nets
-    before, added = compare_spef(reference, filled, os.path.join(args.out, "added_capacitance.csv"))
+    before, added = compare_spef(reference, filled, os.path.join(args.out, f"added_capacitance_{args.corner}.csv"))
 
     # Time both
     rows = os.path.join(args.out, "paths.txt")
@@ -374,14 +518,15 @@ def main():
     timer = ["openroad", "-no_splash", "-no_init", "-threads", "1", "-exit", os.path.join(HERE, "fill_timing.tcl")]
     timed_libs = usable_libs(libs, os.path.join(args.out, "liberty"))
     common = {"FILL_LIBS": " ".join(timed_libs), "FILL_ODB": layout, "FILL_SDC": os.path.abspath(args.sdc),
-              "FILL_MODE": args.mode, "FILL_CORNER": args.corner, "FILL_ROOT": os.path.abspath(args.root),
-              "FILL_PATHS": rows}
+              "FILL_MODE": args.mode, "FILL_CORNER": args.corner, "FILL_ROLE": role, "FILL_CHECK": args.check,
+              "FILL_ROOT": os.path.abspath(args.root), "FILL_PATHS": rows}
+    tag = args.mode if args.check == "setup" else f"{args.mode}_hold"
     results = {}
     jobs = []
     for name, spef_file in (("signoff", reference), ("filled", filled)):
-        table = os.path.join(args.out, f"timing_{args.mode}_{name}.tsv")
-        log = os.path.join(args.out, f"timing_{args.mode}_{name}.log")
-        say(f"timing {args.mode} on the {name} parasitics into {log}")
+        table = os.path.join(args.out, f"timing_{tag}_{name}.tsv")
+        log = os.path.join(args.out, f"timing_{tag}_{name}.log")
+        say(f"timing {args.check} in {args.mode} on the {name} parasitics into {log}")
         stream = open(log, "w")
         process = subprocess.Popen(timer, stdout=stream, stderr=subprocess.STDOUT,
                                    env=dict(os.environ, **common, FILL_SPEF=spef_file, FILL_OUT=table))
@@ -401,10 +546,15 @@ def main():
         results[name] = table
 
     # Hold the baseline to the sign-off run
-    base = check_baseline(results["signoff"], report, paths, args.mode, args.corner, args.tolerance)
+    base = check_baseline(results["signoff"], report, paths, args.mode, args.corner, args.tolerance, args.check)
     after = read_timing(results["filled"])
     if after["unannotated"] != base["unannotated"]:
         fail(f"{after['unannotated']} drivers lack parasitics with fill, {base['unannotated']} without")
+    if args.check == "hold":
+        every_end(base, signoff_ends(os.path.join(args.signoff, "timing", args.mode, args.corner, "sta.tsv"), None),
+                  args.tolerance)
+        report_hold(base, after, paths, args.mode, os.path.join(args.out, f"estimate_{tag}.csv"), args.worst)
+        return
 
     # Report the estimate
     summary = os.path.join(args.out, f"estimate_{args.mode}.csv")

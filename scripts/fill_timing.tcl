@@ -1,4 +1,4 @@
-# Setup timing of a routed core on given parasitics
+# Setup or hold timing of a routed core on given parasitics
 
 proc say { text } {
   puts "fill_timing: $text"
@@ -11,7 +11,7 @@ proc fail { text } {
 }
 
 # Check the inputs
-foreach name {FILL_LIBS FILL_ODB FILL_SPEF FILL_SDC FILL_MODE FILL_CORNER FILL_ROOT FILL_PATHS FILL_OUT} {
+foreach name {FILL_LIBS FILL_ODB FILL_SPEF FILL_SDC FILL_MODE FILL_CORNER FILL_ROLE FILL_CHECK FILL_ROOT FILL_PATHS FILL_OUT} {
   if { ![info exists ::env($name)] || $::env($name) eq "" } {
     fail "$name is not set"
   }
@@ -21,6 +21,11 @@ foreach path [concat $::env(FILL_LIBS) $::env(FILL_ODB) $::env(FILL_SPEF) $::env
     fail "cannot read $path"
   }
 }
+set check $::env(FILL_CHECK)
+if { $check ni {setup hold} } {
+  fail "FILL_CHECK is $check, not setup or hold"
+}
+set side [dict get {setup max hold min} $check]
 
 # Read the path list
 # A row is a label, the start pin or port and the end pin, separated by bars.
@@ -74,7 +79,7 @@ proc read_parasitics { spef } {
 # models that the timer kept from that measurement.
 read_parasitics $::env(FILL_SPEF)
 set ::clock_tree_built 1
-foreach {name value} [list SIGNOFF_CORNER $::env(FILL_CORNER) SIGNOFF_ROLE slow SIGNOFF_MODE $::env(FILL_MODE)] {
+foreach {name value} [list SIGNOFF_CORNER $::env(FILL_CORNER) SIGNOFF_ROLE $::env(FILL_ROLE) SIGNOFF_MODE $::env(FILL_MODE)] {
   set ::$name $value
   set ::env($name) $value
 }
@@ -93,7 +98,7 @@ sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 read_parasitics $::env(FILL_SPEF)
-say "timed $::env(FILL_MODE) at $::env(FILL_CORNER) on $::env(FILL_SPEF)"
+say "timed $check in $::env(FILL_MODE) at $::env(FILL_CORNER) on $::env(FILL_SPEF)"
 
 # Count the drivers left without parasitics
 sta::redirect_string_begin
@@ -106,26 +111,42 @@ say "$unannotated drivers without parasitics"
 
 set_cmd_units -time ns -capacitance fF -resistance kohm
 set out [open $::env(FILL_OUT) w]
-puts $out "kind\tlabel\tslack_ns\tstart\tend"
-puts $out "unannotated\t\t$unannotated\t\t"
+puts $out "kind\tlabel\tslack_ns\tstart\tend\tlaunch_ns\tcapture_ns\tarrival_ns\trequired_ns"
+puts $out "unannotated\t\t$unannotated\t\t\t\t\t\t"
 
 # Count slew and load violations against the libraries' and constraints' limits
-foreach check {max_slew max_capacitance} {
-  set violators [sta::${check}_violation_count]
-  puts $out "violators\t$check\t$violators\t\t"
-  say "$violators $check violations"
+foreach check_type {max_slew max_capacitance} {
+  set violators [sta::${check_type}_violation_count]
+  puts $out "violators\t$check_type\t$violators\t\t\t\t\t\t"
+  say "$violators $check_type violations"
 }
 
-# Worst setup slack and the ten worst endpoints
-set worst [sta::worst_slack_cmd max]
-puts $out [format "worst\tsetup\t%.6f\t\t" [expr { $worst * 1e9 }]]
-say [format "worst setup slack %.4f ns" [expr { $worst * 1e9 }]]
-foreach end [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack] {
-  puts $out [format "end\t\t%.6f\t%s\t%s" [expr { [$end slack] * 1e9 }] \
-    [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+# Write one path end with its clock latencies
+# The launch latency is the source clock's arrival at the start, the capture
+# latency the target clock's arrival at the end, so that a change in the clock
+# tree can be told from a change in the data path.
+proc write_end { out kind label end } {
+  set start [get_full_name [get_property $end startpoint]]
+  set target [$end target_clk_delay]
+  puts $out [format "%s\t%s\t%.6f\t%s\t%s\t%.6f\t%.6f\t%.6f\t%.6f" $kind $label [expr { [$end slack] * 1e9 }] \
+    $start [get_full_name [$end pin]] [expr { [$end source_clk_latency] * 1e9 }] [expr { $target * 1e9 }] \
+    [expr { [$end data_arrival_time] * 1e9 }] [expr { [$end data_required_time] * 1e9 }]]
 }
 
-# Worst setup path of each listed start and end
+# Worst slack and the worst endpoints
+# Hold lists every endpoint, so that any endpoint of the sign-off run can be
+# found again with fill.
+set worst [sta::worst_slack_cmd $side]
+puts $out [format "worst\t%s\t%.6f\t\t\t\t\t\t" $check [expr { $worst * 1e9 }]]
+say [format "worst %s slack %.4f ns" $check [expr { $worst * 1e9 }]]
+set count [expr { $check eq "setup" ? 10 : 10000000 }]
+set ends [find_timing_paths -path_delay $side -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+foreach end $ends {
+  write_end $out end [$end check_role] $end
+}
+say "[llength $ends] $check endpoints"
+
+# Worst path of each listed start and end
 # A start pin is taken as a point the path passes, because a register's or
 # memory's output is not a startpoint of its own.
 foreach row $paths {
@@ -135,17 +156,20 @@ foreach row $paths {
     set from [list -through [get_pins -quiet $start]]
   }
   set to [get_pins -quiet $end]
+  if { [llength $to] == 0 } {
+    set to [get_ports -quiet $end]
+  }
   if { [llength [lindex $from 1]] == 0 || [llength $to] == 0 } {
     fail "path $label: no pin or port $start or $end"
   }
-  set found [find_timing_paths -path_delay max {*}$from -to $to]
+  set found [find_timing_paths -path_delay $side {*}$from -to $to]
   if { [llength $found] == 0 } {
     fail "path $label: no timed path from $start to $end"
   }
-  set slack [expr { [[lindex $found 0] slack] * 1e9 }]
-  puts $out [format "path\t%s\t%.6f\t%s\t%s" $label $slack $start $end]
-  say [format "%s: %.4f ns from %s to %s" $label $slack $start $end]
-  report_checks -path_delay max {*}$from -to $to -format full_clock_expanded -fields {slew cap} -digits 4 \
+  set path [lindex $found 0]
+  write_end $out path $label $path
+  say [format "%s: %.4f ns from %s to %s" $label [expr { [$path slack] * 1e9 }] $start $end]
+  report_checks -path_delay $side {*}$from -to $to -format full_clock_expanded -fields {slew cap} -digits 4 \
     > [file rootname $::env(FILL_OUT)].$label.rpt
 }
 close $out
