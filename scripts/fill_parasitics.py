@@ -346,33 +346,38 @@ def report_hold(base, after, paths, mode, summary, count):
         rows.append(("filled", start, end, base["times"][end], after["times"][end]))
 
     # Write both lists
-    # launch and capture are the changes in the clock latencies, data the
-    # change in the data path's own delay.
+    # launch and capture are the changes in the clock arrivals, data the change
+    # in the data path's own delay, other the rest (the library's hold time and
+    # the clock reconvergence pessimism).
     with open(summary, "w") as stream:
         stream.write("list,label,start,end,signoff_slack_ns,filled_slack_ns,change_ns,"
-                     "launch_change_ns,capture_change_ns,data_change_ns\n")
-        stream.write(f"worst,,,,{base['worst']:.4f},{after['worst']:.4f},{after['worst'] - base['worst']:+.4f},,,\n")
+                     "launch_change_ns,capture_change_ns,data_change_ns,other_change_ns\n")
+        stream.write(f"worst,,,,{base['worst']:.4f},{after['worst']:.4f},{after['worst'] - base['worst']:+.4f},,,,\n")
         for label, start, end, own, filled_end in rows:
+            change = filled_end[0] - own[0]
             launch = filled_end[3] - own[3]
             capture = filled_end[4] - own[4]
             data = (filled_end[5] - own[5]) - launch
+            other = change - (launch + data - capture)
             listing = "filled" if label == "filled" else "signoff"
             stream.write(f"{listing},{label if listing == 'signoff' else ''},{start},{end},{own[0]:.4f},"
-                         f"{filled_end[0]:.4f},{filled_end[0] - own[0]:+.4f},{launch:+.4f},{capture:+.4f},{data:+.4f}\n")
+                         f"{filled_end[0]:.4f},{change:+.4f},{launch:+.4f},{capture:+.4f},{data:+.4f},{other:+.4f}\n")
             if listing == "signoff":
                 say(f"estimate {mode} {label} {end}: hold slack {own[0]:.4f} ns, with fill {filled_end[0]:.4f} ns "
-                    f"({1000 * (filled_end[0] - own[0]):+.1f} ps; launch clock {1000 * launch:+.1f}, "
-                    f"capture clock {1000 * capture:+.1f}, data {1000 * data:+.1f})")
+                    f"({1000 * change:+.1f} ps: launch clock {1000 * launch:+.1f}, data {1000 * data:+.1f}, "
+                    f"capture clock {1000 * capture:+.1f}, other {1000 * other:+.1f})")
 
     # Summarize the whole design
     changes = sorted(after["times"][end][0] - base["times"][end][0] for end in base["times"])
     captures = sorted(after["times"][end][4] - base["times"][end][4] for end in base["times"])
+    launches = sorted(after["times"][end][3] - base["times"][end][3] for end in base["times"])
     worse = sum(1 for change in changes if change < 0)
     middle = len(changes) // 2
     say(f"over all {len(changes)} endpoints the hold slack changes by {1000 * changes[0]:+.1f} to "
         f"{1000 * changes[-1]:+.1f} ps (median {1000 * changes[middle]:+.1f}), {worse} endpoints lose slack")
-    say(f"the capture clock arrives {1000 * captures[0]:+.1f} to {1000 * captures[-1]:+.1f} ps later "
-        f"(median {1000 * captures[middle]:+.1f})")
+    say(f"with fill the capture clock arrives {1000 * captures[0]:+.1f} to {1000 * captures[-1]:+.1f} ps later "
+        f"(median {1000 * captures[middle]:+.1f}), the launch {1000 * launches[0]:+.1f} to "
+        f"{1000 * launches[-1]:+.1f} ps (median {1000 * launches[middle]:+.1f})")
     worst_end = min(after["ends"])
     say(f"worst {mode} hold slack {base['worst']:.4f} ns on the sign-off parasitics, {after['worst']:.4f} ns "
         f"with grounded fill, at {worst_end[2]} from {worst_end[1]}")

@@ -121,15 +121,15 @@ foreach check_type {max_slew max_capacitance} {
   say "$violators $check_type violations"
 }
 
-# Write one path end with its clock latencies
-# The launch latency is the source clock's arrival at the start, the capture
-# latency the target clock's arrival at the end, so that a change in the clock
-# tree can be told from a change in the data path.
+# Write one path end with its clock arrivals
+# The launch time is the arrival at the path's first point (a register's clock
+# pin, or a port with its input delay), the capture time the clock's network
+# delay to the end. Their changes tell the clock tree from the data path.
 proc write_end { out kind label end } {
   set start [get_full_name [get_property $end startpoint]]
-  set target [$end target_clk_delay]
+  set launch [[[$end path] start_path] arrival]
   puts $out [format "%s\t%s\t%.6f\t%s\t%s\t%.6f\t%.6f\t%.6f\t%.6f" $kind $label [expr { [$end slack] * 1e9 }] \
-    $start [get_full_name [$end pin]] [expr { [$end source_clk_latency] * 1e9 }] [expr { $target * 1e9 }] \
+    $start [get_full_name [$end pin]] [expr { $launch * 1e9 }] [expr { [$end target_clk_delay] * 1e9 }] \
     [expr { [$end data_arrival_time] * 1e9 }] [expr { [$end data_required_time] * 1e9 }]]
 }
 
