@@ -122,14 +122,31 @@ foreach check_type {max_slew max_capacitance} {
 }
 
 # Write one path end with its clock arrivals
-# The launch time is the arrival at the path's first point (a register's clock
-# pin, or a port with its input delay), the capture time the clock's network
-# delay to the end. Their changes tell the clock tree from the data path.
+# The launch time is the clock's arrival at the register or memory that
+# starts the path (for a port, the port's own arrival with its input delay),
+# the capture time the clock's network delay to the end. Their changes tell
+# the clock tree from the data path.
 proc write_end { out kind label end } {
-  set start [get_full_name [get_property $end startpoint]]
-  set launch [[[$end path] start_path] arrival]
+  set start [get_property $end startpoint]
+  set clock_pin $start
+  if { ![$start is_top_level_port] } {
+    # A two-port memory has a clock for each port, named with the port's letter.
+    set side [lindex [split [get_property $start lib_pin_name] _] 0]
+    set iterator [[$start instance] pin_iterator]
+    while { [$iterator has_next] } {
+      set pin [$iterator next]
+      if { [sta::pin_direction $pin] ne "input" || ![sta::is_clock $pin] } {
+        continue
+      }
+      if { $clock_pin eq $start || [lindex [split [get_property $pin lib_pin_name] _] 0] eq $side } {
+        set clock_pin $pin
+      }
+    }
+    $iterator finish
+  }
+  set launch [[sta::vertex_worst_arrival_path_rf [lindex [$clock_pin vertices] 0] rise min] arrival]
   puts $out [format "%s\t%s\t%.6f\t%s\t%s\t%.6f\t%.6f\t%.6f\t%.6f" $kind $label [expr { [$end slack] * 1e9 }] \
-    $start [get_full_name [$end pin]] [expr { $launch * 1e9 }] [expr { [$end target_clk_delay] * 1e9 }] \
+    [get_full_name $start] [get_full_name [$end pin]] [expr { $launch * 1e9 }] [expr { [$end target_clk_delay] * 1e9 }] \
     [expr { [$end data_arrival_time] * 1e9 }] [expr { [$end data_required_time] * 1e9 }]]
 }
 
