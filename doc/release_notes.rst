@@ -66,7 +66,8 @@ Open in release 1.1:
   diffusion and has no fill.
 * The sign-off parasitics leave the fill out. With the fill taken as grounded metal, an upper
   bound, the worst functional setup path keeps +0.172 ns in the frozen core and +0.183 ns in the
-  late-change core (``runs/fill_parasitics.rst``). Hold was not estimated.
+  late-change core (``runs/fill_parasitics.rst``). At the fast corner the worst hold slack goes
+  from +0.037 ns to +0.076 ns with grounded fill, which is no bound for hold.
 * The chip survivors and the ECO bench's margin of release 1.0 stand unchanged.
 * The whole ``make signoff`` run of both releases from a fresh clone has not been made on release
   1.1; the verdicts above come from single runs in the working build.
@@ -157,6 +158,8 @@ Open in release 2.0:
   bound, the +0.024 ns scan-input path from ``host_data[6]`` misses by 0.038 ns and the worst path
   between registers keeps +0.010 ns (``runs/fill_parasitics.rst``). Floating fill adds less, by an
   amount that was not estimated, so the margin is unproven rather than shown to be missed.
+  At the fast corner grounded fill takes the worst hold slack in scan shift from +0.109 ns to
+  +0.091 ns, which is no bound for hold.
   The derivative's layout is not changed for it in this release.
 * ``make signoff`` does not run the maximal deck (about 8.5 core-hours over the whole core).
 

@@ -188,7 +188,7 @@ Records
   1.0's, the filler rules and density of both releases, current density and IR drop, and the
   whole runs of its four configurations.
 * :doc:`fill_parasitics`: why the sign-off parasitics hold no fill, the fill's measured distance to
-  the metal, and an estimate of what grounded fill costs each core's worst setup paths.
+  the metal, and an estimate of what grounded fill does to each core's worst setup and hold paths.
 
 ``signoff.csv`` holds the main figures of the six configurations' whole runs in the ``make
 signoff`` run, written by the sign-off command's ``--record``. ``fsc_chip.png`` and ``fsc_core.png`` are drawn from the final GDS by
