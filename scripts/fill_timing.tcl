@@ -122,8 +122,8 @@ foreach check_type {max_slew max_capacitance} {
 }
 
 # Write one path end with its clock arrivals
-# The launch time is the clock's arrival at the register or memory that
-# starts the path (for a port, the port's own arrival with its input delay),
+# The launch time is the clock's earliest (hold) or latest (setup) rising
+# arrival at the register or memory that starts the path (for a port, the port's own arrival with its input delay),
 # the capture time the clock's network delay to the end. Their changes tell
 # the clock tree from the data path.
 proc write_end { out kind label end } {
@@ -144,7 +144,7 @@ proc write_end { out kind label end } {
     }
     $iterator finish
   }
-  set launch [[sta::vertex_worst_arrival_path_rf [lindex [$clock_pin vertices] 0] rise min] arrival]
+  set launch [[sta::vertex_worst_arrival_path_rf [lindex [$clock_pin vertices] 0] rise $::side] arrival]
   puts $out [format "%s\t%s\t%.6f\t%s\t%s\t%.6f\t%.6f\t%.6f\t%.6f" $kind $label [expr { [$end slack] * 1e9 }] \
     [get_full_name $start] [get_full_name [$end pin]] [expr { $launch * 1e9 }] [expr { [$end target_clk_delay] * 1e9 }] \
     [expr { [$end data_arrival_time] * 1e9 }] [expr { [$end data_required_time] * 1e9 }]]
