@@ -123,9 +123,10 @@ foreach check_type {max_slew max_capacitance} {
 
 # Write one path end with its clock arrivals
 # The launch time is the clock's earliest (hold) or latest (setup) rising
-# arrival at the register or memory that starts the path (for a port, the port's own arrival with its input delay),
-# the capture time the clock's network delay to the end. Their changes tell
-# the clock tree from the data path.
+# arrival at the register or memory that starts the path, or for a port the
+# port's own arrival with its input delay. The capture time is the clock's
+# network delay to the end. Their changes tell the clock tree from the data
+# path.
 proc write_end { out kind label end } {
   set start [get_property $end startpoint]
   set clock_pin $start
