@@ -701,7 +701,10 @@ lines such as these:
 The frozen core's functional run was made first with commit ``2241b79`` (04:22 UTC). It gave the
 same slacks, but a launch change of zero at every endpoint, because that version read the clock's
 ideal latency, which is zero for a propagated clock. ``make fill-parasitics-case`` at ``18d75f6``
-(05:06 UTC) also shows the script failing on a hold baseline 6 ps from the sign-off run.
+(05:06 UTC) also shows the script failing on a hold baseline 6 ps from the sign-off run. The frozen
+core's functional setup run was repeated with commit ``990fcfa`` (05:11 UTC), which reads a setup
+path's launch time from the latest clock arrival, and it gave the setup figures above again (worst
++0.1715 ns with fill, baseline within 0.0 ps).
 
 Release 1.1's core GDS files are dated 22:38:52 (``base``) and 22:50:53 (``late_eco``) on
 2026-12-21. Both ``6_fill.log`` files end with the fill's ``wrote`` line and show the spaced passes
