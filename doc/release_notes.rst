@@ -26,10 +26,12 @@ each chip keeps its die, cells, pins and signal nets (``make release11-def-compa
   0.801% on VDD and from 1.149% to 1.035% on VSS.
 
 Later commits change the sign-off steps, documents, run records and own scripts that no build
-reads. ``make signoff`` now runs the kit's filler rules on every core and chip layout of both
+reads, and how the chip's flow runs its die check (``775963a``, ``1886bfb``), which changes no
+layout. ``make signoff`` now runs the kit's filler rules on every core and chip layout of both
 releases as an own check, because the sign-off command's maximal deck leaves them out.
 
-Whole sign-off runs of release 1.1 on 2026-12-21, in the working build, one level at a time:
+Whole sign-off runs of release 1.1 in the ``make signoff`` run of both releases from a fresh clone
+on commit ``1886bfb``, 2026-12-22 (``runs/release11_signoff.rst``):
 
 .. code-block:: text
 
@@ -69,8 +71,6 @@ Open in release 1.1:
   late-change core (``runs/fill_parasitics.rst``). At the fast corner the worst hold slack goes
   from +0.037 ns to +0.076 ns with grounded fill, which is no bound for hold.
 * The chip survivors and the ECO bench's margin of release 1.0 stand unchanged.
-* The whole ``make signoff`` run of both releases from a fresh clone has not been made on release
-  1.1; the verdicts above come from single runs in the working build.
 
 How to build release 1.0
 ------------------------
@@ -89,8 +89,10 @@ Release 2.0 is the three-lane derivative at commit ``d8eb3ae``. Its RTL froze at
 ``die_area_um2`` goals of ``fsc3_chip`` and ``fsc3_core``. Later commits change how ``signoff.mk``
 starts the derivative's whole runs, and documents, run records and own checks that no build reads.
 
-Its verdicts come from the ``make signoff`` run of ``runs/release2_signoff.rst``, whose
-derivative steps ran again on commit ``60c45e0`` with the same build:
+Its verdicts were first given by the ``make signoff`` run of ``runs/release2_signoff.rst``, whose
+derivative steps ran again on commit ``60c45e0`` with the same build. The uninterrupted ``make
+signoff`` run of both releases on commit ``1886bfb`` (``runs/release11_signoff.rst``) rebuilt the
+same core DEF and gave the same verdicts and figures:
 
 .. code-block:: text
 

@@ -187,6 +187,8 @@ Records
 * :doc:`release11_layout`: release 1.1's fill and supply joints, its routed DEFs against release
   1.0's, the filler rules and density of both releases, current density and IR drop, and the
   whole runs of its four configurations.
+* :doc:`release11_signoff`: the ``make signoff`` run of both releases from a fresh clone that
+  release 1.1's and release 2.0's figures come from, with its two attempts.
 * :doc:`fill_parasitics`: why the sign-off parasitics hold no fill, the fill's measured distance to
   the metal, and an estimate of what grounded fill does to each core's worst setup and hold paths.
 

@@ -463,7 +463,8 @@ Release 2.0 on the step graph
 2026-12-22 01:12 UTC. The core's build was up to date. The chip's final DEF was copied again and
 its GDS streamed, sealed, filled and checked again (1,416 s), because the die check was a
 dependency by date and the working tree's copy was newer than the build. The chip's flow now copies
-that script into its inputs on a change of content, as it does for its other scripts.
+that script into its inputs on a change of content, as it does for its other scripts, and runs the
+repository's own (``runs/release11_signoff.rst``).
 
 .. code-block:: text
 
@@ -485,6 +486,7 @@ Not run
   chip. The two cores differ in the late change's 30 cells and 67 rerouted nets and in the fill
   around them.
 * The kit's main and antenna decks run inside each whole sign-off run, not separately.
-* The ``make signoff`` run of both releases from a fresh clone was not made on release 1.1; the
-  runs above were started one by one in the working build.
-* The fill's effect on hold, and its effect as floating rather than grounded metal.
+* The fill's effect as floating rather than grounded metal (``runs/fill_parasitics.rst``).
+
+The ``make signoff`` run of both releases from a fresh clone is recorded in
+``runs/release11_signoff.rst``.
