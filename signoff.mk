@@ -33,7 +33,7 @@ SIGNOFF_RUN_STEPS = signoff-core-recorded signoff-core-release signoff-chip-reco
                 signoff-fsc3-core-recorded signoff-fsc3-core-release signoff-fsc3-chip-recorded signoff-fsc3-chip-release
 SIGNOFF_OWN_STEPS = signoff-scan-shift signoff-fourstate signoff-core-equiv \
                 signoff-die signoff-signal-layers signoff-ir-total signoff-em-core signoff-em-chip signoff-flat-timing \
-                signoff-die-eco signoff-chip-eco-unchanged signoff-signal-layers-eco signoff-ir-total-eco \
+                signoff-scan-shift-eco signoff-die-eco signoff-chip-eco-unchanged signoff-signal-layers-eco signoff-ir-total-eco \
                 signoff-em-core-eco signoff-em-chip-eco signoff-flat-timing-eco \
                 signoff-fsc3-scan-shift signoff-fsc3-fourstate signoff-fsc3-em-core signoff-fsc3-die \
                 signoff-fsc3-signal-layers signoff-fsc3-em-chip signoff-fsc3-ir-total signoff-fsc3-flat-timing
@@ -82,6 +82,7 @@ SIGNOFF_AFTER = \
   signoff-em-core:signoff-core-recorded signoff-em-chip:signoff-chip-recorded \
   signoff-ir-total:signoff-core-recorded signoff-ir-total:signoff-chip-recorded \
   signoff-flat-timing:signoff-core-recorded signoff-flat-timing:signoff-chip-recorded \
+  signoff-scan-shift-eco:signoff-core-eco-build \
   signoff-die-eco:signoff-chip-eco-build signoff-chip-eco-unchanged:signoff-chip-eco-build \
   signoff-chip-eco-unchanged:signoff-chip-build signoff-signal-layers-eco:signoff-chip-eco-build \
   signoff-em-core-eco:signoff-core-eco-recorded signoff-em-chip-eco:signoff-chip-eco-recorded \
@@ -268,8 +269,15 @@ signoff-fsc3-filler-chip:
 	$(call signoff_filler,build/fsc3_chip/fsc_chip.gds,fsc_chip,fsc3_chip)
 
 # Simulations and the equivalence proof
+# Scan shift runs on each core's final database, after the clock tree, the
+# repairs and any ECO have changed its netlist. CI shifts the placed one.
 signoff-scan-shift:
-	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory scan-shift SCAN_THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory scan-shift SCAN_THREADS=$(SIGNOFF_THREADS) \
+	  SCAN_DB=$(CURDIR)/$(SIGNOFF_CORE_RESULTS)/6_final.odb SCAN_BUILD=$(CURDIR)/build/verify/scan_final
+
+signoff-scan-shift-eco:
+	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory scan-shift SCAN_THREADS=$(SIGNOFF_THREADS) \
+	  SCAN_DB=$(CURDIR)/$(SIGNOFF_ECO_CORE_RESULTS)/6_final.odb SCAN_BUILD=$(CURDIR)/build/verify/scan_eco_final
 
 signoff-fourstate:
 	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory fourstate VERIFY_THREADS=$(SIGNOFF_THREADS)
@@ -374,7 +382,7 @@ signoff-fsc3-chip-run:
 
 signoff-fsc3-scan-shift:
 	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory scan-shift SCAN_THREADS=$(SIGNOFF_THREADS) \
-	  SCAN_BUILD=$(CURDIR)/build/verify/fsc3_scan SCAN_RESULTS=$(CURDIR)/$(SIGNOFF_FSC3_CORE_BASE) \
+	  SCAN_BUILD=$(CURDIR)/build/verify/fsc3_scan_final SCAN_DB=$(CURDIR)/$(SIGNOFF_FSC3_CORE_RESULTS)/6_final.odb \
 	  SCAN_REPORTS=$(CURDIR)/build/fsc3_core/reports/ihp-sg13g2/fsc_core/base
 
 signoff-fsc3-fourstate:

@@ -1135,9 +1135,9 @@ The derivative's core is the result of a timing ECO on its routed database (``ma
 and hold in the functional mode with the margins of the clock tree stage (0.1 ns of setup and 0.1 ns
 of hold, plus the SRAM inputs' 0.1 ns), legalizes the new and resized cells, and routes again only
 the nets whose pins changed. Fill, the final report and the timing views then follow as for the
-routed database. The chip, the sign-off runs and the derivative's own checks read this result,
-while scan shift, the four-state run and the die check read the placed database, the synthesized
-netlist and the floorplan, which the ECO does not change.
+routed database. The chip, the sign-off runs, scan shift and the derivative's other own checks read
+this result, while the four-state run and the die check read the synthesized netlist and the
+floorplan, which the ECO does not change.
 
 Fill
 ~~~~
