@@ -383,8 +383,10 @@ limit is lower and the timing was closed on their tables up to that load.
 
 ``host_clk`` must be forwarded with the host data, so that the data meets 1.0 ns minimum and 4.0 ns
 maximum input delay at the pads. The host synchronizes ``host_ready`` and must stop within 16 beats
-of its falling edge. ``eng_stall`` is sampled on ``eng_clk`` with 9 ns setup and 2 ns hold budgets.
-The four functional clocks may come from unrelated sources.
+of its falling edge. ``host_clk`` can stop between transfers, but it must run for at least two rising
+edges after a beat before it stops, because the receiver needs those edges to pack the last word and
+write it into the host FIFO. ``eng_stall`` is sampled on ``eng_clk`` with 9 ns setup and 2 ns hold
+budgets. The four functional clocks may come from unrelated sources.
 
 The die has 16 supply pads. Four IOVDD/IOVSS pairs sit among the engine outputs on the north side,
 and each side has one core VDD/VSS pair. Connect every supply pad. The pad list gives the position
@@ -395,9 +397,10 @@ Bring-up
 
 1. Hold ``rst_n`` low while the clocks start, then release it. ``test_mode`` and ``scan_en`` stay
    low.
-2. Shift a 56-bit ring frame with ``LINE_WIDTH``, ``PAGE_COLOR`` and ``CTRL`` = 0, wait 16
-   ``ring_clk`` cycles, then shift a frame with ``CTRL.resume`` set and wait again. ``STATUS.resync``
-   reads 0 and ``host_ready`` rises.
+2. The ring leaves reset on the second rising edge of ``ring_clk`` after ``rst_n`` rises, so start
+   shifting from the third. Shift a 56-bit ring frame with ``LINE_WIDTH``, ``PAGE_COLOR`` and
+   ``CTRL`` = 0, wait 16 ``ring_clk`` cycles, then shift a frame with ``CTRL.resume`` set and wait
+   again. ``STATUS.resync`` reads 0 and ``host_ready`` rises.
 3. Load the edge table and the level records, and write record 0 (stack 0 covers every line left of
    its first edge).
 4. Send ``BAND_START``, the image rows and ``BAND_END`` for each band.

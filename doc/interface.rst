@@ -116,7 +116,7 @@ Transfers
      - ``host_ready`` is advisory; the host stops within 16 beats of its fall; a beat into a full FIFO is dropped and sets ``STATUS.overflow``; every beat is dropped while the receiver is held
    * - engine video
      - on an ``eng_clk`` rising edge with ``eng_valid`` = 1 and ``eng_stall`` = 0
-     - outputs hold while ``eng_stall`` = 1
+     - once ``eng_valid`` = 1, ``eng_valid``, ``eng_sol`` and ``eng_data`` hold until an edge with ``eng_stall`` = 0 takes the pixel; ``eng_valid`` may rise while ``eng_stall`` = 1
    * - ring
      - on a ``ring_clk`` rising edge with ``ring_en`` = 1
      - wait 16 ``ring_clk`` cycles after ``ring_en`` falls before shifting again
@@ -179,27 +179,27 @@ it is ignored.
    * - ``STATUS[0]`` resync
      - 48
      - 1
-     -
+     - ``clk``
      - a reset has abandoned the band; write resume and send it again
    * - ``STATUS[1]`` overflow
      - 49
      - 0
-     -
+     - ``host_clk``
      - sticky; a beat was dropped because the host FIFO was full
    * - ``STATUS[2]`` underrun
      - 50
      - 0
-     -
+     - ``eng_clk``
      - sticky; ``eng_valid`` fell inside a line
    * - ``STATUS[3]`` band_busy
      - 51
      - 0
-     -
+     - ``clk``
      - a band is in progress
    * - ``STATUS[7:4]`` band_count
      - 55:52
      - 0
-     -
+     - ``clk``
      - bands completed since ``rst_n`` or the last core soft reset, modulo 16
 
 Shared resources
@@ -215,7 +215,7 @@ Where two requests can meet, the outcome is fixed as below, or the order is stat
      - Outcome
    * - edge SRAMs
      - ``EDGE_WRITE`` during a band against the edge walk
-     - The write waits for a free cycle of its bank. Which line first uses the new edge is free, so write edges between bands.
+     - The write waits for a free cycle of its bank. The write, and every command behind it, can wait until the band has completed. Which line first uses the new edge is free, so write edges between bands.
    * - level SRAMs
      - ``RECORD_WRITE`` during a band against the stack fetch
      - The write waits for a free cycle of its bank. A group whose read of that record comes after the write composites the new record; one that read it before keeps the old one. Frozen design: a cached colour is not changed. ECO design: the write clears the whole result cache. A lookup requested in the write's cycle or later misses until the restarted clear sweep ends 256 cycles later, no group started before the write fills the cache, and a span whose lookup was requested before the write keeps the colour it was given (Late change in :doc:`specification`).

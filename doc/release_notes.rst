@@ -70,7 +70,7 @@ Open in release 1.1:
   bound, the worst functional setup path keeps +0.172 ns in the frozen core and +0.183 ns in the
   late-change core (``runs/fill_parasitics.rst``). At the fast corner the worst hold slack goes
   from +0.037 ns to +0.076 ns with grounded fill, which is no bound for hold.
-* The chip survivors and the ECO bench's margin of release 1.0 stand unchanged.
+* The chip survivors of release 1.0 stand unchanged.
 
 How to build release 1.0
 ------------------------
@@ -233,8 +233,5 @@ Open in release 1.0:
   proved. The test-mode bench ``tests/fsc_test_mode_tb.sv``, an extra bench of both chips, catches
   the host clock mux's test input. An extra bench does not count at a release, where the figure
   stays 27 of 30. The bars pass at both levels.
-* The ECO bench's margin after a record write (the write's line and the next 16 spans) is the
-  bench's own. The specification gives the cycles from a write, not how far ahead spans are
-  looked up.
 * The ECO's cells sit beside the registers that they feed, about 1,000 um from ``u_cache_ram``, so
   the spare region beside that macro holds no cell, and the cache word's free bits stay 0.

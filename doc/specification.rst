@@ -75,6 +75,11 @@ words are free in the 256-word host FIFO, and while the receiver is held after a
 synchronizes ``host_ready`` and must stop within 16 beats of its falling edge. A beat that finds the
 FIFO full is dropped and sets ``STATUS.overflow``.
 
+``host_clk`` can stop between transfers, but it must run for at least two rising edges after a beat
+before it stops. The receiver packs a word on the edge after its second beat and writes it into the
+FIFO on the edge after that. A word whose last beat is followed by no edge stays in the receiver,
+and a band that needs it does not complete until the clock runs again.
+
 The link carries 1.6 Gb/s. Two image levels at half resolution need 25 Mpx/s each at an engine
 rate of 50 Mpx/s. Packed RGB at 24 bits a pixel then takes 1.2 Gb/s, 75% of the link, and the image
 headers add under 1%. As RGBA the same images would need the whole link, so the 50 Mpx/s claim
@@ -425,6 +430,39 @@ levels with at most two image levels at half resolution meet the bar under these
 engine is held to the bar with ``eng_stall``. A cache hit takes no slot and writes one pixel a
 cycle, and the output FIFO takes one pixel a cycle, which bounds shallow stacks at 133 Mpx/s.
 
+With either lane count the core time of a line meets d * ceil(L / ``LANES``) from depth 4 on.
+Shallower stacks take longer than that and are held only to the bar. The table gives the core
+cycles of a 900-pixel line with ``eng_clk`` at 6 ns and one half-resolution image level at the
+bottom of every stack.
+
+.. list-table:: Core cycles of a 900-pixel line, shallow stacks
+   :header-rows: 1
+
+   * - Lanes
+     - Depth
+     - Cycles a line
+     - d * ceil(L / ``LANES``)
+   * - 2
+     - 1
+     - 1,202
+     - 450
+   * - 2
+     - 2
+     - 1,172 to 1,181
+     - 900
+   * - 2
+     - 3
+     - 1,350 to 1,386
+     - 1,350
+   * - 3
+     - 2
+     - 906
+     - 600
+   * - 3
+     - 3
+     - 948
+     - 900
+
 Result cache
 ------------
 
@@ -463,7 +501,8 @@ Each output FIFO word holds one pixel: RGB in bits 23 to 0, the line's first pix
 and its last pixel flag in bit 25.
 
 A pixel transfers on a rising edge of ``eng_clk`` with ``eng_valid`` high and ``eng_stall`` low.
-While ``eng_stall`` is high, ``eng_valid``, ``eng_sol`` and ``eng_data`` hold. The engine side
+Once ``eng_valid`` is high, ``eng_valid``, ``eng_sol`` and ``eng_data`` hold until an edge with
+``eng_stall`` low takes the pixel. ``eng_valid`` may rise while ``eng_stall`` is high. The engine side
 starts a line only when the FIFO holds the line's last pixel or is full to within one group
 (257 - ``LANES`` words), since groups are written whole and the FIFO may never hold exactly 256. The
 three-lane derivative starts a line at a lower level (see "Line start"). Once started, ``eng_valid``
@@ -495,6 +534,10 @@ host and engine domains, and each resets that domain alone while its bit is 1. E
 reset synchronizer, asserted asynchronously and released on its own clock. A soft reset enters its
 domain's synchronizer asynchronously. The ring's shadow registers and handshakes are reset by
 ``rst_n`` only, so a soft reset never clears the register that holds it.
+
+The ring's reset is released through a two-stage synchronizer, so the ring leaves reset on the
+second rising edge of ``ring_clk`` after ``rst_n`` rises. Start shifting from the third edge,
+because a shift on either of the first two is lost.
 
 Each side of a FIFO is reset by its own domain only. While the domain on the other side is held by
 its soft reset, the side is cleared synchronously in its own clock instead. A cleared side holds its
@@ -544,11 +587,11 @@ reset, because the host has to send the band again.
      - ring, host and engine domains' registers, SRAM contents
      - at the first line of the next band
    * - host soft reset
-     - the host domain; the host FIFO's read side is cleared and the core abandons the band
+     - the host domain, including ``STATUS.overflow``; the host FIFO's read side is cleared and the core abandons the band
      - core tables, cache until the next band start, engine domain, output FIFO
      - with the pixels committed before the abort, then at the first line of the next band
    * - engine soft reset
-     - the engine domain; the output FIFO's write side is cleared and the core abandons the band
+     - the engine domain, including ``STATUS.underrun``; the output FIFO's write side is cleared and the core abandons the band
      - core tables, host domain
      - at the first line of the next band
 
@@ -778,6 +821,10 @@ Take cycle W as the cycle of the write. The outcome is then as follows.
 * A lookup requested before cycle W answers with the colour cached before the write, at the latest
   in cycle W + 3. From cycle W + 4 on no lookup answer carries a stale colour. The span keeps the
   colour it was given, as a group that read the record before the write keeps the old record.
+* The stack fetch requests a span's lookup as it takes the span into its four-entry span queue, so
+  in cycle W a lookup can have been requested for up to four spans ahead of the span being cut into
+  groups. Those spans and the span being cut can still go out in a colour cached before the
+  write.
 * A group that was started before cycle W and issues its top level after it never fills the cache,
   because the write clears its flat flag.
 * A group whose top level was issued in cycle W or earlier reaches the cache fill at most
