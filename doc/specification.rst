@@ -431,37 +431,7 @@ engine is held to the bar with ``eng_stall``. A cache hit takes no slot and writ
 cycle, and the output FIFO takes one pixel a cycle, which bounds shallow stacks at 133 Mpx/s.
 
 With either lane count the core time of a line meets d * ceil(L / ``LANES``) from depth 4 on.
-Shallower stacks take longer than that and are held only to the bar. The table gives the core
-cycles of a 900-pixel line with ``eng_clk`` at 6 ns and one half-resolution image level at the
-bottom of every stack.
-
-.. list-table:: Core cycles of a 900-pixel line, shallow stacks
-   :header-rows: 1
-
-   * - Lanes
-     - Depth
-     - Cycles a line
-     - d * ceil(L / ``LANES``)
-   * - 2
-     - 1
-     - 1,202
-     - 450
-   * - 2
-     - 2
-     - 1,172 to 1,181
-     - 900
-   * - 2
-     - 3
-     - 1,350 to 1,386
-     - 1,350
-   * - 3
-     - 2
-     - 906
-     - 600
-   * - 3
-     - 3
-     - 948
-     - 900
+Shallower stacks can take longer than that, and they are held only to the bar.
 
 Result cache
 ------------
