@@ -127,6 +127,13 @@ top = "fsc3_edge_tb"
 files = ["build/fsc3/src/tb/fsc_model.sv", "build/fsc3/src/tb/fsc_host_driver.sv", "build/fsc3/src/tb/fsc_ring_driver.sv", "build/fsc3/src/tb/fsc_engine_monitor.sv", "tests/fsc3_edge_tb.sv"]
 plusargs = ["+test=edge_start", "+test=edge_end", "+test=edge_beyond", "+test=edge_underrun"]
 
+# Port cases: the band handover while the last line's edge walk runs, the first beats after
+# a reset with host_ready low, and the engine's wait at the start of each 400-pixel line
+[[extra_bench]]
+top = "fsc_port_tb"
+files = ["build/fsc3/src/tb/fsc_model.sv", "build/fsc3/src/tb/fsc_host_driver.sv", "build/fsc3/src/tb/fsc_ring_driver.sv", "build/fsc3/src/tb/fsc_engine_monitor.sv", "tests/fsc_port_tb.sv"]
+plusargs = ["+test=band_handover +lanes=3", "+test=band_walk +lanes=3", "+test=ready_after_reset +lanes=3", "+test=ready_after_host_reset +lanes=3", "+test=line_start +lanes=3"]
+
 # Power from the workload's bands at the engine's own clock
 # With three lanes the workload ends with a band at a 6 ns engine clock,
 # which measures the core-side figure and would inflate the activity.

@@ -129,3 +129,10 @@ reason = "the command state is never given the codes 6 and 7"
 top = "fsc_test_mode_tb"
 files = ["build/eco/src/tb/fsc_model.sv", "tests/fsc_test_mode_tb.sv"]
 plusargs = ["+test=test_mode"]
+
+# Port cases: the band handover while the last line's edge walk runs, the first beats after
+# a reset with host_ready low, and the engine's wait at the start of each 400-pixel line
+[[extra_bench]]
+top = "fsc_port_tb"
+files = ["build/eco/src/tb/fsc_model.sv", "build/eco/src/tb/fsc_host_driver.sv", "build/eco/src/tb/fsc_ring_driver.sv", "build/eco/src/tb/fsc_engine_monitor.sv", "tests/fsc_port_tb.sv"]
+plusargs = ["+test=band_handover", "+test=band_walk", "+test=ready_after_reset", "+test=ready_after_host_reset", "+test=line_start"]

@@ -158,6 +158,13 @@ scheme = "synchroniser"
 from = ["u_ring.resync_q", "u_ring.band_busy_q", "u_ring.band_count_gray", "u_ring.overflow_q", "u_ring.underrun_q"]
 reason = "status levels and the Gray-coded band count, registered in their own domain and synchronized into the ring clock"
 
+# Port cases: the band handover while the last line's edge walk runs, the first beats after
+# a reset with host_ready low, and the engine's wait at the start of each 400-pixel line
+[[extra_bench]]
+top = "fsc_port_tb"
+files = ["build/eco/src/rtl/fsc_chip.v", "build/eco/src/tb/fsc_model.sv", "build/eco/src/tb/fsc_host_driver.sv", "build/eco/src/tb/fsc_ring_driver.sv", "build/eco/src/tb/fsc_engine_monitor.sv", "tests/fsc_port_tb.sv"]
+plusargs = ["+test=band_handover", "+test=band_walk", "+test=ready_after_reset", "+test=ready_after_host_reset", "+test=line_start"]
+
 # Coverage
 [[coverage.exclude]]
 module = "fsc_host_parser"
