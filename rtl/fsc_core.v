@@ -73,6 +73,7 @@ module fsc_core #(
 
     // Band control
     wire        band_busy;
+    wire        walk_busy;
     wire        band_start;
     wire [11:0] band_lines;
     wire [9:0]  band_edges;
@@ -307,7 +308,8 @@ module fsc_core #(
         .span_len       (span_len),
         .span_stack     (span_stack),
         .span_sol       (span_sol),
-        .span_eol       (span_eol)
+        .span_eol       (span_eol),
+        .walk_busy      (walk_busy)
     );
 
     // Fetch stacks and schedule groups
@@ -441,6 +443,7 @@ module fsc_core #(
         .cfg_line_width    (cfg_line_width),
         .cfg_page_color    (cfg_page_color),
         .band_busy         (band_busy),
+        .walk_busy         (walk_busy),
         .lookup_valid      (lookup_valid),
         .lookup_stack      (lookup_stack),
         .lookup_done       (lookup_done),

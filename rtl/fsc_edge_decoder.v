@@ -21,7 +21,8 @@ module fsc_edge_decoder (
     output reg  [13:0] span_len,
     output reg  [8:0]  span_stack,
     output reg         span_sol,
-    output reg         span_eol
+    output reg         span_eol,
+    output wire        walk_busy
 );
 
     // Band parameters
@@ -57,6 +58,9 @@ module fsc_edge_decoder (
     wire advance;
 
     assign advance = ~spare_valid;
+
+    // Hold the band open until the last line's edges are written back
+    assign walk_busy = walking | issue_valid | data_valid | calc_valid;
 
     // Choose the next walk step
     wire want_edge;

@@ -19,6 +19,7 @@ module fsc_output #(
     input [12:0] cfg_line_width,
     input [23:0] cfg_page_color,
     output band_busy,
+    input walk_busy,
 
     input lookup_valid,
     input [8:0] lookup_stack,
@@ -650,6 +651,8 @@ module fsc_output #(
     assert property (@(posedge clk) disable iff (!rst_n) !$past(write_clear, 2) |-> $onehot0(commit_gray ^ $past(commit_gray)));
 
     // Band progress
+    // A band ends only when the edge walk is empty too, because the walk goes on over edges
+    // that emit nothing after the last pixel has been committed.
     reg band_busy_q;
     reg [11:0] band_lines_done;
     reg [3:0] band_count;
@@ -668,7 +671,7 @@ module fsc_output #(
             if (commit_last_q) begin
                 band_lines_done <= band_lines_done + 12'd1;
             end
-            if (band_busy_q && band_lines_done == lines_in_band) begin
+            if (band_busy_q && band_lines_done == lines_in_band && !walk_busy) begin
                 band_busy_q <= 1'b0;
                 band_count <= band_count + 4'd1;
             end
