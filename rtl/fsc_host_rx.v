@@ -71,14 +71,20 @@ module fsc_host_rx (
     assign hold = ~enable_host | write_clear;
 
     // Capture the link at the pad
+    // A beat counts only on an edge at which host_ready already showed the hold's end, because
+    // after a reset the host may present beats while host_ready is still low.
+    reg        hold_shown;
     reg        beat_valid;
     reg [15:0] beat_data;
 
     always @(posedge host_clk or negedge host_rst_n) begin
-        if (!host_rst_n)
+        if (!host_rst_n) begin
+            hold_shown <= 1'b1;
             beat_valid <= 1'b0;
-        else
-            beat_valid <= host_valid;
+        end else begin
+            hold_shown <= hold;
+            beat_valid <= host_valid & ~hold_shown;
+        end
     end
 
     always @(posedge host_clk) begin
