@@ -26,6 +26,12 @@ module fsc_core #(
     localparam FINISH_DEPTH = 8;
     localparam HIT_DEPTH = 4;
 
+    // Start an engine line at 200 committed words
+    // The core outruns the engine held to the bar, so about 16 reserved words are always in flight
+    // and the committed level settles near 228. 200 stays below that and still covers the longest
+    // stall of the commit pointer behind a depth-7 group.
+    localparam START_LEVEL = 200;
+
     // Clocks after the test muxes
     wire        host_clock;
     wire        eng_clock;
@@ -429,7 +435,8 @@ module fsc_core #(
         .LANES        (LANES),
         .TAG_W        (TAG_W),
         .FINISH_DEPTH (FINISH_DEPTH),
-        .HIT_DEPTH    (HIT_DEPTH)
+        .HIT_DEPTH    (HIT_DEPTH),
+        .START_LEVEL  (START_LEVEL)
     ) u_output (
         .clk               (clk),
         .rst_n             (core_rst_n),

@@ -4,7 +4,8 @@ module fsc_output #(
     parameter LANES = 3,
     parameter TAG_W = 24,
     parameter FINISH_DEPTH = 8,
-    parameter HIT_DEPTH = 4
+    parameter HIT_DEPTH = 4,
+    parameter [8:0] START_LEVEL = 257 - LANES
 ) (
     input clk,
     input rst_n,
@@ -61,7 +62,6 @@ module fsc_output #(
     localparam HIT_BITS = $clog2(HIT_DEPTH);
     localparam [FINISH_BITS-1:0] FINISH_LAST = FINISH_DEPTH - 1;
     localparam [HIT_BITS-1:0] HIT_LAST = HIT_DEPTH - 1;
-    localparam [8:0] FULL_LEVEL = 9'd257 - LANES;
 
     // Tag fields
     localparam TAG_POSITION = 0;
@@ -782,14 +782,15 @@ module fsc_output #(
     reg [2:0] prefetch_count;
 
     wire [8:0] fifo_level;
-    wire fifo_full;
+    wire level_reached;
     wire [2:0] reserved;
     wire out_load;
 
-    // Treat the FIFO as full within one group of the top, because the stack fetch issues a
-    // group only when all of its pixels fit and the last few words may never be filled.
+    // Let a line start once START_LEVEL words past the read pointer are committed, even before
+    // its last pixel. The level must stay within one group of the top, because the stack fetch
+    // issues a group only when all of its pixels fit and the last few words may never be filled.
     assign fifo_level = commit_eng - read_address;
-    assign fifo_full = fifo_level >= FULL_LEVEL;
+    assign level_reached = fifo_level >= START_LEVEL;
 
     // Count a word as held from its read request until it leaves the prefetch queue
     assign reserved = {2'd0, read_pending} + {2'd0, read_q_valid} + prefetch_count;
@@ -867,7 +868,7 @@ module fsc_output #(
     assign prefetch_head = prefetch[prefetch_read];
     assign transfer = out_valid && !eng_stall;
     assign out_free = !out_valid || transfer;
-    assign start_allowed = fifo_full || lines_eng != lines_passed;
+    assign start_allowed = level_reached || lines_eng != lines_passed;
     assign out_load = out_free && prefetch_count != 3'd0 && (!prefetch_head[24] || start_allowed);
     assign underrun_event = transfer && !out_load && in_line;
 
