@@ -1,7 +1,7 @@
 diff -Naur a/rtl/fsc_core.v b/rtl/fsc_core.v
 --- a/rtl/fsc_core.v
 +++ b/rtl/fsc_core.v
-@@ -89,6 +89,7 @@
+@@ -96,6 +96,7 @@
      wire        rec_wr_ready;
      wire [8:0]  rec_wr_addr;
      wire [47:0] rec_wr_data;
@@ -9,7 +9,7 @@ diff -Naur a/rtl/fsc_core.v b/rtl/fsc_core.v
      wire        img_wr_valid;
      wire        img_wr_ready;
      wire        img_wr_ring;
-@@ -421,6 +422,9 @@
+@@ -429,6 +430,9 @@
          end
      endgenerate
  
@@ -19,10 +19,10 @@ diff -Naur a/rtl/fsc_core.v b/rtl/fsc_core.v
      // Write the output FIFO and drive the engine
      // Every lane sees the same valid and tag stream, so lane 0 stands for the group.
      fsc_output #(
-@@ -441,6 +445,7 @@
-         .cfg_line_width    (cfg_line_width),
+@@ -451,6 +455,7 @@
          .cfg_page_color    (cfg_page_color),
          .band_busy         (band_busy),
+         .walk_busy         (walk_busy),
 +        .record_write      (record_write),
          .lookup_valid      (lookup_valid),
          .lookup_stack      (lookup_stack),
@@ -30,16 +30,16 @@ diff -Naur a/rtl/fsc_core.v b/rtl/fsc_core.v
 diff -Naur a/rtl/fsc_output.v b/rtl/fsc_output.v
 --- a/rtl/fsc_output.v
 +++ b/rtl/fsc_output.v
-@@ -20,6 +20,8 @@
-     input [23:0] cfg_page_color,
+@@ -22,6 +22,8 @@
      output band_busy,
+     input walk_busy,
  
 +    input record_write,
 +
      input lookup_valid,
      input [8:0] lookup_stack,
      output lookup_done,
-@@ -118,11 +120,13 @@
+@@ -119,11 +121,13 @@
      assign lookup_take = lookup_valid && !band_abort && !sweep_active;
      assign fill_take = fill_pending && !sweep_active && !lookup_take;
  
@@ -54,7 +54,7 @@ diff -Naur a/rtl/fsc_output.v b/rtl/fsc_output.v
              sweep_active <= 1'b1;
              sweep_index <= 8'd0;
          end else if (sweep_active) begin
-@@ -193,8 +197,10 @@
+@@ -194,8 +198,10 @@
          end
      end
  
@@ -66,7 +66,7 @@ diff -Naur a/rtl/fsc_output.v b/rtl/fsc_output.v
          lookup_stage_tag <= {lookup_stage_tag[1:0], lookup_stack[8]};
          cache_q <= cache_data;
          lookup_rgb_q <= cache_q[23:0];
-@@ -494,10 +500,12 @@
+@@ -495,10 +501,12 @@
      end
  
      // Keep the newest fill until the cache port is free
