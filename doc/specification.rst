@@ -135,8 +135,9 @@ packed pixels.
 
 ``BAND_START`` waits until the previous band has completed. It then takes ``LINE_WIDTH`` and
 ``PAGE_COLOR`` from the ring's core shadow, empties both image rings and starts the cache clear.
-A band of zero lines completes at once. ``BAND_END`` is held until every pixel of the band has been
-committed to the output FIFO.
+A band of zero lines completes at once. A band completes when every pixel of it has been committed
+to the output FIFO and the edge decoder has written back x + dx for every edge of its last line.
+``BAND_END`` is held until the band has completed.
 
 Tables
 ------
@@ -416,9 +417,10 @@ at depth 7 when two conditions hold.
 
 * Over each line, at least 88% of the group positions hold a pixel (33.3 / 38.0).
 * Over every run of consecutive groups in a line, the core time of the run exceeds the engine time
-  of its pixels by no more than the 256 pixels that the output FIFO holds when the line starts,
-  that is n d * 7.518 ns <= (p + 256) * T for n groups of p pixels at depth d, where T is the
-  engine's pixel time at the bar (30 ns with two lanes, 20 ns with three).
+  of its pixels by no more than the margin M that the output FIFO holds when the line starts,
+  that is n d * 7.518 ns <= (p + M) * T for n groups of p pixels at depth d, where T is the
+  engine's pixel time at the bar (30 ns with two lanes, 20 ns with three). M is the start level
+  less the words that cover the longest stall of the commit pointer (see "Line start").
 
 The second condition covers a cluster of short spans that the line average hides. Stacks of seven
 levels with at most two image levels at half resolution meet the bar under these conditions. The
@@ -464,12 +466,62 @@ and its last pixel flag in bit 25.
 
 A pixel transfers on a rising edge of ``eng_clk`` with ``eng_valid`` high and ``eng_stall`` low.
 While ``eng_stall`` is high, ``eng_valid``, ``eng_sol`` and ``eng_data`` hold. The engine side
-starts a line only when the FIFO holds the line's last pixel or is full to within one group
-(257 - ``LANES`` words), since groups are written whole and the FIFO may never hold exactly 256. The
-three-lane derivative starts a line at a lower level (see "Line start"). Once started, ``eng_valid``
-stays high until the line's last pixel has transferred. If the FIFO runs empty inside a line
-(the throughput conditions were not met), ``eng_valid`` falls until the next pixel arrives and
-``STATUS.underrun`` is set.
+starts a line when the line's last pixel has been committed, or when the start level of committed
+words lies ahead of its read pointer (see "Line start"), whichever comes first. That read pointer
+runs up to four words ahead of the port (the macro read, the capture register and the prefetch
+queue), so at the port a line starts with up to four more committed pixels. Once started,
+``eng_valid`` stays high until the line's last pixel has transferred. If the FIFO runs empty inside
+a line (the throughput conditions were not met), ``eng_valid`` falls until the next pixel arrives
+and ``STATUS.underrun`` is set.
+
+Line start
+~~~~~~~~~~
+
+The start level is ``START_LEVEL`` of ``fsc_output``, set in ``fsc_core``, and it follows from the
+group latency. A group of depth 7 takes 60 core cycles from taking its slot to its first committed
+pixel. That is 3 cycles of record read, 36 cycles for six more slot turns of 6 cycles, 6 cycles of
+broadcast, 4 cycles of lane input and pre-loop stages, the last level's 6 loop stages, 4 cycles
+through the finish queue, select, blend and FIFO write, and 1 cycle to commit. The commit pointer
+can stand still behind such a group for that time plus up to 6 cycles for its place in the output
+order and up to 5 for its slot's turn, which is 71 cycles or 534 ns. The crossing from a commit to
+the engine output adds about 170 ns (the Gray register, up to three ``eng_clk`` cycles through the
+synchronizer, the binary register, and four cycles for the macro read, prefetch and output
+register). A start level of at least 704 ns of pixels at the bar keeps a started line from running
+empty.
+
+The core outruns the engine that is held to the bar, so the output FIFO stays nearly full. The
+positions reserved for groups in flight keep the committed level below a full FIFO (257 - ``LANES``
+words, since groups are written whole), and a level above the steady level less about 240 ns of
+pixels would make the engine wait at every line boundary. The level lies between the two bounds,
+and what it leaves above the lower bound is the margin M of the second throughput condition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Two lanes
+     - Three lanes
+   * - Engine pixel time at the bar (T)
+     - 30 ns
+     - 20 ns
+   * - Lower bound (704 ns of pixels)
+     - 24 words
+     - 36 words
+   * - Positions reserved for groups in flight
+     - about 16
+     - about 23
+   * - Steady committed level
+     - about 228 words
+     - about 224 words
+   * - Upper bound
+     - about 220 words
+     - about 212 words
+   * - Start level
+     - 200 words
+     - 200 words
+   * - Margin M
+     - 176 words
+     - 164 words
 
 Configuration ring
 ------------------
@@ -564,8 +616,8 @@ the output FIFO as it is. The pixels of the abandoned band that the core committ
 still reach the engine, so the engine can receive a last line of that band that is shorter than
 ``LINE_WIDTH``, followed by the first line of the next band with ``eng_sol``. If the engine had not
 started that line, it waits until the next band's first line has been committed and the two go out
-back to back. If the engine had started it, because the line did not fit in the output FIFO (in the
-derivative, because 200 of its words had been committed), ``eng_valid`` falls inside it and
+back to back. If the engine had started it, because the start level of its words had been
+committed, ``eng_valid`` falls inside it and
 ``STATUS.underrun`` is set. A core or engine soft reset cuts the
 line at the engine instead. ``eng_valid`` falls inside it without setting ``STATUS.underrun``, and
 the next pixel is the first of the next band.
@@ -800,7 +852,7 @@ and ``fsc3_chip`` and keeps the package, the pinout, every clock, mode, port and
 the nine memories of the two-lane release. It carries the late change from the start. Its RTL is the
 committed RTL with ``eco/rtl.patch`` and then ``fsc3/rtl.patch`` applied, so every unit exists once.
 ``make fsc3-src`` writes the patched sources to ``build/fsc3/src``. The derivative's patch sets
-``LANES`` to 3 in ``fsc_core`` and sets the line-start level of the output unit. The top modules keep
+``LANES`` to 3 in ``fsc_core`` and keeps its start level (see "Line start"). The top modules keep
 their names, and ``fsc_chip`` instantiates the core with no parameter override.
 
 The derivative's bench is the two-lane release's bench with ``eco/tb.patch`` and then
@@ -812,18 +864,17 @@ Throughput
 With three lanes at 133 MHz a full group of depth 7 takes 7 cycles for 3 pixels, which is
 57.0 Mpx/s. The bar of 50 Mpx/s is met at depth 7 when at least 88% of a line's group positions hold
 a pixel (50 / 57.0), and when the second condition of "Schedule and throughput" holds with
-T = 20 ns and 164 words in place of 256, which is the start level below less the 36 words that cover
-the longest stall of the commit pointer.
+T = 20 ns and its three-lane margin.
 
-A third condition covers a line's end. The next line starts only at 200 committed words of its own,
-so over every run of consecutive groups that ends a line, n d * 7.518 ns <= (p + 48) * 20 ns must
-hold. The 48 words are the FIFO's 256 less the start level and about 8 words of crossing. A line too
-short to fill the FIFO counts its whole length against the next line's start. The conditions are
-sufficient, not exact. Groups of one depth finish in issue order, so the commit pointer never
-stands still for the 36 words, and such a cluster first makes the engine wait about 35 words past
-the second condition's edge. The edge runs of ``tests/fsc3_edge_tb.sv`` measure both limits
-(``runs/fsc3_edge_conditions.rst``). Its runs ``edge_end`` and ``edge_beyond`` were written against
-the first two conditions alone and fail, and both stay in the bench as listed misses.
+A third condition covers a line's end. The next line starts only at the start level of its own
+committed words, so over every run of consecutive groups that ends a line,
+n d * 7.518 ns <= (p + 48) * 20 ns must hold. The 48 words are the FIFO's 256 less the start level and about 8 words of
+crossing. A line too short to fill the FIFO counts its whole length against the next line's start.
+The conditions are sufficient, not exact. Groups of one depth finish in issue order, so the commit
+pointer never stands still for the 36 words, and such a cluster first makes the engine wait about 35
+words past the second condition's edge. The edge runs of ``tests/fsc3_edge_tb.sv`` measure both
+limits (``runs/fsc3_edge_conditions.rst``). Its runs ``edge_end`` and ``edge_beyond`` were written
+against the first two conditions alone and fail, and both stay in the bench as listed misses.
 
 The bench measures the throughput on the core side. The figure is the pixels written into the output
 FIFO over the band's lines, divided by the core-clock time of those lines less the cycles in which the
@@ -832,28 +883,6 @@ The ports do not show FIFO writes, so the bench takes the figure from a second r
 band with ``eng_clk`` at 6 ns, where the FIFO never fills, as the time between the lines' arrivals at
 the engine. The engine-side rate, from the band at the engine's own 20 ns, stays in the log, and any
 engine wait between or inside lines fails the run.
-
-Line start
-~~~~~~~~~~
-
-With three lanes the core outruns the engine, so the output FIFO stays nearly full. About 23 of its
-positions are always reserved for groups in flight, and the committed level settles near 224 words,
-so it never reaches the 254 words at which the two-lane release starts a long line. The derivative's
-engine side therefore starts a line when the line's last pixel has been committed, or when 200
-committed words lie ahead of its read pointer, whichever comes first.
-
-The level follows from the group latency. A group of depth 7 takes 60 core cycles from taking its
-slot to its first committed pixel. That is 3 cycles of record read, 36 cycles for six more slot turns
-of 6 cycles, 6 cycles of broadcast, 4 cycles of lane input and pre-loop stages, the last level's 6 loop
-stages, 4 cycles through the finish queue, select, blend and FIFO write, and 1 cycle to commit. The
-commit pointer can stand still behind such a group for that time plus up to 6 cycles for its place in
-the output order and up to 5 for its slot's turn, which is 71 cycles or 534 ns. The crossing from a
-commit to the engine output adds about 170 ns (the Gray register, up to three ``eng_clk`` cycles
-through the synchronizer, the binary register, and four cycles for the macro read, prefetch and
-output register). The 704 ns are 36 pixels at 20 ns, so a start level of at least 36 words keeps a
-started line from running empty. A level above about 212 words would make the engine wait at every
-line boundary while the FIFO is at its steady level of about 224. A level of 200 lies between the two,
-leaving 164 words for a line's groups to fall behind the engine without an underrun.
 
 Size and outline
 ~~~~~~~~~~~~~~~~
