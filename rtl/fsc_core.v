@@ -26,6 +26,12 @@ module fsc_core #(
     localparam FINISH_DEPTH = 8;
     localparam HIT_DEPTH = 4;
 
+    // Start an engine line at 200 committed words
+    // The core outruns the engine held to the bar, so about 16 reserved words are always in flight
+    // and the committed level settles near 228. 200 stays below that and still covers the longest
+    // stall of the commit pointer behind a depth-7 group.
+    localparam START_LEVEL = 200;
+
     // Clocks after the test muxes
     wire        host_clock;
     wire        eng_clock;
@@ -73,6 +79,7 @@ module fsc_core #(
 
     // Band control
     wire        band_busy;
+    wire        walk_busy;
     wire        band_start;
     wire [11:0] band_lines;
     wire [9:0]  band_edges;
@@ -307,7 +314,8 @@ module fsc_core #(
         .span_len       (span_len),
         .span_stack     (span_stack),
         .span_sol       (span_sol),
-        .span_eol       (span_eol)
+        .span_eol       (span_eol),
+        .walk_busy      (walk_busy)
     );
 
     // Fetch stacks and schedule groups
@@ -427,7 +435,8 @@ module fsc_core #(
         .LANES        (LANES),
         .TAG_W        (TAG_W),
         .FINISH_DEPTH (FINISH_DEPTH),
-        .HIT_DEPTH    (HIT_DEPTH)
+        .HIT_DEPTH    (HIT_DEPTH),
+        .START_LEVEL  (START_LEVEL)
     ) u_output (
         .clk               (clk),
         .rst_n             (core_rst_n),
@@ -441,6 +450,7 @@ module fsc_core #(
         .cfg_line_width    (cfg_line_width),
         .cfg_page_color    (cfg_page_color),
         .band_busy         (band_busy),
+        .walk_busy         (walk_busy),
         .lookup_valid      (lookup_valid),
         .lookup_stack      (lookup_stack),
         .lookup_done       (lookup_done),

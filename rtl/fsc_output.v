@@ -4,7 +4,8 @@ module fsc_output #(
     parameter LANES = 3,
     parameter TAG_W = 24,
     parameter FINISH_DEPTH = 8,
-    parameter HIT_DEPTH = 4
+    parameter HIT_DEPTH = 4,
+    parameter [8:0] START_LEVEL = 257 - LANES
 ) (
     input clk,
     input rst_n,
@@ -19,6 +20,7 @@ module fsc_output #(
     input [12:0] cfg_line_width,
     input [23:0] cfg_page_color,
     output band_busy,
+    input walk_busy,
 
     input lookup_valid,
     input [8:0] lookup_stack,
@@ -60,7 +62,6 @@ module fsc_output #(
     localparam HIT_BITS = $clog2(HIT_DEPTH);
     localparam [FINISH_BITS-1:0] FINISH_LAST = FINISH_DEPTH - 1;
     localparam [HIT_BITS-1:0] HIT_LAST = HIT_DEPTH - 1;
-    localparam [8:0] FULL_LEVEL = 9'd257 - LANES;
 
     // Tag fields
     localparam TAG_POSITION = 0;
@@ -650,6 +651,8 @@ module fsc_output #(
     assert property (@(posedge clk) disable iff (!rst_n) !$past(write_clear, 2) |-> $onehot0(commit_gray ^ $past(commit_gray)));
 
     // Band progress
+    // A band ends only when the edge walk is empty too, because the walk goes on over edges
+    // that emit nothing after the last pixel has been committed.
     reg band_busy_q;
     reg [11:0] band_lines_done;
     reg [3:0] band_count;
@@ -668,7 +671,7 @@ module fsc_output #(
             if (commit_last_q) begin
                 band_lines_done <= band_lines_done + 12'd1;
             end
-            if (band_busy_q && band_lines_done == lines_in_band) begin
+            if (band_busy_q && band_lines_done == lines_in_band && !walk_busy) begin
                 band_busy_q <= 1'b0;
                 band_count <= band_count + 4'd1;
             end
@@ -779,14 +782,15 @@ module fsc_output #(
     reg [2:0] prefetch_count;
 
     wire [8:0] fifo_level;
-    wire fifo_full;
+    wire level_reached;
     wire [2:0] reserved;
     wire out_load;
 
-    // Treat the FIFO as full within one group of the top, because the stack fetch issues a
-    // group only when all of its pixels fit and the last few words may never be filled.
+    // Let a line start once START_LEVEL words past the read pointer are committed, even before
+    // its last pixel. The level must stay within one group of the top, because the stack fetch
+    // issues a group only when all of its pixels fit and the last few words may never be filled.
     assign fifo_level = commit_eng - read_address;
-    assign fifo_full = fifo_level >= FULL_LEVEL;
+    assign level_reached = fifo_level >= START_LEVEL;
 
     // Count a word as held from its read request until it leaves the prefetch queue
     assign reserved = {2'd0, read_pending} + {2'd0, read_q_valid} + prefetch_count;
@@ -864,7 +868,7 @@ module fsc_output #(
     assign prefetch_head = prefetch[prefetch_read];
     assign transfer = out_valid && !eng_stall;
     assign out_free = !out_valid || transfer;
-    assign start_allowed = fifo_full || lines_eng != lines_passed;
+    assign start_allowed = level_reached || lines_eng != lines_passed;
     assign out_load = out_free && prefetch_count != 3'd0 && (!prefetch_head[24] || start_allowed);
     assign underrun_event = transfer && !out_load && in_line;
 
