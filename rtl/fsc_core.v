@@ -319,6 +319,7 @@ module fsc_core #(
     ) u_stack_fetch (
         .clk              (clk),
         .rst_n            (core_rst_n),
+        .scan_en          (scan_en),
         .band_start       (band_start),
         .band_abort       (band_abort),
         .band_ring_active (band_ring_active),
@@ -373,6 +374,7 @@ module fsc_core #(
     ) u_image_fetch (
         .clk              (clk),
         .rst_n            (core_rst_n),
+        .scan_en          (scan_en),
         .band_start       (band_start),
         .band_abort       (band_abort),
         .band_ring_active (band_ring_active),
@@ -476,6 +478,7 @@ module fsc_core #(
     fsc_ring u_ring (
         .ring_clk          (ring_clock),
         .ring_rst_n        (ring_rst_n),
+        .scan_en           (scan_en),
         .ring_en           (ring_en),
         .ring_in           (ring_in),
         .ring_out          (ring_out),

@@ -5,6 +5,7 @@ module fsc_image_fetch #(
 ) (
     input clk,
     input rst_n,
+    input scan_en,
 
     input band_start,
     input band_abort,
@@ -68,24 +69,52 @@ module fsc_image_fetch #(
     assign free0 = commit_advance && ring_active[0] && (!ring_half[0] || commit_odd || commit_last);
     assign free1 = commit_advance && ring_active[1] && (!ring_half[1] || commit_odd || commit_last);
 
-    always @(posedge clk or negedge rst_n) begin
+    // Clock each write count at a band's start or abort and at its ring's writes
+    wire written0_clock;
+    wire written1_clock;
+
+    fsc_clock_gate u_written0_gate (
+        .clk(clk),
+        .enable(band_start || band_abort || write0),
+        .scan_en(scan_en),
+        .gclk(written0_clock)
+    );
+
+    fsc_clock_gate u_written1_gate (
+        .clk(clk),
+        .enable(band_start || band_abort || write1),
+        .scan_en(scan_en),
+        .gclk(written1_clock)
+    );
+
+    always @(posedge written0_clock or negedge rst_n) begin
         if (!rst_n) begin
             written0 <= 16'd0;
+        end else if (band_start || band_abort) begin
+            written0 <= 16'd0;
+        end else begin
+            written0 <= written0 + 16'd1;
+        end
+    end
+
+    always @(posedge written1_clock or negedge rst_n) begin
+        if (!rst_n) begin
             written1 <= 16'd0;
+        end else if (band_start || band_abort) begin
+            written1 <= 16'd0;
+        end else begin
+            written1 <= written1 + 16'd1;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             fill0 <= 10'd0;
             fill1 <= 10'd0;
         end else if (band_start || band_abort) begin
-            written0 <= 16'd0;
-            written1 <= 16'd0;
             fill0 <= 10'd0;
             fill1 <= 10'd0;
         end else begin
-            if (write0) begin
-                written0 <= written0 + 16'd1;
-            end
-            if (write1) begin
-                written1 <= written1 + 16'd1;
-            end
             if (write0 && !free0) begin
                 fill0 <= fill0 + 10'd1;
             end else if (free0 && !write0) begin

@@ -3,6 +3,7 @@
 module fsc_ring (
     input  wire        ring_clk,
     input  wire        ring_rst_n,
+    input  wire        scan_en,
     input  wire        ring_en,
     input  wire        ring_in,
     output wire        ring_out,
@@ -54,6 +55,9 @@ module fsc_ring (
     wire [12:0] frame_line_width;
     wire [23:0] frame_page_color;
     wire        update_start;
+    wire        shift;
+    wire        status_load;
+    wire        frame_clock;
     wire        ack_core_sync;
     wire        ack_host_sync;
     wire        ack_eng_sync;
@@ -107,10 +111,29 @@ module fsc_ring (
     // The first phase sets the peer clears and the second loads the soft resets and the other fields, so a FIFO side
     // stops reading a domain's pointers before that domain's reset asserts, and resumes while that domain is still held.
     assign update_start = !busy && !ring_en && shifted;
+    assign shift = !busy && ring_en;
+    assign status_load = busy && all_acked && load_phase && status_wait == STATUS_WAIT;
+
+    // Clock the frame only while it shifts or takes the status
+    fsc_clock_gate u_frame_gate (
+        .clk     (ring_clk),
+        .enable  (shift || status_load),
+        .scan_en (scan_en),
+        .gclk    (frame_clock)
+    );
+
+    always @(posedge frame_clock or negedge ring_rst_n) begin
+        if (!ring_rst_n) begin
+            frame <= {8'h01, 48'd0};
+        end else if (shift) begin
+            frame <= {frame[54:0], ring_in};
+        end else begin
+            frame[55:48] <= status_word;
+        end
+    end
 
     always @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
-            frame <= {8'h01, 48'd0};
             ring_out_q <= 1'b0;
             shifted <= 1'b0;
             busy <= 1'b0;
@@ -119,8 +142,7 @@ module fsc_ring (
             status_wait <= 2'd0;
         end else begin
             ring_out_q <= frame[55];
-            if (!busy && ring_en) begin
-                frame <= {frame[54:0], ring_in};
+            if (shift) begin
                 shifted <= 1'b1;
             end
             if (update_start) begin
@@ -137,7 +159,6 @@ module fsc_ring (
             if (busy && all_acked && load_phase) begin
                 status_wait <= status_wait + 2'd1;
                 if (status_wait == STATUS_WAIT) begin
-                    frame[55:48] <= status_word;
                     busy <= 1'b0;
                 end
             end
@@ -186,9 +207,6 @@ module fsc_ring (
             core_ack <= 1'b0;
             core_host_clear <= 1'b0;
             core_eng_clear <= 1'b0;
-            core_soft_reset <= 1'b0;
-            core_line_width <= 13'd0;
-            core_page_color <= 24'd0;
             core_resume <= 1'b0;
             core_clear_status <= 1'b0;
         end else begin
@@ -199,11 +217,28 @@ module fsc_ring (
                 core_host_clear <= frame_ctrl[1];
                 core_eng_clear <= frame_ctrl[2];
             end
-            if (core_load && load_phase) begin
-                core_soft_reset <= frame_ctrl[0];
-                core_line_width <= frame_line_width;
-                core_page_color <= frame_page_color;
-            end
+        end
+    end
+
+    // Clock the core fields only in the load phase of an update
+    wire core_field_clock;
+
+    fsc_clock_gate u_core_field_gate (
+        .clk     (clk),
+        .enable  (core_load && load_phase),
+        .scan_en (scan_en),
+        .gclk    (core_field_clock)
+    );
+
+    always @(posedge core_field_clock or negedge core_hard_rst_n) begin
+        if (!core_hard_rst_n) begin
+            core_soft_reset <= 1'b0;
+            core_line_width <= 13'd0;
+            core_page_color <= 24'd0;
+        end else begin
+            core_soft_reset <= frame_ctrl[0];
+            core_line_width <= frame_line_width;
+            core_page_color <= frame_page_color;
         end
     end
 

@@ -9,6 +9,7 @@ module fsc_stack_fetch #(
 ) (
     input clk,
     input rst_n,
+    input scan_en,
 
     input band_start,
     input band_abort,
@@ -74,14 +75,22 @@ module fsc_stack_fetch #(
     reg [1:0] ring_half;
     reg [15:0] row0;
     reg [15:0] row1;
+    wire band_clock;
 
-    always @(posedge clk or negedge rst_n) begin
+    fsc_clock_gate u_band_gate (
+        .clk(clk),
+        .enable(band_start),
+        .scan_en(scan_en),
+        .gclk(band_clock)
+    );
+
+    always @(posedge band_clock or negedge rst_n) begin
         if (!rst_n) begin
             ring_active <= 2'b00;
             ring_half <= 2'b00;
             row0 <= 16'd0;
             row1 <= 16'd0;
-        end else if (band_start) begin
+        end else begin
             ring_active <= band_ring_active;
             ring_half <= band_ring_half;
             row0 <= band_ring_half[0] ? ({3'd0, cfg_line_width} + 16'd1) >> 1 : {3'd0, cfg_line_width};
@@ -90,13 +99,13 @@ module fsc_stack_fetch #(
     end
 
     // Span queue, entries allocated at accept and completed by the lookup
-    reg [12:0] queue_x [0:3];
-    reg [13:0] queue_length [0:3];
-    reg [8:0] queue_stack [0:3];
-    reg [3:0] queue_sol;
-    reg [3:0] queue_eol;
-    reg [3:0] queue_hit;
-    reg [23:0] queue_rgb [0:3];
+    wire [12:0] queue_x [0:3];
+    wire [13:0] queue_length [0:3];
+    wire [8:0] queue_stack [0:3];
+    wire [3:0] queue_sol;
+    wire [3:0] queue_eol;
+    wire [3:0] queue_hit;
+    wire [23:0] queue_rgb [0:3];
     reg [2:0] queue_write;
     reg [2:0] queue_result;
     reg [2:0] queue_read;
@@ -113,18 +122,58 @@ module fsc_stack_fetch #(
     assign span_accept = span_valid && span_ready;
     assign queue_ready = queue_result != queue_read;
 
+    // Clock each entry's span fields at its accept and its result at its lookup
+    genvar entry;
+    generate
+        for (entry = 0; entry < 4; entry = entry + 1) begin : gen_queue
+            reg [12:0] span_x_q;
+            reg [13:0] span_len_q;
+            reg [8:0] span_stack_q;
+            reg span_sol_q;
+            reg span_eol_q;
+            reg hit_q;
+            reg [23:0] rgb_q;
+            wire span_clock;
+            wire result_clock;
+
+            fsc_clock_gate u_span_gate (
+                .clk(clk),
+                .enable(span_accept && queue_write[1:0] == entry),
+                .scan_en(scan_en),
+                .gclk(span_clock)
+            );
+
+            always @(posedge span_clock) begin
+                span_x_q <= span_x;
+                span_len_q <= span_len;
+                span_stack_q <= span_stack;
+                span_sol_q <= span_sol;
+                span_eol_q <= span_eol;
+            end
+
+            fsc_clock_gate u_result_gate (
+                .clk(clk),
+                .enable(lookup_done && queue_result[1:0] == entry),
+                .scan_en(scan_en),
+                .gclk(result_clock)
+            );
+
+            always @(posedge result_clock) begin
+                hit_q <= lookup_hit;
+                rgb_q <= lookup_rgb;
+            end
+
+            assign queue_x[entry] = span_x_q;
+            assign queue_length[entry] = span_len_q;
+            assign queue_stack[entry] = span_stack_q;
+            assign queue_sol[entry] = span_sol_q;
+            assign queue_eol[entry] = span_eol_q;
+            assign queue_hit[entry] = hit_q;
+            assign queue_rgb[entry] = rgb_q;
+        end
+    endgenerate
+
     always @(posedge clk) begin
-        if (span_accept) begin
-            queue_x[queue_write[1:0]] <= span_x;
-            queue_length[queue_write[1:0]] <= span_len;
-            queue_stack[queue_write[1:0]] <= span_stack;
-            queue_sol[queue_write[1:0]] <= span_sol;
-            queue_eol[queue_write[1:0]] <= span_eol;
-        end
-        if (lookup_done) begin
-            queue_hit[queue_result[1:0]] <= lookup_hit;
-            queue_rgb[queue_result[1:0]] <= lookup_rgb;
-        end
         lookup_stack_q <= span_stack;
     end
 
@@ -218,41 +267,74 @@ module fsc_stack_fetch #(
         end
     end
 
-    always @(posedge clk) begin
+    // Clock the span's position at every pop and group, and the rest at the pop
+    wire cut_clock;
+    wire pop_clock;
+
+    fsc_clock_gate u_cut_gate (
+        .clk(clk),
+        .enable(queue_pop || head_load),
+        .scan_en(scan_en),
+        .gclk(cut_clock)
+    );
+
+    always @(posedge cut_clock) begin
         if (queue_pop) begin
             cut_x <= queue_x[queue_read[1:0]];
             cut_remaining <= queue_length[queue_read[1:0]];
-            cut_stack <= queue_stack[queue_read[1:0]];
             cut_sol <= queue_sol[queue_read[1:0]];
-            cut_eol <= queue_eol[queue_read[1:0]];
-            cut_hit <= queue_hit[queue_read[1:0]];
-            cut_rgb <= queue_rgb[queue_read[1:0]];
-        end else if (head_load) begin
+        end else begin
             cut_x <= cut_x + {11'd0, GROUP};
             cut_remaining <= cut_remaining - {12'd0, GROUP};
             cut_sol <= 1'b0;
         end
     end
 
+    fsc_clock_gate u_pop_gate (
+        .clk(clk),
+        .enable(queue_pop),
+        .scan_en(scan_en),
+        .gclk(pop_clock)
+    );
+
+    always @(posedge pop_clock) begin
+        cut_stack <= queue_stack[queue_read[1:0]];
+        cut_eol <= queue_eol[queue_read[1:0]];
+        cut_hit <= queue_hit[queue_read[1:0]];
+        cut_rgb <= queue_rgb[queue_read[1:0]];
+    end
+
     // Give each group its output positions and image stream indices
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             position <= 9'd0;
-            base0 <= 16'd0;
-            base1 <= 16'd0;
         end else if (band_abort) begin
             position <= commit_position;
-            base0 <= 16'd0;
-            base1 <= 16'd0;
-        end else if (band_start) begin
-            base0 <= 16'd0;
-            base1 <= 16'd0;
-        end else if (head_load) begin
+        end else if (head_load && !band_start) begin
             position <= position + {7'd0, group_count};
-            if (group_eol) begin
-                base0 <= base0 + row0;
-                base1 <= base1 + row1;
-            end
+        end
+    end
+
+    // Clock the bases at a band's start or abort and at each line's last group
+    wire base_clock;
+
+    fsc_clock_gate u_base_gate (
+        .clk(clk),
+        .enable(band_abort || band_start || (head_load && group_eol)),
+        .scan_en(scan_en),
+        .gclk(base_clock)
+    );
+
+    always @(posedge base_clock or negedge rst_n) begin
+        if (!rst_n) begin
+            base0 <= 16'd0;
+            base1 <= 16'd0;
+        end else if (band_abort || band_start) begin
+            base0 <= 16'd0;
+            base1 <= 16'd0;
+        end else begin
+            base0 <= base0 + row0;
+            base1 <= base1 + row1;
         end
     end
 
@@ -268,22 +350,29 @@ module fsc_stack_fetch #(
         end
     end
 
-    always @(posedge clk) begin
-        if (head_load) begin
-            head_position <= position;
-            head_end <= position + {7'd0, group_count};
-            head_count <= group_count;
-            head_sol <= cut_sol;
-            head_eol <= group_eol;
-            head_hit <= cut_hit;
-            head_rgb <= cut_rgb;
-            head_stack <= cut_stack;
-            head_image0 <= base0[8:0] + first_offset0[8:0];
-            head_image1 <= base1[8:0] + first_offset1[8:0];
-            head_odd <= cut_x[0];
-            head_need0 <= base0 + {3'd0, last_offset0} + 16'd1;
-            head_need1 <= base1 + {3'd0, last_offset1} + 16'd1;
-        end
+    wire head_clock;
+
+    fsc_clock_gate u_head_gate (
+        .clk(clk),
+        .enable(head_load),
+        .scan_en(scan_en),
+        .gclk(head_clock)
+    );
+
+    always @(posedge head_clock) begin
+        head_position <= position;
+        head_end <= position + {7'd0, group_count};
+        head_count <= group_count;
+        head_sol <= cut_sol;
+        head_eol <= group_eol;
+        head_hit <= cut_hit;
+        head_rgb <= cut_rgb;
+        head_stack <= cut_stack;
+        head_image0 <= base0[8:0] + first_offset0[8:0];
+        head_image1 <= base1[8:0] + first_offset1[8:0];
+        head_odd <= cut_x[0];
+        head_need0 <= base0 + {3'd0, last_offset0} + 16'd1;
+        head_need1 <= base1 + {3'd0, last_offset1} + 16'd1;
     end
 
     // Issue checks on the head group
@@ -354,14 +443,57 @@ module fsc_stack_fetch #(
     reg [8:0] slot_address [0:5];
     reg [3:0] slot_level [0:5];
     reg [5:0] slot_flat;
-    reg [7:0] slot_position [0:5];
-    reg [1:0] slot_count [0:5];
-    reg [5:0] slot_sol;
-    reg [5:0] slot_eol;
-    reg [8:0] slot_stack [0:5];
-    reg [8:0] slot_image0 [0:5];
-    reg [8:0] slot_image1 [0:5];
-    reg [5:0] slot_odd;
+    wire [7:0] slot_position [0:5];
+    wire [1:0] slot_count [0:5];
+    wire [5:0] slot_sol;
+    wire [5:0] slot_eol;
+    wire [8:0] slot_stack [0:5];
+    wire [8:0] slot_image0 [0:5];
+    wire [8:0] slot_image1 [0:5];
+    wire [5:0] slot_odd;
+
+    // Clock each slot's group fields when the slot starts a group
+    genvar slot_index;
+    generate
+        for (slot_index = 0; slot_index < 6; slot_index = slot_index + 1) begin : gen_slot
+            reg [7:0] position_q;
+            reg [1:0] count_q;
+            reg sol_q;
+            reg eol_q;
+            reg [8:0] stack_q;
+            reg [8:0] image0_q;
+            reg [8:0] image1_q;
+            reg odd_q;
+            wire start_clock;
+
+            fsc_clock_gate u_start_gate (
+                .clk(clk),
+                .enable(start_lane && phase == slot_index),
+                .scan_en(scan_en),
+                .gclk(start_clock)
+            );
+
+            always @(posedge start_clock) begin
+                position_q <= head_position[7:0];
+                count_q <= head_count;
+                sol_q <= head_sol;
+                eol_q <= head_eol;
+                stack_q <= head_stack;
+                image0_q <= head_image0;
+                image1_q <= head_image1;
+                odd_q <= head_odd;
+            end
+
+            assign slot_position[slot_index] = position_q;
+            assign slot_count[slot_index] = count_q;
+            assign slot_sol[slot_index] = sol_q;
+            assign slot_eol[slot_index] = eol_q;
+            assign slot_stack[slot_index] = stack_q;
+            assign slot_image0[slot_index] = image0_q;
+            assign slot_image1[slot_index] = image1_q;
+            assign slot_odd[slot_index] = odd_q;
+        end
+    endgenerate
 
     // Slot p reads its next record in every cycle where phase is p
     always @(posedge clk or negedge rst_n) begin
@@ -542,14 +674,6 @@ module fsc_stack_fetch #(
             slot_address[phase] <= head_stack;
             slot_level[phase] <= 4'd0;
             slot_flat[phase] <= 1'b1;
-            slot_position[phase] <= head_position[7:0];
-            slot_count[phase] <= head_count;
-            slot_sol[phase] <= head_sol;
-            slot_eol[phase] <= head_eol;
-            slot_stack[phase] <= head_stack;
-            slot_image0[phase] <= head_image0;
-            slot_image1[phase] <= head_image1;
-            slot_odd[phase] <= head_odd;
         end
         if (issue && !record_last) begin
             slot_address[record_slot] <= slot_address[record_slot] + 9'd1;
