@@ -577,8 +577,70 @@ Every flip-flop is a scan flip-flop in one of eight chains of nearly equal lengt
 are ``host_data[7:0]`` and the outputs ``eng_data[7:0]``, selected in the core when ``test_mode``
 is 1. Chains are stitched by placement, with a lockup latch where a chain passes from one clock
 tree to another, and no chain ends on a synchronizer's first stage. With ``test_mode`` at 1 every
-domain's reset is ``rst_n`` directly, so shifting never resets a flip-flop. Clock gates are
-``sg13g2_slgcp_1`` cells with their test enable on ``scan_en``.
+domain's reset is ``rst_n`` directly, so shifting never resets a flip-flop.
+
+Register groups that hold between loads are clocked through a gate of their own, an
+``sg13g2_slgcp_1`` cell behind ``fsc_clock_gate`` with its test enable on ``scan_en``. The gate's
+enable is exactly the group's load condition, so every gated register loads in the same cycles as
+it would with a hold multiplexer, and ``scan_en`` opens every gate while the chains shift. The
+table lists the gates, which clock 855 of the two-lane core's 7,608 flip-flops. The lanes load
+their registers on every edge. The host receiver, parser, edge decoder and output unit have no
+gate, so their registers with an enable keep the hold multiplexer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Group
+     - Enable
+     - Flip-flops
+   * - stack fetch
+     - band settings (``ring_active``, ``ring_half``, ``row0``, ``row1``)
+     - ``band_start``
+     - 36
+   * - stack fetch
+     - span fields of each of the four queue entries
+     - ``span_accept`` at the entry's write pointer
+     - 4 x 38
+   * - stack fetch
+     - lookup result of each queue entry (``hit``, ``rgb``)
+     - ``lookup_done`` at the entry's result pointer
+     - 4 x 25
+   * - stack fetch
+     - cutter position (``cut_x``, ``cut_remaining``, ``cut_sol``)
+     - ``queue_pop`` or ``head_load``
+     - 28
+   * - stack fetch
+     - cutter span fields (``cut_stack``, ``cut_eol``, ``cut_hit``, ``cut_rgb``)
+     - ``queue_pop``
+     - 35
+   * - stack fetch
+     - image stream bases (``base0``, ``base1``)
+     - ``band_abort``, ``band_start``, or ``head_load`` of a line's last group
+     - 32
+   * - stack fetch
+     - head group
+     - ``head_load``
+     - 106
+   * - stack fetch
+     - group fields of each of the six slots
+     - ``start_lane`` in the slot's phase
+     - 6 x 40
+   * - image fetch
+     - write count of each ring (``written0``, ``written1``)
+     - ``band_start``, ``band_abort`` or a write to the ring
+     - 2 x 16
+   * - ring
+     - ``frame``
+     - a shift, or the status load at the end of an update
+     - 56
+   * - ring
+     - core fields (``core_soft_reset``, ``core_line_width``, ``core_page_color``)
+     - the core's load in the second update phase
+     - 38
+
+The slot busy and flat flags stay on the free clock. The head group holds 107 bits in the RTL, and
+synthesis drops the top bit of ``head_position``, which nothing reads.
 
 Floorplan
 ---------
