@@ -9,7 +9,7 @@ diff -Naur a/rtl/fsc_core.v b/rtl/fsc_core.v
      wire        img_wr_valid;
      wire        img_wr_ready;
      wire        img_wr_ring;
-@@ -429,6 +430,9 @@
+@@ -431,6 +432,9 @@
          end
      endgenerate
  
@@ -19,7 +19,7 @@ diff -Naur a/rtl/fsc_core.v b/rtl/fsc_core.v
      // Write the output FIFO and drive the engine
      // Every lane sees the same valid and tag stream, so lane 0 stands for the group.
      fsc_output #(
-@@ -451,6 +455,7 @@
+@@ -453,6 +457,7 @@
          .cfg_page_color    (cfg_page_color),
          .band_busy         (band_busy),
          .walk_busy         (walk_busy),
@@ -83,7 +83,7 @@ diff -Naur a/rtl/fsc_output.v b/rtl/fsc_output.v
 diff -Naur a/rtl/fsc_stack_fetch.v b/rtl/fsc_stack_fetch.v
 --- a/rtl/fsc_stack_fetch.v
 +++ b/rtl/fsc_stack_fetch.v
-@@ -397,6 +397,7 @@
+@@ -529,6 +529,7 @@
      wire read_bank1;
      wire write_bank0;
      wire write_bank1;
@@ -91,7 +91,7 @@ diff -Naur a/rtl/fsc_stack_fetch.v b/rtl/fsc_stack_fetch.v
      wire [47:0] bank0_data;
      wire [47:0] bank1_data;
  
-@@ -405,6 +406,7 @@
+@@ -537,6 +538,7 @@
      assign rec_wr_ready = !(rec_wr_addr[8] ? read_bank1 : read_bank0);
      assign write_bank0 = rec_wr_valid && !rec_wr_addr[8] && !read_bank0;
      assign write_bank1 = rec_wr_valid && rec_wr_addr[8] && !read_bank1;
@@ -99,7 +99,7 @@ diff -Naur a/rtl/fsc_stack_fetch.v b/rtl/fsc_stack_fetch.v
  
      fsc_sram_1p_256x48 u_level_ram0 (
          .clk(clk),
-@@ -522,6 +524,8 @@
+@@ -654,6 +656,8 @@
      end
  
      // Update the slots
@@ -108,7 +108,7 @@ diff -Naur a/rtl/fsc_stack_fetch.v b/rtl/fsc_stack_fetch.v
      always @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
              slot_busy <= 6'd0;
-@@ -558,6 +562,14 @@
+@@ -682,6 +686,14 @@
          if (issue) begin
              slot_flat[record_slot] <= flat_so_far;
          end
