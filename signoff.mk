@@ -94,8 +94,15 @@ SIGNOFF_AFTER = \
   signoff-fsc3-ir-total:signoff-fsc3-core-recorded signoff-fsc3-ir-total:signoff-fsc3-chip-recorded \
   signoff-fsc3-flat-timing:signoff-fsc3-core-recorded signoff-fsc3-flat-timing:signoff-fsc3-chip-recorded
 # The derivative's core runs wait for release 1.1's, unless the derivative's
-# steps run alone
-ifeq ($(SIGNOFF_FSC3_ALONE),)
+# steps run alone or the recorded runs go first
+# With SIGNOFF_SCHEDULE = recorded-first the derivative's core run starts
+# beside the frozen core's, and the release runs of the cores follow one at
+# a time, so that one derivative core run and one two-lane core run are the
+# most that hold memory together.
+ifeq ($(SIGNOFF_SCHEDULE),recorded-first)
+SIGNOFF_AFTER += signoff-core-eco-recorded:signoff-core-recorded signoff-core-release:signoff-core-eco-recorded \
+  signoff-core-release:signoff-fsc3-core-release signoff-core-eco-release:signoff-core-release
+else ifeq ($(SIGNOFF_FSC3_ALONE),)
 SIGNOFF_AFTER += signoff-fsc3-core-recorded:signoff-core-release signoff-fsc3-core-recorded:signoff-core-eco-release
 endif
 $(foreach pair,$(SIGNOFF_AFTER),$(eval $(call signoff_after,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
