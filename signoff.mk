@@ -54,7 +54,7 @@ SIGNOFF_STEP_THREADS = $(or $(if $(filter signoff-fsc3-%-build,$(1)),$(SIGNOFF_F
   $(if $(filter signoff-core-recorded signoff-core-release signoff-core-eco-% signoff-fsc3-core-re%,$(1)),$(SIGNOFF_CORE_RUN_THREADS)),\
   $(if $(filter %-recorded %-release,$(1)),$(SIGNOFF_CHIP_RUN_THREADS)),$(SIGNOFF_THREADS))
 
-.PHONY: signoff signoff-fsc3 signoff-steps own-checks own-checks-cases $(SIGNOFF_STEPS)
+.PHONY: signoff signoff-release11 signoff-fsc3 signoff-steps own-checks own-checks-cases $(SIGNOFF_STEPS)
 
 # Order of the steps
 SIGNOFF_VERDICTS = $(SIGNOFF_LOGS)/verdicts
@@ -95,13 +95,13 @@ SIGNOFF_AFTER = \
   signoff-fsc3-flat-timing:signoff-fsc3-core-recorded signoff-fsc3-flat-timing:signoff-fsc3-chip-recorded
 # The derivative's core runs wait for release 1.1's, unless the derivative's
 # steps run alone or the recorded runs go first
-# With SIGNOFF_SCHEDULE = recorded-first the derivative's core run starts
-# beside the frozen core's, and the release runs of the cores follow one at
-# a time, so that one derivative core run and one two-lane core run are the
-# most that hold memory together.
-ifeq ($(SIGNOFF_SCHEDULE),recorded-first)
+# With SIGNOFF_SCHEDULE = one-core the two-lane core runs go one at a time,
+# recorded runs first, and the derivative's core runs don't wait for them,
+# so that one derivative core run and one two-lane core run are the most
+# that hold memory together.
+ifeq ($(SIGNOFF_SCHEDULE),one-core)
 SIGNOFF_AFTER += signoff-core-eco-recorded:signoff-core-recorded signoff-core-release:signoff-core-eco-recorded \
-  signoff-core-release:signoff-fsc3-core-release signoff-core-eco-release:signoff-core-release
+  signoff-core-eco-release:signoff-core-release
 else ifeq ($(SIGNOFF_FSC3_ALONE),)
 SIGNOFF_AFTER += signoff-fsc3-core-recorded:signoff-core-release signoff-fsc3-core-recorded:signoff-core-eco-release
 endif
@@ -137,7 +137,7 @@ endef
 SIGNOFF_JOBS ?= 6
 define signoff_graph
 	@mkdir -p $(SIGNOFF_LOGS)
-	@rm -rf $(SIGNOFF_VERDICTS) $(2)
+	@rm -f $(foreach step,$(1),$(SIGNOFF_VERDICTS)/$(step).txt) $(2)
 	@begin=$$(date +%s); \
 	$(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory -j $(SIGNOFF_JOBS) signoff-steps \
 	  SIGNOFF_RUN_LIST="$(1)" $(3); \
@@ -152,6 +152,10 @@ endef
 # Build every level of both releases, run every whole run and own check
 signoff:
 	$(call signoff_graph,$(SIGNOFF_STEPS),$(SIGNOFF_LOGS)/summary.txt)
+
+# Run release 1.1's steps alone
+signoff-release11:
+	$(call signoff_graph,$(filter-out $(SIGNOFF_FSC3_STEPS),$(SIGNOFF_STEPS)),$(SIGNOFF_LOGS)/summary_release11.txt)
 
 # Run the derivative's steps alone
 signoff-fsc3:
