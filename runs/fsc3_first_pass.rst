@@ -27,7 +27,7 @@ chip flow's rule rounds the die to 4,380 x 1,752 um.
 Placement
 ---------
 
-Slow corner, 5% OCV, 0.225 ns setup uncertainty, scan flops and clock gates in place, ideal clocks.
+Slow corner, 5% OCV, 0.225 ns setup uncertainty, scan flops in place, ideal clocks. The design of that pass had no clock gate.
 
 .. list-table::
    :header-rows: 1

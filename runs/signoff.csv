@@ -60,19 +60,19 @@ fsc_chip_eco,synth_cells,55
 fsc_chip_eco,timed_endpoints,98
 fsc_chip_eco,wire_length_um,45922.7
 fsc_core,bench_mpx_per_s,37.795
-fsc_core,cell_area_um2,1.09402e+06
+fsc_core,cell_area_um2,1.05835e+06
 fsc_core,core_area_um2,3.20739e+06
 fsc_core,die_area_um2,3.20739e+06
-fsc_core,excepted_endpoints,278
+fsc_core,excepted_endpoints,280
 fsc_core,exceptions,28
-fsc_core,hold_slack_ns,0.037019
+fsc_core,hold_slack_ns,0.035048
 fsc_core,max_delays_ns,37.5
 fsc_core,period_ns,7.518
-fsc_core,power_mw,118.242
-fsc_core,setup_slack_ns,0.384361
-fsc_core,synth_cells,60507
-fsc_core,timed_endpoints,34181
-fsc_core,wire_length_um,3.10352e+06
+fsc_core,power_mw,93.8109
+fsc_core,setup_slack_ns,0.351783
+fsc_core,synth_cells,58911
+fsc_core,timed_endpoints,34221
+fsc_core,wire_length_um,3.06919e+06
 fsc_core_eco,bench_mpx_per_s,37.795
 fsc_core_eco,cell_area_um2,1.09428e+06
 fsc_core_eco,core_area_um2,3.20739e+06
