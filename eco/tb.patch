@@ -133,16 +133,15 @@
          if (records[(stack + level) % 512].last) return level + 1;
 --- a/tb/fsc_tb.sv
 +++ b/tb/fsc_tb.sv
-@@ -119,6 +119,16 @@
+@@ -119,6 +119,15 @@
    int        mid_edge_first = -1;
    int        mid_edge_count = 0;
  
-+  // Mid-band record writes, by the record version each one replaced. A span keeps the colour of a
-+  // lookup requested before the write, and the stack fetch looks a span up as it queues it, at most
-+  // four spans ahead of the span that it cuts into groups. At the write the group holding the first
-+  // pixel sent after it cannot issue, so the span being cut is at latest the one that holds the next
-+  // group. That span and the next four may show the earlier colour.
-+  localparam int WRITE_MARGIN_SPANS = 5;
++  // Mid-band record writes, by the record version each one replaced. A span that was looked up
++  // before a write keeps the earlier colour, and lookups run ahead of the image rows by a number of
++  // spans that the specification leaves open. The bench accepts the earlier colour in the 16 spans
++  // after the write, three times the five spans of look-ahead seen on the ECO design.
++  localparam int WRITE_MARGIN_SPANS = 16;
 +  int        write_line[4];
 +  int        write_x[4];
 +  int        spans_after_write[4];
@@ -150,7 +149,7 @@
    // Clocks at their own periods and random phases
    initial begin
      real phase;
-@@ -1318,6 +1328,279 @@
+@@ -1318,6 +1327,271 @@
      final_checks();
    endtask
  
@@ -170,7 +169,7 @@
 +  endfunction
 +
 +  // Expected line. A pixel that an earlier record version colours differently may show that colour
-+  // in every span that ends with or before the group holding the write's pixel, and in the next
++  // in every span ahead of the write that replaced the version and in the next
 +  // WRITE_MARGIN_SPANS spans, and is stale after them. Returns the count of stale-checked pixels.
 +  function automatic int expect_line(int band_id, int y);
 +    bit [23:0] pixels[$];
@@ -178,21 +177,13 @@
 +    span_t     spans[$];
 +    bit        ahead;
 +    bit        accepted;
-+    int        group_end;
 +    int        strict_pixels;
 +    strict_pixels = 0;
 +    line_cycles[band_id * 4096 + y] = model.compute_line(y, lanes, pixels, spans);
 +    for (int version = 0; version < model.earlier_count; version++) begin
 +      model.earlier_line(version, y, spans, earlier);
-+
-+      // Find the end of the group that holds the write's pixel
-+      group_end = write_x[version];
-+      foreach (spans[i])
-+        if (write_x[version] >= spans[i].x && write_x[version] < spans[i].x + spans[i].length)
-+          group_end = spans[i].x + ((write_x[version] - spans[i].x) / lanes + 1) * lanes;
-+
 +      foreach (spans[i]) begin
-+        ahead = (y == write_line[version] && spans[i].x + spans[i].length <= group_end);
++        ahead = (y == write_line[version] && spans[i].x < write_x[version]);
 +        accepted = ahead || spans_after_write[version] < WRITE_MARGIN_SPANS;
 +        if (!ahead) spans_after_write[version]++;
 +        for (int x = spans[i].x; x < spans[i].x + spans[i].length; x++) begin
@@ -430,7 +421,7 @@
    // Test selection
    initial begin
      $timeformat(-9, 1, " ns", 12);
-@@ -1340,6 +1623,7 @@
+@@ -1340,6 +1614,7 @@
        "host_reset": soft_reset_test(CTRL_HOST_RESET, "host soft reset");
        "engine_reset": soft_reset_test(CTRL_ENG_RESET, "engine soft reset");
        "stalls": test_stalls();
