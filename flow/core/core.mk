@@ -156,8 +156,11 @@ CORE_FILL_RESERVE ?= 134:23.76:73.76:116:8
 # Release 1.0 passed none. Its Metal2 to Metal5 strips, placed polygon by
 # polygon, then came within the kit's 0.42 um fill space of one another
 # (M2Fil.b to M5Fil.b of the maximal deck). From release 1.1 every such pass
-# leaves out the strips that come closer, as the derivative's do.
-CORE_FILL_ARGS ?= --spaced Metal2 --spaced Metal3 --spaced Metal4 --spaced Metal5
+# leaves out the strips that come closer, as the derivative's do. The clock
+# gates took the hold multiplexers out of the gated groups, and the cells alone
+# then left Activ under the kit's 35% minimum (AFil.g), so Activ is filled
+# beside the macros as in the derivative.
+CORE_FILL_ARGS ?= --activ --spaced Metal2 --spaced Metal3 --spaced Metal4 --spaced Metal5
 define core_fill
 	$(CORE_TIME) fill python3 $(CORE_DIR)/fill.py --input $(1)/6_1_merged.gds --def $(1)/6_final.def \
 	  --top fsc_core --reserve $(CORE_FILL_RESERVE) $(CORE_FILL_ARGS) --cell-prefix fsc_core_ --output $(1)/6_final.gds \
