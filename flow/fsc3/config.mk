@@ -95,6 +95,13 @@ export CORE_SHIFT_SDC_FILE = $(CORE_HOME)/sdc/fsc_core_shift.sdc
 # first pass (+0.201 against +0.241 ns).
 export SETUP_SLACK_MARGIN = 0.1
 
+# Shrink the shift-mode hold delays on host_data[1:0] in the timing ECO
+# The repair after the clock tree leaves a four-stage delay on each, and the
+# routed core then holds over 1 ns of hold at every mode and corner on them,
+# while the same delay makes them miss their functional bound to the first
+# flop of chains 0 and 1.
+export CORE_ECO_INPUT_DELAYS = host_data[0] sg13g2_dlygate4sd1_1 host_data[1] sg13g2_dlygate4sd1_1
+
 # Keep 0.1 ns of hold in hand everywhere, and 0.1 ns more at the SRAM
 # inputs, which repair.sdc sets as hold uncertainty on the macros' clock
 # pins. The kit's fast SRAM view is at -55 C against -40 C for the cells.
