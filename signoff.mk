@@ -41,11 +41,11 @@ SIGNOFF_STEPS = $(SIGNOFF_BUILD_STEPS) $(SIGNOFF_FILLER_STEPS) $(SIGNOFF_RUN_STE
 SIGNOFF_FSC3_STEPS = $(filter signoff-fsc3-%,$(SIGNOFF_STEPS))
 
 # Threads of each step, the default for the rest
-# The builds keep the thread counts that built the released layouts. Two
+# Every build runs on the 6 threads that built the released layouts. Two
 # core runs and one chip run at a time come to 14 threads.
 SIGNOFF_BUILD_THREADS ?= 6
-SIGNOFF_ECO_BUILD_THREADS ?= 5
-SIGNOFF_FSC3_BUILD_THREADS ?= 4
+SIGNOFF_ECO_BUILD_THREADS ?= 6
+SIGNOFF_FSC3_BUILD_THREADS ?= 6
 SIGNOFF_CORE_RUN_THREADS ?= 5
 SIGNOFF_CHIP_RUN_THREADS ?= 4
 SIGNOFF_STEP_THREADS = $(or $(if $(filter signoff-fsc3-%-build,$(1)),$(SIGNOFF_FSC3_BUILD_THREADS)),\
