@@ -54,7 +54,7 @@ SIGNOFF_STEP_THREADS = $(or $(if $(filter signoff-fsc3-%-build,$(1)),$(SIGNOFF_F
   $(if $(filter signoff-core-recorded signoff-core-release signoff-core-eco-% signoff-fsc3-core-re%,$(1)),$(SIGNOFF_CORE_RUN_THREADS)),\
   $(if $(filter %-recorded %-release,$(1)),$(SIGNOFF_CHIP_RUN_THREADS)),$(SIGNOFF_THREADS))
 
-.PHONY: signoff signoff-release11 signoff-fsc3 signoff-steps own-checks own-checks-cases $(SIGNOFF_STEPS)
+.PHONY: signoff signoff-recorded signoff-release11 signoff-fsc3 signoff-steps own-checks own-checks-cases $(SIGNOFF_STEPS)
 
 # Order of the steps
 SIGNOFF_VERDICTS = $(SIGNOFF_LOGS)/verdicts
@@ -152,6 +152,10 @@ endef
 # Build every level of both releases, run every whole run and own check
 signoff:
 	$(call signoff_graph,$(SIGNOFF_STEPS),$(SIGNOFF_LOGS)/summary.txt)
+
+# Run every step but the release runs
+signoff-recorded:
+	$(call signoff_graph,$(filter-out %-release,$(SIGNOFF_STEPS)),$(SIGNOFF_LOGS)/summary_recorded.txt)
 
 # Run release 1.1's steps alone
 signoff-release11:
