@@ -191,9 +191,9 @@ configuration:
 The gate-level failure depends on the random start state: on ``fsc_chip``'s synthesized netlist
 seeds 3 and 7 fail and seeds 4, 5, 6 and 8 pass, while the chip's RTL bench passes seeds 1 to 3
 with the same options and the core's own gate-level runs pass. Its cause was not found in this
-session. The two-lane chips' shift-mode hold and the derivative chip's reset bound come from the
-deeper gated clock tree at the core's ``rst_n`` and scan inputs, and neither core's flow repairs
-them at the chip's arrivals. The derivative's ``host_clk`` tree reaches its flops 1.26 ns after the
+session. The two-lane chips' shift-mode hold and the derivative chip's reset bound sit at the core's
+``rst_n`` input, whose requirements follow the core's clock tree, and neither core's flow repairs
+them at the chip's arrivals. They were not analysed further. The derivative's ``host_clk`` tree reaches its flops 1.26 ns after the
 port on average, against 0.65 ns in the two-lane core, which takes the same amount from every
 scan-input bound.
 
