@@ -648,7 +648,7 @@ Register groups that hold between loads are clocked through a gate of their own,
 ``sg13g2_slgcp_1`` cell behind ``fsc_clock_gate`` with its test enable on ``scan_en``. The gate's
 enable is exactly the group's load condition, so every gated register loads in the same cycles as
 it would with a hold multiplexer, and ``scan_en`` opens every gate while the chains shift. The
-table lists the gates, which clock 855 of the two-lane core's 7,608 flip-flops. The lanes load
+table lists the gates, which clock 855 of the two-lane core's 7,609 flip-flops. The lanes load
 their registers on every edge. The host receiver, parser, edge decoder and output unit have no
 gate, so their registers with an enable keep the hold multiplexer.
 

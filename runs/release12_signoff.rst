@@ -58,7 +58,7 @@ Clock gates
 
 Twenty-three ``sg13g2_slgcp_1`` gates behind ``fsc_clock_gate``, with the test enable on
 ``scan_en``, clock the register groups of the stack fetch, image fetch and ring that hold between
-loads: 855 of the two-lane core's 7,609 flip-flops and 855 of the three-lane core's 9,187. The
+loads: 855 of the two-lane core's 7,609 flip-flops and 855 of the three-lane core's 9,188. The
 specification's "Scan and clock gating" lists them. The lanes load every register on every edge
 and have no gate. Synthesis kept every gate, the scan swap left them alone, and the chains are as
 before.
