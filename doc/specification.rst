@@ -648,7 +648,7 @@ Register groups that hold between loads are clocked through a gate of their own,
 ``sg13g2_slgcp_1`` cell behind ``fsc_clock_gate`` with its test enable on ``scan_en``. The gate's
 enable is exactly the group's load condition, so every gated register loads in the same cycles as
 it would with a hold multiplexer, and ``scan_en`` opens every gate while the chains shift. The
-table lists the gates, which clock 855 of the two-lane core's 7,609 flip-flops. The lanes load
+table lists the gates, which clock 854 of the two-lane core's 7,609 flip-flops. The lanes load
 their registers on every edge. The host receiver, parser, edge decoder and output unit have no
 gate, so their registers with an enable keep the hold multiplexer.
 
@@ -700,11 +700,13 @@ gate, so their registers with an enable keep the hold multiplexer.
      - a shift, or the status load at the end of an update
      - 56
    * - ring
-     - core fields (``core_soft_reset``, ``core_line_width``, ``core_page_color``)
+     - core fields (``core_line_width``, ``core_page_color``)
      - the core's load in the second update phase
-     - 38
+     - 37
 
-The slot busy and flat flags stay on the free clock. The head group holds 107 bits in the RTL, and
+The slot busy and flat flags stay on the free clock, and so does the core's soft reset. A
+simulation that starts with its reset already low gives the reset no edge, and a gated register
+then keeps its random start value, which for the soft reset holds the core in reset. The head group holds 107 bits in the RTL, and
 synthesis drops the top bit of ``head_position``, which nothing reads.
 
 Floorplan

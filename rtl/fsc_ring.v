@@ -205,6 +205,7 @@ module fsc_ring (
     always @(posedge clk or negedge core_hard_rst_n) begin
         if (!core_hard_rst_n) begin
             core_ack <= 1'b0;
+            core_soft_reset <= 1'b0;
             core_host_clear <= 1'b0;
             core_eng_clear <= 1'b0;
             core_resume <= 1'b0;
@@ -217,10 +218,15 @@ module fsc_ring (
                 core_host_clear <= frame_ctrl[1];
                 core_eng_clear <= frame_ctrl[2];
             end
+            if (core_load && load_phase) begin
+                core_soft_reset <= frame_ctrl[0];
+            end
         end
     end
 
     // Clock the core fields only in the load phase of an update
+    // The soft reset stays on the free clock, so that it clears at the first edge in reset
+    // even where a simulation starts the reset low without an edge.
     wire core_field_clock;
 
     fsc_clock_gate u_core_field_gate (
@@ -232,11 +238,9 @@ module fsc_ring (
 
     always @(posedge core_field_clock or negedge core_hard_rst_n) begin
         if (!core_hard_rst_n) begin
-            core_soft_reset <= 1'b0;
             core_line_width <= 13'd0;
             core_page_color <= 24'd0;
         end else begin
-            core_soft_reset <= frame_ctrl[0];
             core_line_width <= frame_line_width;
             core_page_color <= frame_page_color;
         end
