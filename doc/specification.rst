@@ -857,6 +857,13 @@ and 10 ns max to ``scan_clk``. ``rst_n``, ``test_mode`` and ``scan_en`` are asyn
 and keep a bounded delay. The core's own port budgets are the chip budgets less the pad and chip
 wire delays.
 
+In shift mode ``rst_n`` reaches every flip-flop's reset pin through the test bypass, and the
+removal check at the reset synchronizers follows the whole ``clk`` tree, clock gates included, which
+a budget at the registers' mean clock arrival does not show. After the functional repair the
+core's flow therefore repairs hold in shift mode once more with ``rst_n`` arriving 1.3 ns after the
+clock at the core's ``clk`` pin (``flow/core/repair_shift.sdc``), below the chip's own arrival of
+about 1.5 ns at the slow corner.
+
 RTL freeze
 ----------
 

@@ -83,8 +83,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # Repair after the tree from the constraints read again, so that the port
 # delays follow the tree, at both corners
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(CORE_FLOW_DIR)/cts_repair.tcl
+export POST_CTS_TCL = $(CORE_FLOW_DIR)/cts_repair_shift.tcl
 export CORE_CTS_SDC = $(CORE_HOME)/sdc/fsc_core_func.sdc
+
+# Repair hold of rst_n in shift mode at the chip's arrival as well
+export CORE_SHIFT_REPAIR_SDC = $(CORE_FLOW_DIR)/repair_shift.sdc
+export CORE_SHIFT_SDC_FILE = $(CORE_HOME)/sdc/fsc_core_shift.sdc
 export SETUP_SLACK_MARGIN = 0.0
 
 # Keep 0.1 ns of hold in hand at the SRAM inputs, which lost 0.04 ns of it

@@ -45,6 +45,7 @@ CORE_LATE_INPUTS = $(CORE_TOOL_FILES) $(CORE_SHIFT_SDC) \
 # A variant's own scripts join the inputs of the stage that runs them
 CORE_FLOORPLAN_INPUTS += $(CORE_FLOORPLAN_EXTRA)
 CORE_PLACE_INPUTS += $(CORE_PLACE_EXTRA)
+CORE_CTS_EXTRA ?= $(addprefix $(CORE_DIR)/,cts_repair_shift.tcl repair_shift.sdc) $(CORE_SHIFT_SDC)
 CORE_CTS_INPUTS += $(CORE_CTS_EXTRA)
 CORE_GRT_INPUTS += $(CORE_GRT_EXTRA)
 CORE_FINAL_INPUTS += $(CORE_FINAL_EXTRA)
