@@ -815,7 +815,8 @@ Power
 The core's grid has Metal1 rails, Metal5 straps across the SRAMs' Metal4 supply pins and TopMetal1
 straps, with the core's supply pins on TopMetal1. The chip has a TopMetal1 and TopMetal2 ring joined
 to the pads' supply pins, and TopMetal2 straps across the core that join its TopMetal1 pins. Signals
-use Metal1 to Metal5. The 3% static drop is shared as 1.5% for the core's own grid and 1.5% from the
+use Metal1 to Metal5, and the chip routes no Metal5 over the core, whose pins lie on Metal3 and
+Metal4. The 3% static drop is shared as 1.5% for the core's own grid and 1.5% from the
 pads to the core's pins, because the two drops add.
 
 Timing budgets
