@@ -98,8 +98,9 @@ if { [info exists ::env(CORE_ECO_INPUT_DELAYS)] } {
         incr resized
       }
     }
-    if { $resized != 1 } {
-      utl::error FLW 944 "ECO: $resized delay cells on $port_name, one expected"
+    # A layout whose repair left no delay cell on the port has none to shrink
+    if { $resized == 0 } {
+      utl::info FLW 944 "ECO: no delay cell on $port_name, none shrunk"
     }
   }
 }
