@@ -84,6 +84,6 @@ UNIT_PICTURE_LEFS = $(BROADCAST_PLATFORM)/lef/sg13g2_stdcell.lef \
 .PHONY: unit-pictures
 unit-pictures:
 	$(PYTHON_EXE) scripts/unit_picture.py $(CORE_RESULTS)/6_final.def runs/fsc_core_units.png \
-	  $(addprefix --lef ,$(UNIT_PICTURE_LEFS)) --title "fsc_core, release 1.0, final layout"
+	  $(addprefix --lef ,$(UNIT_PICTURE_LEFS)) --title "fsc_core, release 1.2, final layout"
 	$(PYTHON_EXE) scripts/unit_picture.py $(FSC3_CORE_RESULTS)/6_final.def runs/fsc3_core_units.png \
-	  $(addprefix --lef ,$(UNIT_PICTURE_LEFS)) --title "fsc3_core, final layout"
+	  $(addprefix --lef ,$(UNIT_PICTURE_LEFS)) --title "fsc3_core, release 2.1, final layout"
