@@ -1249,10 +1249,11 @@ Timing ECO
 ~~~~~~~~~~
 
 The derivative's core is the result of a timing ECO on its routed database (``make fsc3-core-eco``,
-``flow/core/eco.tcl``). The ECO extracts the routed layout with each corner's rules and resizes the
-hold delays on ``host_data[1:0]`` to one stage, since the routed core keeps over 1 ns of hold on
-them in every mode and corner while the delay counts against their functional bound
-(``CORE_ECO_INPUT_DELAYS``). It then repairs setup and hold in the functional mode with the
+``flow/core/eco.tcl``). The ECO extracts the routed layout with each corner's rules and resizes
+every hold delay that it finds on ``host_data[1:0]`` to one stage, since the clock tree stage's
+shift-mode repair can leave over 1 ns of hold on them in every mode and corner while the delay
+counts against their functional bound (``CORE_ECO_INPUT_DELAYS``). An input without a delay cell
+is left as it is. It then repairs setup and hold in the functional mode with the
 margins of the clock tree stage (0.1 ns of setup and 0.1 ns of hold, plus the SRAM inputs'
 0.1 ns), legalizes the new and resized cells, and routes again only the nets whose pins changed.
 A second round repeats the repair on the first round's routes. Fill, the final report and the timing views then follow as for the
