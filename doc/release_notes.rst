@@ -11,10 +11,10 @@ mended, clock gates in the RTL and scan shift judged on the final netlists. Rele
 Releases 1.2 and 2.1
 --------------------
 
-Releases 1.2 and 2.1 are commit ``87d991a``, on which ``make signoff-recorded`` laid out every
+Releases 1.2 and 2.1 are commit ``31c12b5``, on which ``make signoff-recorded`` laid out every
 level and ran the recorded whole runs (``runs/release12_signoff.rst``). Later commits change only
-records and documents. Only release 1.2's two cores are signed off. Releases 1.1 and 2.0 stay
-signed off at their cores on commit ``1886bfb``.
+records and documents. The cores of both releases are signed off; the three chips are open only
+on pending rows. Releases 1.1 and 2.0 stay signed off at their cores on commit ``1886bfb``.
 
 * A band completes only when its edge walk and the walk's stages are empty, so the next band's
   first line no longer takes edges of the old walk, and every edge of the old band gets its
@@ -24,13 +24,18 @@ signed off at their cores on commit ``1886bfb``.
 * The two-lane release starts a long line at 200 committed words, as the three-lane release does,
   so the engine no longer waits about 30 ``eng_clk`` cycles at each line start
   (specification, "Line start").
-* Twenty-three clock gates clock 855 flip-flops of the stack fetch, image fetch and ring, with the
+* Twenty-three clock gates clock 854 flip-flops of the stack fetch, image fetch and ring, with the
   test enable on ``scan_en`` (specification, "Scan and clock gating"). The workload power of the
-  two-lane core fell from 118.2 mW to 93.8 mW.
+  two-lane core fell from 118.2 mW to 95.7 mW, and the three-lane core's from 134.1 to 130.5 mW.
+  The core's soft reset stays on the free clock, so that a gate-level simulation that starts in
+  reset clears it.
+* The two-lane core's flow repairs the hold of ``rst_n`` in shift mode at the chip's arrival
+  (specification, "Timing budgets").
+* The chip's routing keeps off Metal5 over the core (specification, "Power").
 * The two-lane core's fill adds Activ beside the macros, which the clock gates had left under the
   kit's 35% minimum.
-* The derivative's timing ECO resizes the hold delays on ``host_data[1:0]`` and repairs in two
-  rounds (``CORE_ECO_INPUT_DELAYS`` in ``flow/fsc3/config.mk``, ``flow/core/eco.tcl``).
+* The derivative's timing ECO shrinks the hold delays it finds on ``host_data[1:0]`` and repairs
+  in two rounds (``CORE_ECO_INPUT_DELAYS`` in ``flow/fsc3/config.mk``, ``flow/core/eco.tcl``).
 * ``make signoff`` shifts the scan chains of each core's final database, the late-change core's
   included.
 * ``tests/fsc_port_tb.sv`` runs the cases of the three defects in all six configurations.
@@ -40,26 +45,35 @@ Recorded runs:
 .. code-block:: text
 
    SIGNOFF PASS fsc_core: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN fsc_chip (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, faults, record
    SIGNOFF PASS fsc_core_eco: 30 passed; not applicable: rebuilt, levels, faults, record
-   SIGNOFF FAIL fsc_chip (not signed off): 26 passed; failed: gatesim, drc, slack; open: routing; ...
-   SIGNOFF FAIL fsc_chip_eco (not signed off): 26 passed; failed: gatesim, drc, slack; open: routing; ...
-   SIGNOFF FAIL fsc3_core (not signed off): 27 passed; failed: slack, electrical; ...
-   SIGNOFF FAIL fsc3_chip (not signed off): 24 passed; failed: gatesim, slack, levels; open: coverage, mutants, routing; ...
+   SIGNOFF OPEN fsc_chip_eco (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS fsc3_core: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN fsc3_chip (not signed off): 27 passed; open: coverage, mutants, routing; not applicable: frozen, rebuilt, faults, record
+
+Release runs (``--release``):
+
+.. code-block:: text
+
+   SIGNOFF PASS fsc_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS fsc_core_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS fsc3_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL fsc_chip (not signed off): 29 passed; failed: mutants, routing; not applicable: frozen, rebuilt, faults
+   SIGNOFF FAIL fsc_chip_eco (not signed off): 29 passed; failed: mutants, routing; not applicable: frozen, rebuilt, faults
+
+The release run of ``fsc3_chip`` was not run.
 
 Open in releases 1.2 and 2.1:
 
-* ``fsc3_core``: setup -0.023 ns on a scan-input bound and a 0.768 ns slew at one SRAM data input.
-* Every chip: gate-level simulation at random start state (seeds 3 and 7 of ``fsc_chip``'s
-  synthesized netlist fail, with ``host_ready`` low after the power-up resume), cause not found.
-* ``fsc_chip`` and ``fsc_chip_eco``: two ``M5.e`` markers, and shift-mode hold at the slow corner
-  (-0.131 ns at the core's ``rst_n``, -0.288 ns flat). ``fsc3_chip``: the reset bound into the core
-  (-1.261 ns) and flat functional setup (-0.731 ns).
 * The chips' ``routing`` ``top_layer`` rows, a fault of the sign-off command, and ``fsc3_chip``'s
   edge runs, as in releases 1.1 and 2.0.
 * The late change's bench, a locked file, accepts the old colour for 16 spans after a record write,
   where the specification's "Late change" allows the span being cut and four more.
-* The release runs, a ``make signoff`` from a fresh clone, the fill's effect on timing and the
-  maximal deck were not run for these layouts.
+* The two-lane chips' release runs catch 25 of 30 mutants, under the 85% bar.
+* The output unit's assertion at ``rtl/fsc_output.v`` line 651 can fire in a simulation that
+  starts from a random state before a reset.
+* A ``make signoff`` from a fresh clone, the fill's effect on timing and the maximal deck were not
+  run for these layouts.
 
 Release 1.1
 -----------

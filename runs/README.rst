@@ -190,12 +190,14 @@ Records
 * :doc:`release11_signoff`: the ``make signoff`` run of both releases from a fresh clone that
   release 1.1's and release 2.0's figures come from, with its two attempts.
 * :doc:`release12_signoff`: the three port defects with their bench runs before and after, the
-  clock gates and their power, the derivative's timing ECO, scan shift on the final netlists, and
-  the recorded runs of releases 1.2 and 2.1 with what failed.
+  clock gates and their power, the first recorded run's failures and what mended them, the
+  derivative's timing ECO, scan shift on the final netlists, and the recorded and release runs
+  of releases 1.2 and 2.1.
 * :doc:`fill_parasitics`: why the sign-off parasitics hold no fill, the fill's measured distance to
   the metal, and an estimate of what grounded fill does to each core's worst setup and hold paths.
 
 ``signoff.csv`` holds the main figures of the six configurations' recorded whole runs of
-``runs/release12_signoff.rst``, written by the sign-off command's ``--record``. ``fsc_chip.png`` and ``fsc_core.png`` are drawn from the final GDS by
-``make pictures``. ``fsc_core_units.png`` and ``fsc3_core_units.png`` show both final cores coloured by
+``runs/release12_signoff.rst``, written by the sign-off command's ``--record``. ``fsc_chip.png`` and
+``fsc_core.png`` are drawn from the final GDS by ``make pictures``, and ``fsc3_chip.png`` and
+``fsc3_core.png`` by ``make fsc3-pictures``, all from the layouts of that run. ``fsc_core_units.png`` and ``fsc3_core_units.png`` show both final cores coloured by
 unit and are drawn by ``make unit-pictures``.

@@ -3,14 +3,18 @@ Port repairs, clock gates and the sign-off of releases 1.2 and 2.1
 
 Releases 1.2 and 2.1 are releases 1.1 and 2.0 with three defects at the ports mended, clock gates
 in the RTL, and scan shift judged on each core's final netlist. Both were laid out again from the
-RTL and judged by whole sign-off runs with ``make signoff-recorded`` on commit ``87d991a``.
+RTL. A first recorded run on commit ``87d991a`` failed every chip and the derivative's core; its
+failures were mended (see "Closure after the first run"), and every level was laid out again and
+judged by whole sign-off runs with ``make signoff-recorded`` on commit ``31c12b5``.
 
 Defects and their tests
 -----------------------
 
 ``tests/fsc_port_tb.sv`` is an extra bench of all six configurations, with one run per case. The
 failing lines below came from the bench on release 1.1's RTL (``fsc_chip``, seed 1), and the
-passing lines from the coverage run of ``fsc_chip`` on the mended RTL.
+passing lines from the coverage run of ``fsc_chip`` on the mended RTL of commit ``87d991a``;
+on ``31c12b5`` they passed in the coverage check of every configuration but ``fsc3_chip``, whose
+check stops at its two failing edge runs.
 
 .. list-table::
    :header-rows: 1
@@ -58,8 +62,9 @@ Clock gates
 
 Twenty-three ``sg13g2_slgcp_1`` gates behind ``fsc_clock_gate``, with the test enable on
 ``scan_en``, clock the register groups of the stack fetch, image fetch and ring that hold between
-loads: 855 of the two-lane core's 7,609 flip-flops and 855 of the three-lane core's 9,188. The
-specification's "Scan and clock gating" lists them. The lanes load every register on every edge
+loads: 854 of the two-lane core's 7,609 flip-flops and 854 of the three-lane core's 9,188. The
+specification's "Scan and clock gating" lists them. The core's soft reset stays on the free clock
+(see "Closure after the first run"). The lanes load every register on every edge
 and have no gate. Synthesis kept every gate, the scan swap left them alone, and the chains are as
 before.
 
@@ -78,99 +83,192 @@ Workload power at the typical corner (sign-off ``power`` check):
      - Release 1.2 / 2.1, gated (this run)
    * - ``fsc_core``
      - 118.2 mW
-     - 93.8 mW
+     - 95.7 mW
    * - ``fsc_core_eco``
      - 118.2 mW
-     - 93.8 mW
+     - 95.7 mW
    * - ``fsc3_core``
      - 134.1 mW
-     - 132.9 mW
+     - 130.5 mW
    * - ``fsc_chip``
      - 126.3 mW
-     - 101.9 mW
+     - 103.8 mW
    * - ``fsc3_chip``
      - 143.7 mW
-     - 142.5 mW
+     - 140.1 mW
 
 The difference also holds the port repairs, which change a few registers only. The three-lane
-core saves 1.2 mW only, with the same gates. Why it saves so much less was not analysed.
+core saves 3.6 mW only, with the same gates. Why it saves so much less was not analysed.
 
-Timing ECO of release 2.1
--------------------------
+Closure after the first run
+---------------------------
 
-The gated tree is deeper, and the three-lane core's timing ECO first ended at -0.316 ns in the
-flow's final report (seven endpoints). Five were the functional bounds from ``host_data`` to the
-chains' first flops, and two output-unit register paths whose final routes added load that the
-repair had not seen (``select_address[5]``, -0.134 ns, behind an ``sg13g2_xor2_1`` driving 0.141 pF).
-The routed core held over 1 ns of hold on ``host_data[1:0]`` in every mode and corner, with the
-chip's shift-mode arrivals too, behind a four-stage delay each. The ECO now resizes those two
-delays to one stage (``CORE_ECO_INPUT_DELAYS`` in ``flow/fsc3/config.mk``) and repairs in two
-rounds, the second on the first round's routes.
+The first recorded run, on commit ``87d991a``, signed off the two two-lane cores only:
+
+.. code-block:: text
+
+   SIGNOFF PASS fsc_core: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF FAIL fsc_chip (not signed off): 26 passed; failed: gatesim, drc, slack; open: routing; ...
+   SIGNOFF PASS fsc_core_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF FAIL fsc_chip_eco (not signed off): 26 passed; failed: gatesim, drc, slack; open: routing; ...
+   SIGNOFF FAIL fsc3_core (not signed off): 27 passed; failed: slack, electrical; ...
+   SIGNOFF FAIL fsc3_chip (not signed off): 24 passed; failed: gatesim, slack, levels; open: coverage, mutants, routing; ...
+
+Each failure, its cause and what changed:
 
 .. list-table::
    :header-rows: 1
 
-   * - Flow report, ``fsc3_core`` after the ECO
+   * - Failure on ``87d991a``
+     - Cause
+     - Change
+   * - every chip's ``gatesim``: ``host_ready`` low for 2,000 ns after the power-up resume, from
+       some random start states (seeds 3 and 7 of ``fsc_chip``'s synthesized netlist)
+     - The core's soft reset sat behind the core fields' clock gate. A simulation that starts
+       with the reset already low gives a gated register no clock edge, so the soft reset kept
+       its random start value and held the core in reset, and the parser never saw the resume.
+     - The soft reset loads on the free clock with the same enable (``a014aa2``). In trials, 60
+       power-up seeds of ``fsc_chip`` had no failure.
+   * - ``fsc_chip``, ``fsc_chip_eco``: shift-mode hold at the slow corner, -0.131 ns from
+       ``rst_n`` into the core (-0.288 ns flat)
+     - In shift mode ``rst_n`` reaches the reset synchronizers' reset pins directly, and their
+       removal check follows the whole clock tree, clock gates included. The core's shift view
+       asked 1.67 ns of hold after the clock at its pin; the chip delivers about 1.5 ns.
+     - The two-lane core's flow repairs shift-mode hold once more after the functional repair,
+       with ``rst_n`` arriving 1.3 ns after the clock (``flow/core/repair_shift.sdc``,
+       ``93a0f83``): 9 hold buffers and 13 resized cells.
+   * - ``fsc_chip``, ``fsc_chip_eco``: two ``M5.e`` markers 1.9 um inside the core's south edge
+     - The core's abstract leaves a band up to 3 um wide free of Metal5 along its edges. A chip
+       wire in it stood under 0.24 um from a 2 um Metal5 stripe over an SRAM.
+     - The chip's global route blocks Metal5 over the whole core (``flow/chip/global_route.tcl``,
+       ``02939c5``). The core's pins are on Metal3 and Metal4.
+   * - ``fsc3_core``: setup -0.023 ns from ``host_data[6]`` to a chain's first flop, and a
+       0.768 ns slew at ``u_image_ram0`` ``A_DIN[31]``
+     - Not traced to one cause. Both lay on the first layout of the gated derivative; the new
+       layout has neither (setup +0.183 ns, every slew within its limit).
+     - None of its own. The new layout follows the soft-reset change, which changed synthesis.
+   * - ``fsc3_chip``: setup -1.261 ns on the bound from ``rst_n`` into the core
+     - Not traced. The new core's functional view asks about 0.8 ns of setup at ``rst_n``, and
+       the new chip meets the bound with the rest (setup +0.761 ns).
+     - None of its own.
+
+The new layout of the derivative left no hold delay on ``host_data[1]``, and the timing ECO, which
+expected one, stopped there. It now shrinks the delays it finds on each named input and goes on
+when an input has none (``31c12b5``).
+
+Timing ECO of release 2.1
+-------------------------
+
+The derivative's core is the result of a timing ECO on its routed database. The gated tree is
+deeper, and on the first layout the ECO's single round ended at -0.316 ns in the flow's final
+report, on the functional bounds from ``host_data`` to the chains' first flops and on two
+output-unit paths whose final routes added load that the repair had not seen. The routed core
+held over 1 ns of hold on ``host_data[1:0]`` behind a four-stage delay each. The ECO therefore
+resizes the delays on those inputs to one stage (``CORE_ECO_INPUT_DELAYS`` in
+``flow/fsc3/config.mk``) and repairs in two rounds, the second on the first round's routes.
+
+On this layout it resized the delay on ``host_data[0]`` and found none on ``host_data[1]``. The
+flow's reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow report, ``fsc3_core``
      - Setup, slow
      - Hold, fast
      - Shift hold, fast
-   * - one round, no resize
-     - -0.316 ns (7 endpoints)
-     - +0.136 ns
-     - +0.087 ns
-   * - resize and two rounds
-     - +0.063 ns
-     - +0.137 ns
-     - +0.085 ns
+   * - routed, before the ECO
+     - +0.074 ns
+     - +0.022 ns
+     -
+   * - after the second round
+     - +0.167 ns
+     - +0.111 ns
+     -
+   * - final
+     - +0.166 ns
+     - +0.118 ns
+     - +0.107 ns
 
 Scan shift
 ----------
 
-``make signoff`` now shifts every chain of each core's final database, after the clock tree, the
-repairs and the ECOs: the frozen core, the late-change core (new step ``signoff-scan-shift-eco``)
+``make signoff`` shifts every chain of each core's final database, after the clock tree, the
+repairs and the ECOs: the frozen core, the late-change core (step ``signoff-scan-shift-eco``)
 and release 2.1's ECO result. CI still shifts the placed database. All three passed in this run:
 
 .. code-block:: text
 
    scan lengths: netlist holds 7609 scan flops and 3 lockup latches, the report lists 7609 and 3
    SCAN SHIFT PASS: all 8 chains shifted their pattern through in exactly their length   (frozen core)
+   scan lengths: netlist holds 7609 scan flops and 3 lockup latches, the report lists 7609 and 3
    SCAN SHIFT PASS: all 8 chains shifted their pattern through in exactly their length   (late change)
    scan lengths: netlist holds 9202 scan flops and 3 lockup latches, the report lists 9202 and 3
    SCAN SHIFT PASS: all 8 chains shifted their pattern through in exactly their length   (release 2.1)
 
+The two-lane chains hold 952 and 951 flops, the three-lane chains 1,151 and 1,150, and chain 7
+of each has the three lockup latches.
+
 Verdicts
 --------
 
-``make signoff-recorded SIGNOFF_SCHEDULE=one-core SIGNOFF_FSC3_ALONE=1`` ran on commit ``87d991a``
-from 20:27 to 21:46 UTC (4,749 s) in the working build, with ``../shared`` present. The cores had
-been laid out by the flow on 6 threads just before. Recorded runs:
+``make signoff-recorded SIGNOFF_SCHEDULE=one-core SIGNOFF_FSC3_ALONE=1`` ran on commit ``31c12b5``
+from 23:29 to 01:24 (6,910 s) UTC on 2026-12-22/23 in the working build, with ``../shared`` present. Every
+layout had been built by the same commit's flow on 6 threads, partly in the run itself. Recorded
+runs:
 
 .. code-block:: text
 
    SIGNOFF PASS fsc_core: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-   SIGNOFF FAIL fsc_chip (not signed off): 26 passed; failed: gatesim, drc, slack; open: routing; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF OPEN fsc_chip (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, faults, record
    SIGNOFF PASS fsc_core_eco: 30 passed; not applicable: rebuilt, levels, faults, record
-   SIGNOFF FAIL fsc_chip_eco (not signed off): 26 passed; failed: gatesim, drc, slack; open: routing; not applicable: frozen, rebuilt, faults, record
-   SIGNOFF FAIL fsc3_core (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
-   SIGNOFF FAIL fsc3_chip (not signed off): 24 passed; failed: gatesim, slack, levels; open: coverage, mutants, routing; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF OPEN fsc_chip_eco (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS fsc3_core: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN fsc3_chip (not signed off): 27 passed; open: coverage, mutants, routing; not applicable: frozen, rebuilt, faults, record
 
-The failing items:
+Every chip is open only on pending rows: the ``routing`` ``top_layer`` row, a fault of the sign-off
+command that counts the bond pads on TopMetal2 as signal wires above Metal5
+(``scripts/check_signal_layers.py`` finds every signal wire on Metal1 to Metal5), and for
+``fsc3_chip`` the ``coverage`` and ``mutants`` rows of the two failing edge runs of
+``tests/fsc3_edge_tb.sv`` (``runs/fsc3_edge_conditions.rst``).
 
-.. code-block:: text
+Sign-off timing figures (ns; setup at the slow corner, hold the worst of every mode and corner):
 
-   fsc3_core  slack       setup/func/slow_1p08V_125C: -0.023393 ns, host_data[6] to gen_lane[2].u_lane.l3_sum[20]$_DFF_P_/SCD
-   fsc3_core  electrical  slew/func/slow_1p08V_125C: u_image_fetch.u_image_ram0.u_macro/A_DIN[31] 0.7681 ns (at most 0.5952)
-   fsc_chip   slack       hold/shift/slow_1p08V_125C_shift: -0.1311 ns, rst_n to u_core/rst_n
-   fsc_chip   drc         rule/M5.e: 2 markers at (1373.51, 361.83) and (1374.24, 361.83) in fsc_chip
-   fsc_chip   gatesim     synth/test=smoke: fails from seed3: host_ready stayed low for 2000 ns after the power-up resume (every test, both netlists)
-   fsc3_chip  slack       setup/func/slow_1p08V_125C: -1.2607 ns, rst_n to u_core/rst_n
-   fsc3_chip  gatesim     as fsc_chip
-   fsc3_chip  levels      fsc3_core fails
+.. list-table::
+   :header-rows: 1
 
-``fsc_chip_eco`` fails as ``fsc_chip`` does (hold -0.1321 ns). Own checks: scan shift x3,
-four-state x2, core equivalence, die x3, signal layers x3, ECO chip unchanged, filler rules on all
-six layouts, IR drop of both levels and current density passed. Flat timing failed in every
-configuration:
+   * - Configuration
+     - Setup
+     - Hold
+     - Worst hold at
+   * - ``fsc_core``
+     - +0.364
+     - +0.045
+     - func and shift, fast
+   * - ``fsc_core_eco``
+     - +0.364
+     - +0.045
+     - func and shift, fast
+   * - ``fsc_chip``
+     - +0.131
+     - +0.571
+     - shift, slow
+   * - ``fsc_chip_eco``
+     - +0.131
+     - +0.571
+     - shift, slow
+   * - ``fsc3_core``
+     - +0.183
+     - +0.098
+     - shift, fast
+   * - ``fsc3_chip``
+     - +0.761
+     - +0.066
+     - shift, slow
+
+Own checks, all passed: scan shift x3, four-state x2, core equivalence, die x3, signal layers x3,
+ECO chip unchanged, filler rules on all six layouts, IR drop of both levels, current density and
+flat timing:
 
 .. list-table::
    :header-rows: 1
@@ -179,34 +277,46 @@ configuration:
      - func setup / hold
      - shift setup / hold
    * - release 1.2, frozen
-     - +0.168 / +0.035
-     - +17.969 / -0.288
+     - +0.364 / +0.045
+     - +17.835 / +0.045
    * - release 1.2, late change
-     - +0.168 / +0.036
-     - +17.969 / -0.290
+     - +0.364 / +0.045
+     - +17.835 / +0.045
    * - release 2.1
-     - -0.731 / +0.129
-     - +15.335 / -0.010
+     - +0.172 / +0.120
+     - +16.469 / +0.018
 
-The gate-level failure depends on the random start state: on ``fsc_chip``'s synthesized netlist
-seeds 3 and 7 fail and seeds 4, 5, 6 and 8 pass, while the chip's RTL bench passes seeds 1 to 3
-with the same options and the core's own gate-level runs pass. Its cause was not found in this
-session. The two-lane chips' shift-mode hold and the derivative chip's reset bound sit at the core's
-``rst_n`` input, whose requirements follow the core's clock tree, and neither core's flow repairs
-them at the chip's arrivals. They were not analysed further. The derivative's ``host_clk`` tree reaches its flops 1.26 ns after the
-port on average, against 0.65 ns in the two-lane core, which takes the same amount from every
-scan-input bound.
+IR drop of both levels: release 1.2 VDD 0.673%, VSS 0.862%; release 2.1 VDD 1.022%, VSS 1.280%
+(at most 3%). Current density, worst fraction of the kit's limit: 0.121 in the two-lane core,
+0.344 at its chip, 0.136 in the three-lane core, 0.416 at its chip.
 
-A further ECO was tried on release 2.1's core: a third round that repaired hold in shift mode at
-the chip's arrivals (``flow/fsc3/repair_shift.sdc``). The flow's report then read functional setup
--1.095 ns, because the functional mode is not timed while the shift mode is loaded, and that
-layout was not taken.
+Release runs
+------------
+
+Release runs (``signoff run --release``, which compares each run's figures with the record and
+allows nothing open), started by the step targets of ``signoff.mk`` on the same build after the
+recorded runs:
+
+.. code-block:: text
+
+   SIGNOFF PASS fsc_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS fsc_core_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS fsc3_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL fsc_chip (not signed off): 29 passed; failed: mutants, routing; not applicable: frozen, rebuilt, faults
+   SIGNOFF FAIL fsc_chip_eco (not signed off): 29 passed; failed: mutants, routing; not applicable: frozen, rebuilt, faults
+
+``fsc_chip`` and ``fsc_chip_eco`` fail ``routing`` on their pending ``top_layer`` row, which a
+release run does not allow, and ``mutants``, each with the same survivors: the bench caught 25 of
+30 mutants (83.3%, at least 85%), where the recorded runs caught 26 of 30. The extra survivor
+inverts ``clk`` at the host clock mux's input (``rtl/fsc_clock_mux.v`` line 11), which the
+recorded runs' bench caught. The other survivors are the recorded runs'. No new test was written for them. The release run of ``fsc3_chip`` was not
+run; it would fail on its three pending rows.
 
 Not run
 -------
 
-* The release runs (``--release``) of all six configurations.
-* ``make signoff`` from a fresh clone. The runs above read a working build whose cores were
-  built by the same commits' flow.
+* ``make signoff`` from a fresh clone. The runs above read a working build whose layouts were
+  built by the same commit's flow.
+* The release run of ``fsc3_chip``.
 * The fill's effect on timing (``make fill-parasitics``) for the new layouts.
 * The maximal DRC deck over the new cores.
