@@ -418,7 +418,7 @@ contiguous written pixels, one position per core cycle at most.
 
 The throughput bar is 50 * ``LANES`` / 3 Mpx/s, which is 33.3 Mpx/s with two lanes. With two lanes
 at 133 MHz a full group of depth 7 takes 7 cycles for 2 pixels, which is 38.0 Mpx/s. The bar is met
-at depth 7 when two conditions hold.
+at depth 7 when three conditions hold.
 
 * Over each line, at least 88% of the group positions hold a pixel (33.3 / 38.0).
 * Over every run of consecutive groups in a line, the core time of the run exceeds the engine time
@@ -426,11 +426,17 @@ at depth 7 when two conditions hold.
   that is n d * 7.518 ns <= (p + M) * T for n groups of p pixels at depth d, where T is the
   engine's pixel time at the bar (30 ns with two lanes, 20 ns with three). M is the start level
   less the words that cover the longest stall of the commit pointer (see "Line start").
+* Over every run of consecutive groups that ends a line, n d * 7.518 ns <= (p + 48) * T, because
+  the next line starts only at the start level of its own committed words. The 48 words are the
+  FIFO's 256 words less the start level and about 8 words of crossing. A line too short to fill the
+  FIFO counts its whole length against the next line's start.
 
-The second condition covers a cluster of short spans that the line average hides. Stacks of seven
-levels with at most two image levels at half resolution meet the bar under these conditions. The
-engine is held to the bar with ``eng_stall``. A cache hit takes no slot and writes one pixel a
-cycle, and the output FIFO takes one pixel a cycle, which bounds shallow stacks at 133 Mpx/s.
+The second condition covers a cluster of short spans that the line average hides, and the third a
+cluster at a line's end, for which the next line's start level leaves only 48 words of the FIFO.
+The conditions are sufficient, not exact. Stacks of seven levels with at most two image levels at
+half resolution meet the bar under these conditions. The engine is held to the bar with
+``eng_stall``. A cache hit takes no slot and writes one pixel a cycle, and the output FIFO takes one
+pixel a cycle, which bounds shallow stacks at 133 Mpx/s.
 
 With either lane count the core time of a line meets d * ceil(L / ``LANES``) from depth 4 on.
 Shallower stacks can take longer than that, and they are held only to the bar.
@@ -952,16 +958,12 @@ Throughput
 
 With three lanes at 133 MHz a full group of depth 7 takes 7 cycles for 3 pixels, which is
 57.0 Mpx/s. The bar of 50 Mpx/s is met at depth 7 when at least 88% of a line's group positions hold
-a pixel (50 / 57.0), and when the second condition of "Schedule and throughput" holds with
-T = 20 ns and its three-lane margin.
+a pixel (50 / 57.0), and when the second and third conditions of "Schedule and throughput" hold
+with T = 20 ns and the three-lane margin.
 
-A third condition covers a line's end. The next line starts only at the start level of its own
-committed words, so over every run of consecutive groups that ends a line,
-n d * 7.518 ns <= (p + 48) * 20 ns must hold. The 48 words are the FIFO's 256 less the start level and about 8 words of
-crossing. A line too short to fill the FIFO counts its whole length against the next line's start.
-The conditions are sufficient, not exact. Groups of one depth finish in issue order, so the commit
-pointer never stands still for the 36 words, and such a cluster first makes the engine wait about 35
-words past the second condition's edge. The edge runs of ``tests/fsc3_edge_tb.sv`` measure both
+Groups of one depth finish in issue order, so the commit pointer never stands still for the 36
+words, and such a cluster first makes the engine wait about 35 words past the second condition's
+edge. The edge runs of ``tests/fsc3_edge_tb.sv`` measure both
 limits (``runs/fsc3_edge_conditions.rst``). Its runs ``edge_end`` and ``edge_beyond`` were written
 against the first two conditions alone and fail, and both stay in the bench as listed misses.
 
