@@ -1,5 +1,5 @@
 Port repairs, clock gates and the sign-off of releases 1.2 and 2.1
-=================================================================
+==================================================================
 
 Releases 1.2 and 2.1 are releases 1.1 and 2.0 with three defects at the ports mended, clock gates
 in the RTL, and scan shift judged on each core's final netlist. Both were laid out again from the
