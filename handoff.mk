@@ -1,4 +1,4 @@
-# Hand-off views of release 1.0 and the derivative
+# Hand-off views of the two-lane release, frozen and ECO design, and the derivative
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
@@ -26,7 +26,7 @@ HANDOFF_ECO_CHIP_RTL ?= rtl/fsc_chip.v
 HANDOFF_ECO_PAD_ORDER ?= flow/chip/pad_order.txt
 
 # Derivative database, with the timing ECO's core and the patched chip RTL
-# Its sign-off runs take the constraints and pad order of release 1.0.
+# Its sign-off runs take the constraints and pad order of the two-lane release.
 HANDOFF_FSC3_CORE ?= build/fsc3_core/results/ihp-sg13g2/fsc_core/eco
 HANDOFF_FSC3_CHIP ?= build/fsc3_chip
 HANDOFF_FSC3_CORE_RUN ?= build/signoff/fsc3_core

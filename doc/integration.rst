@@ -2,14 +2,13 @@ Humenne-FSC integration notes
 =============================
 
 ``fsc_chip`` is a 71-pad IHP SG13G2 die around one hardened partition, ``fsc_core``, which holds all
-of the logic and the nine SRAMs. Two releases are built from this repository. Release 1.1 has two
-compositing lanes on a die of 4,145 x 1,658 um, and comes as the frozen design and the ECO design,
-which carries the late change (see the specification's "Late change" section). It is release 1.0
-with the fill and the supply pads' joints fixed, so its netlists, placement, pins and timing are
-release 1.0's. Release 2.0, the three-lane derivative, carries the late change as well and places
+of the logic and the nine SRAMs. Two releases are built from this repository, both laid out at
+commit ``31c12b5``. Release 1.2 has two compositing lanes on a die of 4,145 x 1,658 um, and comes as
+the frozen design and the ECO design, which carries the late change (see the specification's "Late
+change" section). Release 2.1, the three-lane derivative, carries the late change as well and places
 a three-lane core on a die of 4,380 x 1,752 um. It keeps the two-lane release's package, pinout,
-pad order, clocks, modes and constraints. These notes are for you if you place either die in a package and on a board, or reuse
-its ``fsc_core`` in another die. The behaviour at the ports is in :doc:`interface` and the design
+pad order, clocks, modes and constraints. These notes are for you if you place either die in a
+package and on a board, or reuse its ``fsc_core`` in another die. The behaviour at the ports is in :doc:`interface` and the design
 itself in :doc:`specification`.
 
 Hand-off views
@@ -26,15 +25,15 @@ whole sign-off run of each level.
      - Database
      - Built by
    * - ``build/handoff/frozen``
-     - 1.1
+     - 1.2
      - the frozen design
      - ``make signoff-core-build signoff-chip-build signoff-core-recorded signoff-chip-recorded``
    * - ``build/handoff/eco``
-     - 1.1
+     - 1.2
      - the frozen design with the late change
      - ``make signoff-core-eco-build signoff-chip-eco-build signoff-core-eco-recorded signoff-chip-eco-recorded``
    * - ``build/handoff/fsc3``
-     - 2.0
+     - 2.1
      - the three-lane derivative, whose core is the timing ECO's result
      - ``make signoff-fsc3-core-build signoff-fsc3-chip-build signoff-fsc3-core-recorded signoff-fsc3-chip-recorded``
 
@@ -185,15 +184,17 @@ the core draw no current.
 The SPEF files come from the sign-off runs, which extract with the kit's RC rules and scale each
 corner. Their names match the hand-off netlists. The flow's own ``6_final_CORNER.spef`` files are not
 handed off. The density fill is drawn into the GDS after routing, so neither the SPEF files nor any
-timing view includes it. Taken as grounded metal, the fill would cost the two-lane cores up to
-0.48 ns on one path and leave +0.17 ns of setup, and release 2.0's thinnest input path would miss
-by 0.038 ns (``runs/fill_parasitics.rst``). Floating fill adds less than that bound.
+timing view includes it. Its effect has not been measured on the layouts of releases 1.2 and 2.1.
+On the earlier layouts of releases 1.1 and 2.0, the fill taken as grounded metal would have cost
+the two-lane cores up to 0.48 ns on one path and left +0.17 ns of setup, and the derivative's
+thinnest input path would have missed by 0.038 ns (``runs/fill_parasitics.rst``). Floating fill
+adds less than that bound.
 
 Every timing figure in ``timing/`` is measured on the full netlists of both levels, not on the
 abstract. The kit's fast SRAM view is at -55 C while the cells and pads are at -40 C. At the fast
 corner the SRAMs are therefore timed colder than the rest of the die, and the figures of paths into
-or out of an SRAM are estimates. On the two-lane frozen database the worst fast-corner hold path
-ends at an SRAM data input.
+or out of an SRAM are estimates. In release 1.2 the worst fast-corner hold path ends at an SRAM data
+input.
 
 Timing the chip on the core's views
 -----------------------------------
@@ -289,90 +290,95 @@ whole runs, not early ones.
 The IR drop of both levels is computed at the typical corner, with the SRAMs' typical Liberty for
 their power, so every IR figure is an estimate. The core's abstract carries no power, so the chip's
 run counts the core with the power of the core's own sign-off run, as the chip run's notes say. That
-is 118 mW for release 1.1 and 134.1 mW for the derivative in the runs below.
+is 95.7 mW for release 1.2, frozen and ECO design alike, and 130.5 mW for release 2.1 in the runs
+below.
 
 Status of the views
 -------------------
 
-Release 1.1's views were made by ``make -j 2 handoff-frozen handoff-eco`` on 22 December 2026 at
-00:38 to 00:41 UTC, in the working build whose whole runs ``runs/release11_layout.rst`` records
-(layouts built on ``6b953ef``). Release 2.0's views were made by ``make -j 4 handoff`` on 21 December
-2026 at 21:43 to 21:46 UTC, in the clone and build of the ``make signoff`` run recorded in
-``runs/release2_signoff.rst`` (commit ``60c45e0``, layouts built on ``d8eb3ae``).
-``build/handoff/frozen``, ``build/handoff/eco`` and ``build/handoff/fsc3`` each hold 38 views and
-their ``SHA256SUMS``. The ECO's chip views come
-from the chip rebuilt around the patched core, whose DEF is the frozen chip's. In that run
-``fsc3_core`` gives SIGNOFF PASS and ``fsc3_chip`` SIGNOFF OPEN on the rows that ``signoff/pending``
-lists. The flat timing and IR figures below equal those of the run's own checks.
+The views of both releases were made by ``make -j 4 handoff`` on 23 December 2026 at 04:07 to
+04:10 UTC, in the working build whose recorded runs ``runs/release12_signoff.rst`` records (layouts
+built on ``31c12b5``). ``build/handoff/frozen``, ``build/handoff/eco`` and ``build/handoff/fsc3``
+each hold 38 views and their ``SHA256SUMS``. The ECO's chip views come from the chip rebuilt around
+the patched core, whose DEF is the frozen chip's. In those runs the three cores give SIGNOFF PASS
+and the three chips SIGNOFF OPEN on the rows that ``signoff/pending`` lists. The flat timing and IR
+figures below equal those of the runs' own checks.
 
-.. list-table:: Derivative, flat timing of both levels (``timing/``), ns
+.. list-table:: Flat timing of both levels (``timing/``), ns
    :header-rows: 1
 
    * - Mode
      - Corner
-     - Setup slack
-     - Hold slack
+     - Release 1.2 setup
+     - Release 1.2 hold
+     - Release 2.1 setup
+     - Release 2.1 hold
    * - func
      - slow
-     - +0.044
-     - +0.410
+     - +0.364
+     - +0.205
+     - +0.172
+     - +0.366
    * - func
      - fast
-     - +2.083
-     - +0.134
+     - +2.388
+     - +0.045
+     - +2.217
+     - +0.120
    * - shift
      - slow
-     - +17.151
-     - +0.184
+     - +17.835
+     - +0.205
+     - +16.469
+     - +0.018
    * - shift
      - fast
-     - +18.813
-     - +0.109
+     - +19.035
+     - +0.045
+     - +18.515
+     - +0.098
 
-The worst func-mode setup path runs from ``host_data[0]`` to the scan input of
-``u_image_fetch.fill0[7]`` under the 7.5 ns bound. The worst func-mode hold path ends in lane 2
-(``l3_result_alpha[5]``) and the worst shift-mode hold path at a reset synchronizer, so neither ends
-at an SRAM.
+Release 1.2's frozen and ECO databases give the same figures. In release 1.2 the worst func-mode
+setup path runs from the host FIFO's macro to ``u_host_rx.capture_data[27]``, and the worst
+fast-corner hold path in both modes ends at ``A_DIN[4]`` of ``u_stack_fetch.u_level_ram0``. In
+release 2.1 the worst func-mode setup path runs from ``host_data[1]`` to the scan input of
+``u_edge_decoder.span_stack[7]`` under the 7.5 ns bound, which ``scan_en`` holds idle in func mode,
+and the worst func-mode hold path ends at ``u_output.blend_address[2]``. Its worst shift-mode hold
+path runs from ``rst_n`` to the ring's reset synchronizer (``u_rst_ring.stable``).
 
-.. list-table:: Derivative, static IR drop at the typical corner (``ir/``), percent of the supply
+.. list-table:: Static IR drop at the typical corner (``ir/``), percent of the supply
    :header-rows: 1
 
    * - Rail
-     - Core
-     - Chip
-     - Both levels (at most 3%)
+     - Release 1.2 core
+     - Release 1.2 chip
+     - Release 1.2 both levels
+     - Release 2.1 core
+     - Release 2.1 chip
+     - Release 2.1 both levels
    * - ``VDD``
-     - 0.039
-     - 0.896
-     - 0.934
+     - 0.032
+     - 0.641
+     - 0.673
+     - 0.032
+     - 0.990
+     - 1.022
    * - ``VSS``
-     - 0.029
-     - 1.159
-     - 1.188
+     - 0.028
+     - 0.834
+     - 0.862
+     - 0.036
+     - 1.244
+     - 1.280
 
-Release 1.1's views give the same flat timing as release 1.0's: func setup +0.340 ns at the slow
-corner and hold +0.037 ns at the fast (+0.038 ns for the ECO design), shift setup +17.692 ns and
-hold +0.037 ns. Its joints lower the chip's drop.
+Both levels together are held to 3% on each rail. Release 1.2's two databases give the same drop.
 
-.. list-table:: Release 1.1, static IR drop at the typical corner (``ir/``), percent of the supply
-   :header-rows: 1
-
-   * - Rail
-     - Core
-     - Chip
-     - Both levels (at most 3%)
-   * - ``VDD``
-     - 0.044
-     - 0.757
-     - 0.801
-   * - ``VSS``
-     - 0.038
-     - 0.997
-     - 1.035
-
-The four steps above were also run by hand on these views, one session per mode and corner, and gave
-the derivative chip's sign-off figures: +0.373 ns setup (func, slow) and +0.335 ns hold (shift,
-slow). That session is not part of ``make handoff``.
+The four steps of "Timing the chip on the core's views" were also run by hand on these views, one
+``sta`` session per database, mode and corner, twelve in all. Each gave the worst setup and hold
+slack of the chip's sign-off run of that mode and corner, to three decimals of a nanosecond: for
+release 1.2, +0.131 ns setup (func, slow) and +0.571 ns hold (shift, slow); for release 2.1,
++0.761 ns setup (func, slow) and +0.066 ns hold (shift, slow). Those sessions are not part of
+``make handoff``.
 
 Board
 -----
@@ -415,6 +421,6 @@ With ``test_mode`` and ``scan_en`` at 1, every flip-flop is in one of eight chai
 ``clk`` (the test clock muxes route ``clk`` to the host, engine and ring domains). Chain ``i``
 enters on ``host_data[i]`` and leaves on ``eng_data[i]``. Chain lengths and their lockup latches are
 listed by the flow in ``scan_chains.rpt`` of the core's reports, under
-``build/core/reports/ihp-sg13g2/fsc_core/base`` for release 1.1 and
-``build/fsc3_core/reports/ihp-sg13g2/fsc_core/base`` for the derivative. Shift at
+``build/core/reports/ihp-sg13g2/fsc_core/base`` for release 1.2 and
+``build/fsc3_core/reports/ihp-sg13g2/fsc_core/base`` for release 2.1. Shift at
 25 MHz or slower with ``rst_n`` held high.

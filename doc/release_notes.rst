@@ -39,6 +39,11 @@ on pending rows. Releases 1.1 and 2.0 stay signed off at their cores on commit `
 * ``make signoff`` shifts the scan chains of each core's final database, the late-change core's
   included.
 * ``tests/fsc_port_tb.sv`` runs the cases of the three defects in all six configurations.
+* The specification's "Schedule and throughput" holds both lane counts to three throughput
+  conditions, the third for a run of groups that ends a line, since the two-lane release now
+  starts a line at 200 committed words as well.
+* ``make handoff`` writes the views of both releases from these layouts (integration notes,
+  "Status of the views").
 
 Recorded runs:
 
