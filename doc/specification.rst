@@ -1060,11 +1060,11 @@ Units as built
 
 The picture shows the final core with each cell coloured by the unit whose instance path its name
 keeps (``make unit-pictures``). Cells added at the top level by repair, the clock trees and the
-scan-enable tree belong to no unit and are drawn grey. ``runs/fsc_core_units.png`` shows release 1.0's
+scan-enable tree belong to no unit and are drawn grey. ``runs/fsc_core_units.png`` shows release 1.2's
 core the same way.
 
-The lanes stand where they were fenced: 90% of each lane's cells lie between x = 66 and 1,095 um
-(lane 0), 1,312 and 2,345 um (lane 1) and 2,535 and 3,579 um (lane 2). The fetch units do not stand
+The lanes stand where they were fenced: 90% of each lane's cells lie between x = 65 and 1,102 um
+(lane 0), 1,290 and 2,351 um (lane 1) and 2,533 and 3,581 um (lane 2). The fetch units do not stand
 at the middle of the band with lane 1 beside them, as the plan has them. The placer put them in the
 strips along the macro rows, near the memories and registers that they connect:
 
@@ -1077,40 +1077,46 @@ strips along the macro rows, near the memories and registers that they connect:
      - Highest
      - Where
    * - stack fetch record registers ``record0_q``, ``record1_q``
-     - 2,550
-     - 3,084
-     - 3,265
-     - north strip, beside ``u_level_ram1``
-   * - stack fetch level pipeline ``level_data``
-     - 561
-     - 1,692
-     - 3,194
+     - 2,744
+     - 3,022
+     - 3,625
+     - north strip, beside ``u_level_ram1`` and west of it
+   * - stack fetch level pipeline ``level_data``, ``level_valid``
+     - 513
+     - 1,527
+     - 3,203
      - the whole north strip
    * - broadcast registers ``lane_src_q``
-     - 1,121
-     - 1,388
-     - 1,796
-     - north strip, between lanes 0 and 1
+     - 965
+     - 1,222
+     - 1,613
+     - north strip, over the east end of lane 0 and the west end of lane 1
    * - image fetch bank registers ``bank0_q``, ``bank1_q``
-     - 887
-     - 1,195
-     - 1,617
-     - north strip, beside ``u_image_ram1``
-   * - output finish queue ``finish_rgba``, ``finish_meta``
-     - 1,779
-     - 2,420
-     - 2,875
-     - both strips, beside lane 1's east end and lane 2's west end
+     - 587
+     - 1,018
+     - 1,651
+     - north strip, from the east end of ``u_image_ram0`` along ``u_image_ram1``
+   * - output finish queue ``finish_*``
+     - 1,528
+     - 2,343
+     - 2,853
+     - both strips, along lane 1 and the west end of lane 2
 
-The other broadcast registers (``lane_op_q``, ``lane_opacity_q``) stand beside ``u_level_ram1``
-(``lane_op_q[2]`` at x = 2,959 um), and the stack fetch's slot logic in the west of the north strip.
-In release 1.0 the stack fetch stood at the middle of the band between its two lanes.
+The other broadcast registers (``lane_op_q``, ``lane_opacity_q``) stand with the record registers
+between ``u_out_fifo`` and ``u_level_ram1`` (``lane_opacity_q[1]`` at x = 2,846 um). Half of the
+stack fetch's cells lie west of x = 755 um. In release 1.2 the stack fetch stands near the middle of
+the band, between its two lanes and reaching into lane 1.
 
-This placement stands, because no broadcast path costs the core margin. The slowest path between
-registers of ``clk`` lies inside lane 1 (+0.280 ns), and every stage of the broadcast paths has
-more slack than that. The record word passes the record registers, the five stages of the level
-pipeline and the broadcast registers before each lane's input registers, so every long crossing of
-the band has a cycle of its own.
+Every stage of the broadcast paths from the memories to the lanes' input registers has more slack
+than the core's worst path between registers of ``clk``. The record word passes the record
+registers, the five stages of the level pipeline and the broadcast registers before each lane's
+input registers, so every long crossing of the band on the way to the lanes has a cycle of its own.
+
+The core's worst path lies on the output side of the broadcast paths, and the output unit's
+placement sets the core's margin. The path runs from the finish queue's count (``finish_count[1]``,
+in the north strip under ``u_out_fifo``) to the pixel select (``select_rgba[19]``, in the south
+strip), 1,327 um apart, through 14 cells and 2,745 um of wire, with +0.183 ns. The layout meets
+setup with it, so this placement stands.
 
 .. list-table:: Broadcast paths of the final core, slow corner, func mode, worst path of each stage
    :header-rows: 1
@@ -1121,68 +1127,75 @@ the band has a cycle of its own.
      - Wire, um
      - Start to end, um
    * - ``u_level_ram0`` to ``record0_q``
-     - +0.614
-     - 2
-     - 1,213
-     - 1,193
+     - +0.528
+     - 1
+     - 1,121
+     - 1,112
    * - ``u_level_ram1`` to ``record1_q``
-     - +0.779
+     - +0.703
      - 1
-     - 450
-     - 448
+     - 391
+     - 370
    * - record registers through the level pipeline to the broadcast registers (three stages)
-     - +2.104 or more
+     - +2.609 or more
      - 1 to 8
-     - 1,578 to 3,048
-     - 1,450 to 1,859
+     - 1,444 to 2,559
+     - 245 to 2,182
    * - ``u_image_ram0`` to ``bank0_q``
-     - +0.294
+     - +0.750
      - 1
-     - 797
-     - 774
+     - 731
+     - 721
    * - ``u_image_ram1`` to ``bank1_q``
-     - +1.054
+     - +1.193
      - 1
-     - 241
-     - 237
+     - 290
+     - 280
    * - bank registers through ``pixels_q`` to the broadcast registers (two stages)
-     - +4.718 or more
+     - +4.125 or more
      - 1 to 5
-     - 407 to 528
-     - 92 to 372
+     - 421 to 745
+     - 421 to 711
    * - broadcast registers to lane 0, 1 and 2 input registers
-     - +4.194, +4.268, +4.783
+     - +4.248, +4.259, +4.824
      - 2, 2, 1
-     - 2,094, 2,094, 1,294
-     - 2,054, 1,265, 1,274
+     - 1,886, 1,886, 1,075
+     - 1,812, 1,621, 1,061
    * - lane 0, 1 and 2 results to the output finish queue
-     - +1.585, +4.060, +3.948
-     - 11, 7, 7
-     - 3,327, 1,398, 1,470
-     - 1,592, 697, 510
-   * - finish queue to ``select_rgba``
-     - +2.066
-     - 6
-     - 1,438
-     - 952
+     - +0.949, +4.266, +3.907
+     - 15, 7, 8
+     - 3,932, 1,320, 1,409
+     - 1,620, 524, 845
+   * - finish queue data (``finish_rgba``) to ``select_rgba``
+     - +2.686
+     - 5
+     - 1,154
+     - 461
+   * - finish queue count (``finish_count``) to ``select_rgba``
+     - +0.183
+     - 14
+     - 2,745
+     - 1,327
    * - ``fifo_we``, ``fifo_address``, ``fifo_wdata`` to ``u_out_fifo``
-     - +4.773
-     - 6
-     - 996
-     - 647
+     - +4.883
+     - 5
+     - 1,510
+     - 1,464
 
 The figures come from ``make fsc3-broadcast-paths`` on the final layout and slow-corner parasitics
-of the ``make signoff-fsc3`` run on commit ``c3123b7``, timed with ``sdc/fsc_core_func.sdc``
-(``runs/fsc3_floorplan_as_built.rst``). Cells are the stages between the launching and capturing
-register or macro. Wire is the routed length of the path's nets, branches included, and the
-positions above are those of the registers' cells as the same run lists them.
+of the recorded ``fsc3_core`` sign-off run on commit ``31c12b5``, timed with
+``sdc/fsc_core_func.sdc`` (``runs/fsc3_floorplan_as_built.rst``). The slack of the row from
+``finish_count`` is the sign-off run's setup figure. Cells are the stages between the launching and
+capturing register or macro. Wire is the routed length of the path's nets, branches included, and
+the positions above are those of the registers' cells as the same run lists them.
 
-Note that the two tightest stages are SRAM reads whose first register does not stand beside the
-macro. ``u_image_ram0`` (x = 0 to 784 um) feeds ``bank0_q`` past its east end through one
-``sg13g2_buf_1`` driving 0.171 pF, and that stage has +0.294 ns, 0.014 ns above the core's worst.
-``u_level_ram0`` stands in the south row, and ``record0_q`` in the north strip. If you change the
-derivative's placement, or place an ECO near the image memories, keep the read of ``u_image_ram0``
-in view, because it is the stage that would next set the core's margin.
+Note that the tightest stages into the lanes are the SRAM reads, and two of them have their first
+register away from the macro. ``u_level_ram0`` stands in the south row and ``record0_q`` in the
+north strip, so one ``sg13g2_buf_2`` drives 0.188 pF across the band's height, and that stage has
++0.528 ns. ``u_image_ram0`` (x = 0 to 784 um) feeds ``bank0_q[30]`` at x = 1,046 um, past its
+east end, with +0.750 ns. If you change the derivative's placement, or place an ECO near
+``u_out_fifo`` or the finish queue, keep the path from ``finish_count`` to ``select_rgba`` in view,
+because it sets the core's margin.
 
 Spare cells
 ~~~~~~~~~~~
