@@ -230,7 +230,10 @@ Every chip is open only on pending rows: the ``routing`` ``top_layer`` row, a fa
 command that counts the bond pads on TopMetal2 as signal wires above Metal5
 (``scripts/check_signal_layers.py`` finds every signal wire on Metal1 to Metal5), and for
 ``fsc3_chip`` the ``coverage`` and ``mutants`` rows of the two failing edge runs of
-``tests/fsc3_edge_tb.sv`` (``runs/fsc3_edge_conditions.rst``).
+``tests/fsc3_edge_tb.sv`` (``runs/fsc3_edge_conditions.rst``). The ``routing`` check alone
+(``signoff run signoff/fsc_chip.toml --only routing``, sign-off command 1.6d) was run again on
+2026-12-23 at 04:07 UTC and gave the same ``top_layer`` failure, 55 nets above Metal5, all of them
+chip ports on their bond pads.
 
 Sign-off timing figures (ns; setup at the slow corner, hold the worst of every mode and corner):
 
@@ -304,19 +307,38 @@ recorded runs:
    SIGNOFF PASS fsc3_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF FAIL fsc_chip (not signed off): 29 passed; failed: mutants, routing; not applicable: frozen, rebuilt, faults
    SIGNOFF FAIL fsc_chip_eco (not signed off): 29 passed; failed: mutants, routing; not applicable: frozen, rebuilt, faults
+   SIGNOFF FAIL fsc3_chip (not signed off): 28 passed; failed: coverage, mutants, routing; not applicable: frozen, rebuilt, faults
 
 ``fsc_chip`` and ``fsc_chip_eco`` fail ``routing`` on their pending ``top_layer`` row, which a
 release run does not allow, and ``mutants``, each with the same survivors: the bench caught 25 of
 30 mutants (83.3%, at least 85%), where the recorded runs caught 26 of 30. The extra survivor
 inverts ``clk`` at the host clock mux's input (``rtl/fsc_clock_mux.v`` line 11), which the
-recorded runs' bench caught. The other survivors are the recorded runs'. No new test was written for them. The release run of ``fsc3_chip`` was not
-run; it would fail on its three pending rows.
+recorded runs' bench caught. The other survivors are the recorded runs'. No new test was written
+for them.
+
+The release run of ``fsc3_chip`` ran later, on 2026-12-23 from 04:14 to 05:00 UTC, on the same
+build and with the same step target (``make -f signoff.mk signoff-fsc3-chip-release``, 4 threads),
+from commit ``a471fe9``, which changes only documents after ``31c12b5``. It fails ``routing`` on the
+same pending ``top_layer`` row. Its ``coverage`` and ``mutants`` meet their bars on the design's own
+bench, and each fails only on its pending row, because a release run leaves out the extra bench
+whose two edge runs the rows stand for:
+
+.. code-block:: text
+
+   coverage lines pass 100 % (at least 90), 1591 of 1591 covered
+   coverage branches pass 99.864 % (at least 90), 732 of 733 covered
+   coverage pending/run fail nothing fails under the pending row fsc3_chip:coverage:run: remove the row
+   mutants all pass 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+   mutants control pass 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+   mutants pending/run fail nothing fails under the pending row fsc3_chip:mutants:run: remove the row
+
+The recorded runs need both rows, since there the edge bench counts. Setup (+0.761 ns), hold
+(+0.066 ns) and the bench figure (56.176 Mpx/s) equal the recorded run's.
 
 Not run
 -------
 
 * ``make signoff`` from a fresh clone. The runs above read a working build whose layouts were
   built by the same commit's flow.
-* The release run of ``fsc3_chip``.
 * The fill's effect on timing (``make fill-parasitics``) for the new layouts.
 * The maximal DRC deck over the new cores.
