@@ -65,8 +65,10 @@ Release runs (``--release``):
    SIGNOFF PASS fsc3_core: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF FAIL fsc_chip (not signed off): 29 passed; failed: mutants, routing; not applicable: frozen, rebuilt, faults
    SIGNOFF FAIL fsc_chip_eco (not signed off): 29 passed; failed: mutants, routing; not applicable: frozen, rebuilt, faults
+   SIGNOFF FAIL fsc3_chip (not signed off): 28 passed; failed: coverage, mutants, routing; not applicable: frozen, rebuilt, faults
 
-The release run of ``fsc3_chip`` was not run.
+``fsc3_chip``'s ``coverage`` and ``mutants`` meet their bars in the release run and fail only on
+their pending rows, which hold the edge bench's failing runs in the recorded run.
 
 Open in releases 1.2 and 2.1:
 
