@@ -184,11 +184,11 @@ the core draw no current.
 The SPEF files come from the sign-off runs, which extract with the kit's RC rules and scale each
 corner. Their names match the hand-off netlists. The flow's own ``6_final_CORNER.spef`` files are not
 handed off. The density fill is drawn into the GDS after routing, so neither the SPEF files nor any
-timing view includes it. Its effect has not been measured on the layouts of releases 1.2 and 2.1.
-On the earlier layouts of releases 1.1 and 2.0, the fill taken as grounded metal would have cost
-the two-lane cores up to 0.48 ns on one path and left +0.17 ns of setup, and the derivative's
-thinnest input path would have missed by 0.038 ns (``runs/fill_parasitics.rst``). Floating fill
-adds less than that bound.
+timing view includes it. Taken as grounded metal, which bounds the setup cost of the real floating
+fill, the fill would leave release 1.2's cores +0.169 ns of setup slack at the slow corner and
+release 2.1's core +0.011 ns, with one slew over the limit of the output FIFO's ``A_DIN[14]``. At
+the fast corner every hold slack would stay at +0.075 ns or more, though grounded fill is no bound
+for hold (``runs/fill_parasitics.rst``).
 
 Every timing figure in ``timing/`` is measured on the full netlists of both levels, not on the
 abstract. The kit's fast SRAM view is at -55 C while the cells and pads are at -40 C. At the fast

@@ -79,8 +79,10 @@ Open in releases 1.2 and 2.1:
 * The two-lane chips' release runs catch 25 of 30 mutants, under the 85% bar.
 * The output unit's assertion at ``rtl/fsc_output.v`` line 651 can fire in a simulation that
   starts from a random state before a reset.
-* A ``make signoff`` from a fresh clone, the fill's effect on timing and the maximal deck were not
-  run for these layouts.
+* With the density fill taken as grounded metal, an upper bound, release 2.1's core keeps
+  +0.011 ns of functional setup slack and has one slew over the output FIFO's input limit
+  (``runs/fill_parasitics.rst``).
+* A ``make signoff`` from a fresh clone and the maximal deck were not run for these layouts.
 
 Release 1.1
 -----------

@@ -340,5 +340,4 @@ Not run
 
 * ``make signoff`` from a fresh clone. The runs above read a working build whose layouts were
   built by the same commit's flow.
-* The fill's effect on timing (``make fill-parasitics``) for the new layouts.
 * The maximal DRC deck over the new cores.
