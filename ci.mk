@@ -124,4 +124,5 @@ ci-own-cases:
 	$(MAKE) -f $(CI_MAKEFILE) --no-print-directory filler-rules-case
 	$(MAKE) -f $(CI_MAKEFILE) --no-print-directory def-sections-case
 	$(MAKE) -f $(CI_MAKEFILE) --no-print-directory fill-parasitics-case
+	$(MAKE) -f $(CI_MAKEFILE) --no-print-directory antenna-strict-case
 
