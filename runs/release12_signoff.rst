@@ -314,7 +314,11 @@ release run does not allow, and ``mutants``, each with the same survivors: the b
 30 mutants (83.3%, at least 85%), where the recorded runs caught 26 of 30. The extra survivor
 inverts ``clk`` at the host clock mux's input (``rtl/fsc_clock_mux.v`` line 11), which the
 recorded runs' bench caught. The other survivors are the recorded runs'. No new test was written
-for them.
+for them. The design's own bench is a locked file, so only its plusargs can change. Its mutant
+build from the ``fsc_chip`` release run was run again with other seeds on 2026-12-23 (04:13 to
+04:16 UTC): mutants 28, 9 and 7 under each of the eleven other runs with seeds 1 to 12, and mutant
+28 under ``operators`` with seeds 1 to 150. Every one of those 546 runs passed, so no seed of the
+locked bench catches them.
 
 The release run of ``fsc3_chip`` ran later, on 2026-12-23 from 04:14 to 05:00 UTC, on the same
 build and with the same step target (``make -f signoff.mk signoff-fsc3-chip-release``, 4 threads),
