@@ -82,7 +82,10 @@ Open in releases 1.2 and 2.1:
 * With the density fill taken as grounded metal, an upper bound, release 2.1's core keeps
   +0.011 ns of functional setup slack and has one slew over the output FIFO's input limit
   (``runs/fill_parasitics.rst``).
-* A ``make signoff`` from a fresh clone and the maximal deck were not run for these layouts.
+* Both chips fail the kit's own antenna deck at two ``sg13g2_decap_4`` cells south of the core,
+  whose gates are tied to the supplies (``runs/antenna_strict.rst``).
+* A ``make signoff`` from a fresh clone was not run for these layouts. The kit's maximal deck marks
+  nothing in the three cores, and was not run over the chips.
 
 Release 1.1
 -----------

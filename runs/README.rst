@@ -193,6 +193,8 @@ Records
   clock gates and their power, the first recorded run's failures and what mended them, the
   derivative's timing ECO, scan shift on the final netlists, and the recorded and release runs
   of releases 1.2 and 2.1.
+* :doc:`antenna_strict`: the kit's antenna deck and a stricter copy of it on both chips, with the
+  cases that the stricter check must fail.
 * :doc:`fill_parasitics`: why the sign-off parasitics hold no fill, the fill's measured distance to
   the metal, and an estimate of what grounded fill does to each core's worst setup and hold paths.
 

@@ -339,9 +339,60 @@ whose two edge runs the rows stand for:
 The recorded runs need both rows, since there the edge bench counts. Setup (+0.761 ns), hold
 (+0.066 ns) and the bench figure (56.176 Mpx/s) equal the recorded run's.
 
+Maximal deck
+------------
+
+The sign-off command runs the kit's main and extra rules. The kit's maximal deck, with its filler rules, ran
+over every core's whole filled GDS in overlapping tiles with ``scripts/drc_tiles.py``, as
+``runs/fsc3_fill_spacing.rst`` describes, on 2026-12-23 with one thread per tile. Each GDS is the
+one that the recorded run read (same SHA-256 as in its ``report.json``):
+
+.. code-block:: text
+
+   python3 scripts/drc_tiles.py GDS fsc_core --out build/maxdrc/NAME --jobs JOBS --threads 1 \
+     --define fillerRules=true --zero 'M[1-5]Fil\.b'
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core
+     - GDS under ``build/``
+     - Tiles
+     - Processes
+     - Run (UTC)
+     - Result
+   * - release 2.1
+     - ``fsc3_core/results/ihp-sg13g2/fsc_core/eco/6_final.gds``
+     - 175
+     - 4
+     - 04:14 to 06:12
+     - 0 markers in 272 rules
+   * - release 1.2, frozen
+     - ``core/results/ihp-sg13g2/fsc_core/base/6_final.gds``
+     - 161
+     - 5
+     - 05:32 to 07:09
+     - 0 markers in 272 rules
+   * - release 1.2, late change
+     - ``core/results/ihp-sg13g2/fsc_core/late_eco/6_final.gds``
+     - 161
+     - 4
+     - 06:13 to 08:08
+     - 0 markers in 272 rules
+
+.. code-block:: text
+
+   drc_tiles: 0 markers in 272 rules, 175 of 175 tiles finished, 7028 s, counts in .../fsc3_core/summary.csv
+   drc_tiles: PASS
+   drc_tiles: 0 markers in 272 rules, 161 of 161 tiles finished, 5804 s, counts in .../fsc_core/summary.csv
+   drc_tiles: PASS
+   drc_tiles: 0 markers in 272 rules, 161 of 161 tiles finished, 6881 s, counts in .../fsc_core_eco/summary.csv
+   drc_tiles: PASS
+
+The chips were not run through the maximal deck.
+
 Not run
 -------
 
 * ``make signoff`` from a fresh clone. The runs above read a working build whose layouts were
   built by the same commit's flow.
-* The maximal DRC deck over the new cores.
