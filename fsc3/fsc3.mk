@@ -47,9 +47,9 @@ FSC3_CORE_BASE = $(FSC3_CORE_BUILD)/results/ihp-sg13g2/fsc_core/base
 # The derivative's core is the timing ECO's result on its routed database.
 FSC3_CORE_RESULTS = $(FSC3_CORE_BUILD)/results/ihp-sg13g2/fsc_core/eco
 FSC3_CORE_RTL = $(patsubst $(FSC3_ROOT)/rtl/%,$(FSC3_SRC)/rtl/%,$(filter-out %/fsc_chip.v,$(sort $(wildcard $(FSC3_ROOT)/rtl/*.v))))
-# The chip's TopMetal2 straps cross the derivative's core in eight pairs,
-# every 128 um from 29.76 um above the core's lower edge, and the core's fill
-# keeps clear of them.
+# The core's fill keeps eight bands of TopMetal2 free, 50 um each, every
+# 128 um from 29.76 um above the core's lower edge, and the chip lays its
+# straps in them.
 FSC3_FILL_RESERVE = 134:29.76:79.76:128:8
 # The derivative's core needs Activ fill and a denser Metal2 fill. Filled as
 # release 1.0's, it came out at 34.99% Activ and 34.13% Metal2 (12.84% drawn,
@@ -88,7 +88,7 @@ FSC3_DIE = --width 4380 --height 1752 --core-def $(FSC3_CORE_BASE)/2_floorplan.d
 # stand 2.0 um apart.
 FSC3_CHIP_ARGS = CHIP_BUILD=$(FSC3_CHIP_BUILD) CHIP_CORE_DIR=$(FSC3_CORE_RESULTS) \
   CHIP_NETLIST_SOURCE=$(FSC3_SRC)/rtl/fsc_chip.v CHIP_CHECK_ARGS="$(FSC3_DIE)" \
-  CHIP_JOINT_VIA_PITCH=2.0 CHIP_JOINT_RING_VIAS=1
+  CHIP_JOINT_VIA_PITCH=2.0 CHIP_JOINT_RING_VIAS=1 CHIP_STRAP_BANDS=$(FSC3_FILL_RESERVE)
 
 .PHONY: fsc3-chip-floorplan fsc3-chip-route fsc3-chip-gds
 fsc3-chip-floorplan fsc3-chip-route fsc3-chip-gds: fsc3-chip-%: fsc3-src

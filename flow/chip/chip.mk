@@ -43,11 +43,18 @@ CHIP_REPORTS := $(CHIP_BUILD)/reports
 CHIP_JOINT_VIA_PITCH ?= 2.0
 CHIP_JOINT_RING_VIAS ?= 1
 
+# Bands of the core that its fill keeps free for the chip's TopMetal2
+# straps, as the core's fill reads them: layer, lower and upper edge of each
+# strap pair above the core's lower edge, pitch and count. The power grid
+# lays its straps in them.
+CHIP_STRAP_BANDS ?= $(CORE_FILL_RESERVE)
+
 CHIP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CHIP_INPUTS)/config.mk CHIP_INPUTS=$(CHIP_INPUTS) \
   WORK_HOME=$(CHIP_WORK) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(CHIP_THREADS) \
   OPENROAD_EXE=$(CHIP_PNR_EXE) \
-  CHIP_JOINT_VIA_PITCH=$(CHIP_JOINT_VIA_PITCH) CHIP_JOINT_RING_VIAS=$(CHIP_JOINT_RING_VIAS)
+  CHIP_JOINT_VIA_PITCH=$(CHIP_JOINT_VIA_PITCH) CHIP_JOINT_RING_VIAS=$(CHIP_JOINT_RING_VIAS) \
+  CHIP_STRAP_BANDS=$(CHIP_STRAP_BANDS)
 
 .PHONY: chip-floorplan chip-place chip-route chip-gds chip-eco-gds chip-core-standin chip-clean chip-force
 chip-force:
@@ -75,6 +82,13 @@ $(CHIP_INPUTS)/joints.txt: chip-force
 	@mkdir -p $(@D)
 	@echo "$(CHIP_JOINT_VIA_PITCH) $(CHIP_JOINT_RING_VIAS)" > $@.new
 	@cmp -s $@.new $@ && rm $@.new || { mv $@.new $@; echo "Chip: new joints.txt"; }
+
+# The same for the straps' bands
+$(CHIP_INPUTS)/bands.txt: chip-force
+	@mkdir -p $(@D)
+	@test -n "$(CHIP_STRAP_BANDS)" || { echo "Chip: no CHIP_STRAP_BANDS"; exit 1; }
+	@echo "$(CHIP_STRAP_BANDS)" > $@.new
+	@cmp -s $@.new $@ && rm $@.new || { mv $@.new $@; echo "Chip: new bands.txt"; }
 
 $(foreach corner,slow fast typ,\
   $(if $(wildcard $(CHIP_CORE_LIB_DIR)/fsc_core_$(corner).lib),\
@@ -120,7 +134,7 @@ $(eval $(call chip_step,2_2_floorplan_macro,$(CHIP_RESULTS)/2_1_floorplan.odb \
 $(eval $(call chip_step,2_3_floorplan_tapcell,$(CHIP_RESULTS)/2_2_floorplan_macro.odb \
   $(CHIP_INPUTS)/rows.tcl,do-2_3_floorplan_tapcell))
 $(eval $(call chip_step,2_4_floorplan_pdn,$(CHIP_RESULTS)/2_3_floorplan_tapcell.odb \
-  $(CHIP_INPUTS)/pdn.tcl $(CHIP_INPUTS)/pad_joints.tcl $(CHIP_INPUTS)/joints.txt,do-2_4_floorplan_pdn))
+  $(CHIP_INPUTS)/pdn.tcl $(CHIP_INPUTS)/pad_joints.tcl $(CHIP_INPUTS)/joints.txt $(CHIP_INPUTS)/bands.txt,do-2_4_floorplan_pdn))
 $(eval $(call chip_step,2_floorplan,$(CHIP_RESULTS)/2_4_floorplan_pdn.odb,do-2_floorplan do-2_floorplan.sdc))
 $(eval $(call chip_step,3_1_place_gp_skip_io,$(CHIP_RESULTS)/2_floorplan.odb,do-3_1_place_gp_skip_io))
 $(eval $(call chip_step,3_2_place_iop,$(CHIP_RESULTS)/3_1_place_gp_skip_io.odb,do-3_2_place_iop))

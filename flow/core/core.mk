@@ -149,9 +149,10 @@ $(CORE_RESULTS)/5_route.odb: $(CORE_STAMPS)/route.sum | $(CORE_RESULTS)/5_1_grt.
 	$(CORE_TIME) route $(CORE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Fill the streamed layout for density, in the core's own top cell
-# The chip's TopMetal2 straps cross the core in eight pairs, each pair 50 um
-# from the lower edge of one strap to the upper edge of the other, every 116 um
-# from 23.76 um above the core's lower edge. The fill keeps clear of them.
+# The fill keeps eight bands of TopMetal2 free for the chip's straps, each
+# 50 um from the lower edge of one strap to the upper edge of the other, every
+# 116 um from 23.76 um above the core's lower edge. The chip reads the same
+# value (CHIP_STRAP_BANDS) and lays its strap pairs in these bands.
 CORE_FILL_RESERVE ?= 134:23.76:73.76:116:8
 # Fill options of the two-lane core (fill.py --activ, --dense, --spaced)
 # Release 1.0 passed none. Its Metal2 to Metal5 strips, placed polygon by
