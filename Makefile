@@ -11,7 +11,7 @@ include signoff.mk
 include eco/eco.mk
 include fsc3/fsc3.mk fsc3/fill_drc.mk
 include tools/fsc3_seeds.mk
-include handoff.mk releases.mk fill_parasitics.mk antenna_strict.mk
+include handoff.mk releases.mk fill_parasitics.mk antenna_strict.mk kit_decks.mk
 
 .PHONY: help
 

@@ -125,4 +125,5 @@ ci-own-cases:
 	$(MAKE) -f $(CI_MAKEFILE) --no-print-directory def-sections-case
 	$(MAKE) -f $(CI_MAKEFILE) --no-print-directory fill-parasitics-case
 	$(MAKE) -f $(CI_MAKEFILE) --no-print-directory antenna-strict-case
+	$(MAKE) -f $(CI_MAKEFILE) --no-print-directory kit-decks-case
 

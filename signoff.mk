@@ -36,7 +36,8 @@ SIGNOFF_OWN_STEPS = signoff-scan-shift signoff-fourstate signoff-core-equiv \
                 signoff-scan-shift-eco signoff-die-eco signoff-chip-eco-unchanged signoff-signal-layers-eco signoff-ir-total-eco \
                 signoff-em-core-eco signoff-em-chip-eco signoff-flat-timing-eco \
                 signoff-fsc3-scan-shift signoff-fsc3-fourstate signoff-fsc3-em-core signoff-fsc3-die \
-                signoff-fsc3-signal-layers signoff-fsc3-em-chip signoff-fsc3-ir-total signoff-fsc3-flat-timing
+                signoff-fsc3-signal-layers signoff-fsc3-em-chip signoff-fsc3-ir-total signoff-fsc3-flat-timing \
+                signoff-kit-decks-chip signoff-kit-decks-chip-eco signoff-fsc3-kit-decks-chip
 SIGNOFF_STEPS = $(SIGNOFF_BUILD_STEPS) $(SIGNOFF_FILLER_STEPS) $(SIGNOFF_RUN_STEPS) $(SIGNOFF_OWN_STEPS)
 SIGNOFF_FSC3_STEPS = $(filter signoff-fsc3-%,$(SIGNOFF_STEPS))
 
@@ -92,7 +93,10 @@ SIGNOFF_AFTER = \
   signoff-fsc3-die:signoff-fsc3-chip-build signoff-fsc3-signal-layers:signoff-fsc3-chip-build \
   signoff-fsc3-em-core:signoff-fsc3-core-recorded signoff-fsc3-em-chip:signoff-fsc3-chip-recorded \
   signoff-fsc3-ir-total:signoff-fsc3-core-recorded signoff-fsc3-ir-total:signoff-fsc3-chip-recorded \
-  signoff-fsc3-flat-timing:signoff-fsc3-core-recorded signoff-fsc3-flat-timing:signoff-fsc3-chip-recorded
+  signoff-fsc3-flat-timing:signoff-fsc3-core-recorded signoff-fsc3-flat-timing:signoff-fsc3-chip-recorded \
+  signoff-kit-decks-chip:signoff-chip-build signoff-kit-decks-chip-eco:signoff-chip-eco-build \
+  signoff-kit-decks-chip-eco:signoff-kit-decks-chip \
+  signoff-fsc3-kit-decks-chip:signoff-fsc3-chip-build
 # The derivative's core runs wait for release 1.1's, unless the derivative's
 # steps run alone or the recorded runs go first
 # With SIGNOFF_SCHEDULE = one-core the two-lane core runs go one at a time,
@@ -282,6 +286,13 @@ signoff-fsc3-filler-core:
 
 signoff-fsc3-filler-chip:
 	$(call signoff_filler,build/fsc3_chip/fsc_chip.gds,fsc_chip,fsc3_chip)
+
+# The kit's decks over each chip as a whole (kit_decks.mk), at a lower
+# priority than the whole runs beside them
+.PHONY: signoff-kit-decks-chip signoff-kit-decks-chip-eco signoff-fsc3-kit-decks-chip
+signoff-kit-decks-chip signoff-kit-decks-chip-eco signoff-fsc3-kit-decks-chip: signoff-%:
+	nice -n 10 $(MAKE) -f $(SIGNOFF_MAKEFILE) --no-print-directory $(subst fsc3-kit-decks-chip,kit-decks-fsc3-chip,$*) \
+	  KIT_DECKS_JOBS=$(SIGNOFF_THREADS)
 
 # Simulations and the equivalence proof
 # Scan shift runs on each core's final database, after the clock tree, the

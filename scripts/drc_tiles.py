@@ -31,6 +31,14 @@ parser.add_argument("--threads", type=int, default=1, help="threads of each klay
 parser.add_argument("--timeout", type=float, default=3600.0, help="seconds allowed to one tile")
 parser.add_argument("--klayout", default="klayout")
 parser.add_argument("--tiles", help="run only these tiles, such as 0,5,12")
+parser.add_argument("--skip-cell", metavar="CELL",
+                    help="leave out the tiles whose window and halo lie wholly inside the one instance of this "
+                         "cell in the top cell, for a block that runs of its own judge")
+parser.add_argument("--kit", action="append", default=[], metavar="RULE_REGEX@CELL_REGEX",
+                    help="markers of these rules that lie wholly inside an instance of these cells, at any depth, "
+                         "are the kit's cells' own: listed apart and not counted")
+parser.add_argument("--elsewhere", metavar="RULE_REGEX",
+                    help="rules that need the whole layout and that another run judges: listed apart, not counted")
 parser.add_argument("--resume", action="store_true", help="keep the tiles that an earlier run finished")
 parser.add_argument("--layers", help="keep only these layers, such as 30/22,26/0, for rules that read no other")
 parser.add_argument("--zero", action="append", default=[], metavar="REGEX",
@@ -49,6 +57,33 @@ layout.read(args.gds)
 top = layout.cell(args.top)
 if top is None:
     sys.exit(f"drc_tiles: FAIL no cell {args.top} in {args.gds}")
+
+# Outlines of the kit's cells named by --kit, in the top cell's coordinates
+kit_rules = []
+for entry in args.kit:
+    if "@" not in entry:
+        sys.exit(f"drc_tiles: FAIL --kit {entry} is not RULE_REGEX@CELL_REGEX")
+    rule_pattern, cell_pattern = entry.split("@", 1)
+    boxes = []
+    iterator = top.begin_instances_rec()
+    while not iterator.at_end():
+        cell = iterator.inst_cell()
+        if re.fullmatch(cell_pattern, cell.name):
+            boxes.append((iterator.dtrans() * iterator.inst_dtrans()) * cell.dbbox())
+        iterator.next()
+    if not boxes:
+        sys.exit(f"drc_tiles: FAIL --kit {entry}: no instance of a cell that matches {cell_pattern}")
+    kit_rules.append((re.compile(rule_pattern), boxes))
+    print(f"drc_tiles: markers of {rule_pattern} inside the {len(boxes)} instances of {cell_pattern} are the kit's "
+          f"cells' own and are listed apart", flush=True)
+
+
+def kit_own(rule, bounds):
+    for pattern, boxes in kit_rules:
+        if pattern.fullmatch(rule) and any(box.contains(bounds.p1) and box.contains(bounds.p2) for box in boxes):
+            return True
+    return False
+
 
 # Drop the layers that the rules of interest do not read
 if args.layers:
@@ -77,6 +112,17 @@ for row in range(rows):
         tiles.append({"number": number, "column": column, "row": row, "window": window,
                       "clip": window.enlarged(args.halo, args.halo), "name": f"tile_{number:03d}"})
 chosen = tiles
+skipped = []
+if args.skip_cell:
+    instances = [instance for instance in top.each_inst() if instance.cell.name == args.skip_cell]
+    if len(instances) != 1:
+        sys.exit(f"drc_tiles: FAIL {len(instances)} instances of {args.skip_cell} in {args.top}, not one")
+    inner = instances[0].dbbox()
+    skipped = [tile for tile in tiles if inner.contains(tile["clip"].p1) and inner.contains(tile["clip"].p2)]
+    tiles = [tile for tile in tiles if tile not in skipped]
+    chosen = tiles
+    print(f"drc_tiles: {len(skipped)} tiles lie wholly inside {args.skip_cell} at {inner} and are left out, "
+          f"as asked; {len(tiles)} tiles remain", flush=True)
 if args.tiles:
     wanted = set(int(value) for value in args.tiles.split(","))
     chosen = [tile for tile in tiles if tile["number"] in wanted]
@@ -86,7 +132,7 @@ if args.tiles:
 # The run's settings go with each finished tile, so that a resumed run
 # keeps only tiles cut and checked the same way
 settings = f"{os.path.abspath(args.gds)} {args.top} {args.deck} {' '.join(args.define)} {args.window} {args.halo} " \
-           f"flat" + (f" {args.layers}" if args.layers else "")
+           f"flat" + (f" {args.layers}" if args.layers else "") + (f" skip {args.skip_cell}" if args.skip_cell else "")
 kept = 0
 for tile in chosen:
     for kind, suffix in (("gds", ".gds"), ("report", ".lyrdb"), ("log", ".log"), ("stdout", ".out"),
@@ -159,6 +205,7 @@ def read_tile(tile):
     found = dict.fromkeys(names.values(), 0)
     inside = dict.fromkeys(names.values(), 0)
     edge = dict.fromkeys(names.values(), 0)
+    apart = dict.fromkeys(names.values(), 0)
     clip = tile["clip"]
     for item in report.each_item():
         rule = names[item.category_id()]
@@ -184,6 +231,9 @@ def read_tile(tile):
         row = min(rows - 1, max(0, int((centre.y - extent.bottom) // height)))
         if (column, row) != (tile["column"], tile["row"]):
             continue
+        if (args.elsewhere and re.fullmatch(args.elsewhere, rule)) or kit_own(rule, bounds):
+            apart[rule] += 1
+            continue
         inside[rule] += 1
         if bounds.left <= clip.left + 0.01 or bounds.right >= clip.right - 0.01 or \
                 bounds.bottom <= clip.bottom + 0.01 or bounds.top >= clip.top - 0.01:
@@ -191,7 +241,7 @@ def read_tile(tile):
     for rule, count in printed.items():
         if found.get(rule) != count:
             raise ValueError(f"{rule} printed {count} markers and reported {found.get(rule)}")
-    return names, inside, edge
+    return names, inside, edge, apart
 
 
 # Run the deck on each tile
@@ -200,6 +250,7 @@ print(f"drc_tiles: {os.path.basename(args.deck)} on {len(chosen)} tiles, {args.j
 failed = []
 rules = None
 totals = {}
+aside = {}
 edges = {}
 with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
     for tile in pool.map(run_tile, chosen):
@@ -208,7 +259,7 @@ with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
             print(f"drc_tiles: FAIL {tile['name']} {tile['status']}", flush=True)
             continue
         try:
-            names, inside, edge = read_tile(tile)
+            names, inside, edge, apart = read_tile(tile)
         except (ValueError, RuntimeError, OSError) as error:
             failed.append(f"{tile['name']} {error}")
             print(f"drc_tiles: FAIL {tile['name']} {error}", flush=True)
@@ -222,6 +273,7 @@ with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         for rule in rules:
             totals[rule] = totals.get(rule, 0) + inside[rule]
             edges[rule] = edges.get(rule, 0) + edge[rule]
+            aside[rule] = aside.get(rule, 0) + apart[rule]
         finished = "kept" if tile.get("kept") else f"in {tile['seconds']:.0f} s"
         print(f"drc_tiles: {tile['name']} (column {tile['column']}, row {tile['row']}) {finished}, "
               f"{sum(inside.values())} markers in its window", flush=True)
@@ -231,12 +283,16 @@ elapsed = time.time() - start
 summary = os.path.join(args.out, "summary.csv")
 with open(summary, "w", newline="") as stream:
     writer = csv.writer(stream)
-    writer.writerow(["rule", "markers", "reaching the halo edge"])
+    writer.writerow(["rule", "markers", "reaching the halo edge", "listed apart"])
     for rule in rules or []:
-        writer.writerow([rule, totals[rule], edges[rule]])
+        writer.writerow([rule, totals[rule], edges[rule], aside[rule]])
 for rule in rules or []:
     if totals[rule]:
         print(f"drc_tiles: {rule:12s} {totals[rule]:7d}" + (f"  ({edges[rule]} reach the halo edge)" if edges[rule] else ""))
+for rule in rules or []:
+    if aside[rule]:
+        print(f"drc_tiles: {rule:12s} {aside[rule]:7d} listed apart, "
+              + ("judged by another run" if args.elsewhere and re.fullmatch(args.elsewhere, rule) else "inside the kit's cells"))
 print(f"drc_tiles: {sum(totals.values())} markers in {len(rules or [])} rules, {len(chosen) - len(failed)} of "
       f"{len(chosen)} tiles finished, {elapsed:.0f} s, counts in {summary}")
 
