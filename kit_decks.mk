@@ -37,11 +37,11 @@ define kit_decks_chip
 	@echo "=== kit decks $(2), started $$(date -u '+%Y-%m-%d %H:%M UTC')"
 	@status=0; \
 	python3 scripts/drc_tiles.py $(1) fsc_chip --out $(KIT_DECKS_OUT)/$(2)/main --deck $(KIT_DECKS_DIR)/ihp-sg13g2.drc \
-	  --window 300 --jobs $(KIT_DECKS_JOBS) --threads 1 --timeout $(KIT_DECKS_TIMEOUT) --skip-cell fsc_core \
+	  --window 300 --jobs $(KIT_DECKS_JOBS) --threads 1 --timeout $(KIT_DECKS_TIMEOUT) --skip-cell fsc_core --resume \
 	  $(KIT_DECKS_KIT) --elsewhere $(KIT_DECKS_SEAL) --zero '.*' > $(KIT_DECKS_OUT)/$(2)_main.log 2>&1 || status=1; tail -n 4 $(KIT_DECKS_OUT)/$(2)_main.log; \
 	python3 scripts/drc_tiles.py $(1) fsc_chip --out $(KIT_DECKS_OUT)/$(2)/maximal \
 	  --deck $(KIT_DECKS_DIR)/rule_decks/sg13g2_maximal.drc \
-	  --window 300 --jobs $(KIT_DECKS_JOBS) --threads 1 --timeout $(KIT_DECKS_TIMEOUT) --skip-cell fsc_core \
+	  --window 300 --jobs $(KIT_DECKS_JOBS) --threads 1 --timeout $(KIT_DECKS_TIMEOUT) --skip-cell fsc_core --resume \
 	  $(KIT_DECKS_KIT) --elsewhere $(KIT_DECKS_SEAL) --zero '.*' > $(KIT_DECKS_OUT)/$(2)_maximal.log 2>&1 || status=1; tail -n 4 $(KIT_DECKS_OUT)/$(2)_maximal.log; \
 	python3 scripts/drc_tiles.py $(1) fsc_chip --out $(KIT_DECKS_OUT)/$(2)/top --deck $(KIT_DECKS_DIR)/ihp-sg13g2.drc \
 	  --window 5000 --jobs 1 --threads $(KIT_DECKS_JOBS) --timeout $(KIT_DECKS_TIMEOUT) --layers $(KIT_DECKS_TOP_LAYERS) \

@@ -4,6 +4,7 @@
 import argparse
 import concurrent.futures
 import csv
+import hashlib
 import math
 import os
 import re
@@ -129,9 +130,12 @@ if args.tiles:
     if len(chosen) != len(wanted):
         sys.exit(f"drc_tiles: FAIL tiles {args.tiles} are not all among the {len(tiles)} tiles")
 
-# The run's settings go with each finished tile, so that a resumed run
-# keeps only tiles cut and checked the same way
-settings = f"{os.path.abspath(args.gds)} {args.top} {args.deck} {' '.join(args.define)} {args.window} {args.halo} " \
+# The run's settings, the layout's SHA-256 among them, go with each finished
+# tile, so that a resumed run keeps only tiles cut from the same layout and
+# checked the same way
+with open(args.gds, "rb") as stream:
+    gds_digest = hashlib.sha256(stream.read()).hexdigest()
+settings = f"{os.path.abspath(args.gds)} {gds_digest} {args.top} {args.deck} {' '.join(args.define)} {args.window} {args.halo} " \
            f"flat" + (f" {args.layers}" if args.layers else "") + (f" skip {args.skip_cell}" if args.skip_cell else "")
 kept = 0
 for tile in chosen:
