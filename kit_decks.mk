@@ -22,13 +22,19 @@
 #     inside the I/O cell, on every pad
 #   - the kit's SRAMs draw Metal1 pin shapes off the 5 nm grid
 #     (metal1_pin_Offgrid)
+#   - the bond pad cell has TopVia2 under its opening (Pad.kR, recommended)
+#   - the I/O cells and their fillers have Activ within 11.2 um of the bond
+#     pad's opening (Pad.d1R, recommended)
+# A marker is the kit's cells' own when it lies wholly inside the outlines
+# of the cells named for its rule.
 
 KIT_DECKS_DIR = $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.tech/klayout/tech/drc
 KIT_DECKS_OUT = build/own/kit_decks
 KIT_DECKS_JOBS ?= 4
 KIT_DECKS_TIMEOUT ?= 3600
 KIT_DECKS_TOP_LAYERS = 125/0,126/0,126/2,126/22,126/23,133/0,134/0,134/2,134/22,134/23,27/0,9/0,41/0,39/0
-KIT_DECKS_KIT = --kit 'Pad\.fR_.*@sg13g2_IOPad.*' --kit 'metal1_pin_Offgrid@RM_IHPSG13_[12]P_[0-9]+x[0-9]+_c2_bm_bist'
+KIT_DECKS_KIT = --kit 'Pad\.fR_.*@sg13g2_IOPad.*' --kit 'metal1_pin_Offgrid@RM_IHPSG13_[12]P_[0-9]+x[0-9]+_c2_bm_bist' \
+  --kit 'Pad\.kR@bondpad_70x70' --kit 'Pad\.d1R@(bondpad_70x70|sg13g2_IOPad.*|sg13g2_Filler.*)'
 KIT_DECKS_SEAL = 'Seal\.[klmn]' 
 
 # Arguments: chip GDS, run name

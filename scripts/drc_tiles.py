@@ -36,8 +36,8 @@ parser.add_argument("--skip-cell", metavar="CELL",
                     help="leave out the tiles whose window and halo lie wholly inside the one instance of this "
                          "cell in the top cell, for a block that runs of its own judge")
 parser.add_argument("--kit", action="append", default=[], metavar="RULE_REGEX@CELL_REGEX",
-                    help="markers of these rules that lie wholly inside an instance of these cells, at any depth, "
-                         "are the kit's cells' own: listed apart and not counted")
+                    help="markers of these rules that lie wholly inside the instances of these cells, at any "
+                         "depth, are the kit's cells' own: listed apart and not counted")
 parser.add_argument("--elsewhere", metavar="RULE_REGEX",
                     help="rules that need the whole layout and that another run judges: listed apart, not counted")
 parser.add_argument("--resume", action="store_true", help="keep the tiles that an earlier run finished")
@@ -74,14 +74,19 @@ for entry in args.kit:
         iterator.next()
     if not boxes:
         sys.exit(f"drc_tiles: FAIL --kit {entry}: no instance of a cell that matches {cell_pattern}")
-    kit_rules.append((re.compile(rule_pattern), boxes))
+    outlines = db.Region([box.to_itype(layout.dbu) for box in boxes])
+    outlines.merge()
+    kit_rules.append((re.compile(rule_pattern), outlines))
     print(f"drc_tiles: markers of {rule_pattern} inside the {len(boxes)} instances of {cell_pattern} are the kit's "
           f"cells' own and are listed apart", flush=True)
 
 
-def kit_own(rule, bounds):
-    for pattern, boxes in kit_rules:
-        if pattern.fullmatch(rule) and any(box.contains(bounds.p1) and box.contains(bounds.p2) for box in boxes):
+def kit_own(rule, parts):
+    """Whether every part of a marker of the rule (each edge of an edge pair, or the marker's box)
+    lies wholly inside the outlines of the cells named for it"""
+    for pattern, outlines in kit_rules:
+        if pattern.fullmatch(rule) and all((db.Region(part.to_itype(layout.dbu)) - outlines).is_empty()
+                                           for part in parts):
             return True
     return False
 
@@ -215,11 +220,13 @@ def read_tile(tile):
         rule = names[item.category_id()]
         found[rule] += 1
         bounds = db.DBox()
+        parts = []
         for value in item.each_value():
             if value.is_polygon():
                 bounds += value.polygon().bbox()
             elif value.is_edge_pair():
                 bounds += value.edge_pair().bbox()
+                parts += [value.edge_pair().first.bbox(), value.edge_pair().second.bbox()]
             elif value.is_edge():
                 bounds += value.edge().bbox()
             elif value.is_box():
@@ -235,7 +242,7 @@ def read_tile(tile):
         row = min(rows - 1, max(0, int((centre.y - extent.bottom) // height)))
         if (column, row) != (tile["column"], tile["row"]):
             continue
-        if (args.elsewhere and re.fullmatch(args.elsewhere, rule)) or kit_own(rule, bounds):
+        if (args.elsewhere and re.fullmatch(args.elsewhere, rule)) or kit_own(rule, parts or [bounds]):
             apart[rule] += 1
             continue
         inside[rule] += 1
