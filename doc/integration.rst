@@ -296,13 +296,17 @@ below.
 Status of the views
 -------------------
 
-The views of both releases were made by ``make -j 4 handoff`` on 23 December 2026 at 04:07 to
-04:10 UTC, in the working build whose recorded runs ``runs/release12_signoff.rst`` records (layouts
-built on ``31c12b5``). ``build/handoff/frozen``, ``build/handoff/eco`` and ``build/handoff/fsc3``
-each hold 38 views and their ``SHA256SUMS``. The ECO's chip views come from the chip rebuilt around
-the patched core, whose DEF is the frozen chip's. In those runs the three cores give SIGNOFF PASS
-and the three chips SIGNOFF OPEN on the rows that ``signoff/pending`` lists. The flat timing and IR
-figures below equal those of the runs' own checks.
+The views of both releases were made by ``make -j 4 handoff-frozen handoff-eco`` and
+``make -j 4 handoff-fsc3`` on 24 December 2026 between 07:53 and 08:20 UTC, in the working build
+whose recorded runs ``runs/kit_decks.rst`` records (cores as on ``31c12b5``, chips laid out again
+on ``a12a000``, runs on ``16d475f``). ``build/handoff/frozen``, ``build/handoff/eco`` and
+``build/handoff/fsc3`` each hold 38 views and their ``SHA256SUMS``. The ECO's chip views come from
+the chip rebuilt around the patched core, whose DEF is the frozen chip's. In those runs the three
+cores give SIGNOFF PASS and the three chips SIGNOFF OPEN on the rows that ``signoff/pending``
+lists. The flat timing and IR figures below equal those of the runs' own checks, but for release
+2.1's func-mode setup slack at the fast corner: +2.217 ns here, +2.215 ns in the own check, which
+times the sign-off run's netlist where the views time the netlist written from the chip's DEF; the
+difference was not traced.
 
 .. list-table:: Flat timing of both levels (``timing/``), ns
    :header-rows: 1
@@ -358,23 +362,25 @@ path runs from ``rst_n`` to the ring's reset synchronizer (``u_rst_ring.stable``
      - Release 2.1 both levels
    * - ``VDD``
      - 0.032
-     - 0.641
-     - 0.673
+     - 0.648
+     - 0.680
      - 0.032
-     - 0.990
-     - 1.022
+     - 1.010
+     - 1.043
    * - ``VSS``
      - 0.028
-     - 0.834
-     - 0.862
+     - 0.848
+     - 0.876
      - 0.036
-     - 1.244
-     - 1.280
+     - 1.261
+     - 1.297
 
 Both levels together are held to 3% on each rail. Release 1.2's two databases give the same drop.
 
-The four steps of "Timing the chip on the core's views" were also run by hand on these views, one
-``sta`` session per database, mode and corner, twelve in all. Each gave the worst setup and hold
+The four steps of "Timing the chip on the core's views" were run by hand on the views of 23
+December 2026 (chips of ``31c12b5``), not on these, one ``sta`` session per database, mode and
+corner, twelve in all. The chips' sign-off runs give the same worst slacks on both layouts. Each
+gave the worst setup and hold
 slack of the chip's sign-off run of that mode and corner, to three decimals of a nanosecond: for
 release 1.2, +0.131 ns setup (func, slow) and +0.571 ns hold (shift, slow); for release 2.1,
 +0.761 ns setup (func, slow) and +0.066 ns hold (shift, slow). Those sessions are not part of

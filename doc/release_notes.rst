@@ -11,10 +11,21 @@ mended, clock gates in the RTL and scan shift judged on the final netlists. Rele
 Releases 1.2 and 2.1
 --------------------
 
-Releases 1.2 and 2.1 are commit ``31c12b5``, on which ``make signoff-recorded`` laid out every
-level and ran the recorded whole runs (``runs/release12_signoff.rst``). Later commits change only
-records and documents. The cores of both releases are signed off; the three chips are open only
-on pending rows. Releases 1.1 and 2.0 stay signed off at their cores on commit ``1886bfb``.
+The cores of releases 1.2 and 2.1 are commit ``31c12b5``, on which ``make signoff-recorded`` laid
+out every level and ran the recorded whole runs (``runs/release12_signoff.rst``). Their chips were
+laid out again at commit ``a12a000``: on ``31c12b5`` the chips' TopMetal2 straps lay 0.84 um
+beside the bands that the core's fill keeps free for them, so the core's TopMetal2 fill came
+within 2.21 um of them (the kit's TM2Fil.c asks 3.0 um), and the ring's TopMetal2 wires were 12 um
+wide and 2 um apart (TM2.bR, recommended, asks 5.0 um). The sign-off command showed neither,
+since it checks a chip with its core as a block of its own. No input of the cores changed, and
+their recorded runs on the later commit give the figures of ``31c12b5`` again. Releases 1.1 and
+2.0 stay signed off at their cores on commit ``1886bfb``.
+
+* The chip's power grid lays its straps in the core's bands (``CHIP_STRAP_BANDS``) and stops if a
+  strap over the core lies outside them; the ring's TopMetal2 wires are 10.5 um wide and 5 um
+  apart, with the same outer edge (``runs/kit_decks.rst``).
+* ``make kit-decks-chips`` runs the kit's main and maximal decks over each chip as a whole, and
+  ``make signoff`` runs it for every chip.
 
 * A band completes only when its edge walk and the walk's stages are empty, so the next band's
   first line no longer takes edges of the old walk, and every edge of the old band gets its

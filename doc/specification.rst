@@ -820,9 +820,12 @@ Power
 
 The core's grid has Metal1 rails, Metal5 straps across the SRAMs' Metal4 supply pins and TopMetal1
 straps, with the core's supply pins on TopMetal1. The chip has a TopMetal1 and TopMetal2 ring joined
-to the pads' supply pins, and TopMetal2 straps across the core that join its TopMetal1 pins. Signals
-use Metal1 to Metal5, and the chip routes no Metal5 over the core, whose pins lie on Metal3 and
-Metal4. The 3% static drop is shared as 1.5% for the core's own grid and 1.5% from the
+to the pads' supply pins, and TopMetal2 straps across the core that join its TopMetal1 pins. The
+core's fill keeps eight bands of TopMetal2 free, one for each pair of straps, and the chip lays
+its straps in them, so that the core's TopMetal2 fill keeps the kit's 3 um from them (TM2Fil.c).
+The ring's TopMetal2 wires keep 5 um apart, as the kit recommends beside lines wider than 5 um
+(TM2.bR). Signals use Metal1 to Metal5, and the chip routes no Metal5 over the core, whose pins
+lie on Metal3 and Metal4. The 3% static drop is shared as 1.5% for the core's own grid and 1.5% from the
 pads to the core's pins, because the two drops add.
 
 Timing budgets

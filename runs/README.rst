@@ -197,9 +197,13 @@ Records
   cases that the stricter check must fail.
 * :doc:`fill_parasitics`: why the sign-off parasitics hold no fill, the fill's measured distance to
   the metal, and an estimate of what grounded fill does to each core's worst setup and hold paths.
+* :doc:`kit_decks`: the chips' TopMetal2 straps against the core's fill and the ring's wire space,
+  the fixes, the kit's main and maximal decks over each chip as a whole, and the recorded runs of
+  the chips as laid out again.
 
 ``signoff.csv`` holds the main figures of the six configurations' recorded whole runs of
-``runs/release12_signoff.rst``, written by the sign-off command's ``--record``. ``fsc_chip.png`` and
+``runs/kit_decks.rst``, written by the sign-off command's ``--record``. ``fsc_chip.png`` and
 ``fsc_core.png`` are drawn from the final GDS by ``make pictures``, and ``fsc3_chip.png`` and
-``fsc3_core.png`` by ``make fsc3-pictures``, all from the layouts of that run. ``fsc_core_units.png`` and ``fsc3_core_units.png`` show both final cores coloured by
+``fsc3_core.png`` by ``make fsc3-pictures``; the chip pictures from the layouts of that run, the
+core pictures from those of ``runs/release12_signoff.rst``, which are the same. ``fsc_core_units.png`` and ``fsc3_core_units.png`` show both final cores coloured by
 unit and are drawn by ``make unit-pictures``.

@@ -396,3 +396,10 @@ Not run
 
 * ``make signoff`` from a fresh clone. The runs above read a working build whose layouts were
   built by the same commit's flow.
+
+Chips laid out again
+--------------------
+
+The chips of this record break the kit's TM2Fil.c and TM2.bR, which the sign-off command does not
+show. Commit ``a12a000`` lays them out again, and ``runs/kit_decks.rst`` records the fix, the kit's
+decks over each chip and the recorded runs of all six configurations on the new chips.

@@ -7,11 +7,11 @@ fsc3_chip,core_area_um2,3.85234e+06
 fsc3_chip,die_area_um2,7.67376e+06
 fsc3_chip,excepted_endpoints,18
 fsc3_chip,exceptions,9
-fsc3_chip,hold_slack_ns,0.066251
+fsc3_chip,hold_slack_ns,0.066254
 fsc3_chip,max_delays_ns,9.5
 fsc3_chip,period_ns,7.518
 fsc3_chip,power_mw,140.099
-fsc3_chip,setup_slack_ns,0.761045
+fsc3_chip,setup_slack_ns,0.761039
 fsc3_chip,synth_cells,55
 fsc3_chip,timed_endpoints,98
 fsc3_chip,wire_length_um,49284.1
@@ -41,7 +41,7 @@ fsc_chip,hold_slack_ns,0.570892
 fsc_chip,max_delays_ns,9.5
 fsc_chip,period_ns,7.518
 fsc_chip,power_mw,103.795
-fsc_chip,setup_slack_ns,0.130574
+fsc_chip,setup_slack_ns,0.13057
 fsc_chip,synth_cells,55
 fsc_chip,timed_endpoints,98
 fsc_chip,wire_length_um,46124
@@ -55,7 +55,7 @@ fsc_chip_eco,hold_slack_ns,0.570788
 fsc_chip_eco,max_delays_ns,9.5
 fsc_chip_eco,period_ns,7.518
 fsc_chip_eco,power_mw,103.821
-fsc_chip_eco,setup_slack_ns,0.130594
+fsc_chip_eco,setup_slack_ns,0.13059
 fsc_chip_eco,synth_cells,55
 fsc_chip_eco,timed_endpoints,98
 fsc_chip_eco,wire_length_um,46124
